@@ -1,0 +1,90 @@
+{
+  "top": "aesc_lane",
+  "files": [
+    "rtl/aesc_pkg.sv",
+    "rtl/aesc_core_pkg.sv",
+    "rtl/aesc_cand_pkg.sv",
+    "rtl/aesc_cand.sv",
+    "rtl/aesc_cand_metric.sv",
+    "rtl/aesc_cand_result.sv",
+    "rtl/aesc_chan_mem.sv",
+    "rtl/aesc_clock_gate.sv",
+    "rtl/aesc_lane.sv",
+    "rtl/aesc_lane_regs.sv",
+    "rtl/aesc_llr_bank.sv",
+    "rtl/aesc_pe.sv",
+    "rtl/aesc_permute.sv",
+    "rtl/aesc_psum.sv",
+    "rtl/aesc_ram_32x46.sv",
+    "rtl/aesc_ram_64x64.sv",
+    "rtl/aesc_sc_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "aesc_tb",
+    "files": [
+      "rtl/aesc_llr_in.sv",
+      "rtl/aesc_spine.sv",
+      "rtl/aesc_seq.sv",
+      "rtl/aesc_core_sched.sv",
+      "rtl/aesc_cand_sched.sv",
+      "rtl/aesc_regfile.sv",
+      "rtl/aesc_regport.sv",
+      "rtl/aesc_sync.sv",
+      "rtl/aesc_reset_sync.sv",
+      "rtl/aesc_select.sv",
+      "rtl/aesc_top.sv",
+      "tb/aesc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=justintime",
+      "+test=framing",
+      "+test=regreset",
+      "+test=krange",
+      "+test=decstall",
+      "+test=cfgread",
+      "+test=stalls +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/polar.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/aesc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

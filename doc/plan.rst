@@ -1,0 +1,167 @@
+bazarduzu-aesc plan of record
+=============================
+
+bazarduzu-aesc is an automorphism-ensemble successive-cancellation (SC) decoder for NR polar codewords of
+N = 1,024 bits with CRC-11, built for the URLLC uplink receiver. Eight lanes decode each frame in lockstep,
+each on its own automorphism of the LLRs, and the top returns the CRC-passing candidate with the best
+correlation metric. The kit is ASAP7 and the core clock is 1.0 GHz at SS (0.63 V, 100 C).
+
+The design has two levels. ``aesc_lane`` is hardened once and placed eight times. ``aesc_top`` holds the
+spine, the sequencer, the register file and port, the selector and the LLR input. What is seen at the top's
+ports is specified in the interface note. This plan covers function, schedule, memories, floorplan, clocking
+and power, with the sizes and margins derived.
+
+Function
+--------
+
+Code and arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+- Index i has a word address w = i[9:5] and an in-word position p = i[4:0].
+- A lane's automorphism pi maps (w, p) to (AW w + BW, AP p + BP) over GF(2), with AW and AP invertible
+  5 x 5 binary matrices. Row r of a matrix register (bits 5r+4:5r) gives output bit r as the parity of the row
+  ANDed with the input. The lane stores y'[pi(i)] = y[i] and decodes y' with the configured frozen set.
+- Port LLRs are 6-bit two's complement, positive for bit 0, and -32 is clipped to -31 on entry. Internal LLRs
+  are 8-bit and saturate to [-127, +127].
+- f(a, b) = sign(a) sign(b) min(abs(a), abs(b)). g(a, b, s) = b + a for s = 0 and b - a for s = 1, saturated.
+- A leaf decides 0 when frozen, else 1 when its LLR is negative. An LLR of 0 decides 0.
+- The core's root partial sum is the candidate codeword x' = u'G in the permuted domain, with
+  G = F^(x)10. (xG)[j] is the XOR of x[i] over every i with i AND j = j.
+- The candidate stage un-permutes it, x[i] = x'[pi(i)], re-encodes u = xG, and takes the K unfrozen
+  positions of u in index order as information bits. CRC-11 (D^11 + D^10 + D^9 + D^5 + 1, zero initial value)
+  runs over all K bits in order, and a zero remainder is a pass.
+- The metric is the sum of (1 - 2 x'_i) y'_i over all 1,024 positions, 16 bits signed. With clipped port
+  LLRs its magnitude is at most 31,744.
+
+The automorphism group
+~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder applies whatever maps are configured. The test cases use block-diagonal affine maps (the word
+and in-word parts separate) whose matrices are lower triangular in the order of the index bits, which are
+automorphisms of every code built by beta-expansion. The reference model checks each map it uses against
+the code: every permuted generator row of the information set must lie in the code.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model in ``model/`` is bit-exact at frame level. It builds frozen sets by beta-expansion, checks the
+automorphisms, encodes frames with CRC, adds noise, decodes each lane as above and writes the test cases in
+``tests/cases/``. ``make model`` runs its self-test and the cycle-level count of the schedule.
+
+Sizes
+-----
+
+==========================================  =========  =============  ==========================================
+item                                        per lane   whole design   note
+==========================================  =========  =============  ==========================================
+processing elements (``PES``)               16         128            accepted range 8 to 32
+``fakeregfile_64x64`` (8.36 x 28.0 um)      3          24             channel memory, 192-bit words
+``fakeregfile_32x46`` (6.08 x 16.8 um)      6          48             LLR banks A and B, 128 of 138 bits used
+macro area                                  1,315 um2  10,521 um2
+cells, planned                              26,000     222,000        8 lanes and 14,000 at the top
+SC compute cycles a frame                   2,304                     2N + (N/P) log2(N/4P)
+frame period, sustained                     2,380                     model; the bench goal is 2,400
+==========================================  =========  =============  ==========================================
+
+PES = 16 is the only value that gives 72 macros, because the bank width is 8 P bits. At P = 8 a frame takes
+2,048 + 128 x 5 = 2,688 cycles, and at P = 32 it takes 2,048 + 32 x 3 = 2,144, so the frame time moves by
+under 20% across the accepted range.
+
+Frame schedule
+--------------
+
+The sequencer in the top runs two schedule streams and broadcasts both to every lane. The core stream
+drives the SC core for 2,304 cycles a frame. The candidate stream drives the candidate stage of the frame
+that the core has just finished.
+
+- Decode of frame n starts when its channel buffer holds all 32 beats in every lane, the core has finished
+  frame n-1, and the result of frame n-2 has left ``dec_``.
+- The candidate stream of frame n starts when the core has finished frame n and the result of frame n-1 has
+  left ``dec_``. A long stall on ``dec_`` therefore stops decoding instead of overwriting a result.
+- The core reads the channel memory only in the two 32-cycle stage-9 operations. The candidate stream's
+  metric pass reads the frame's channel buffer on other cycles, and the buffer is released after it.
+- The first channel read of a frame comes at least one edge after the last beat's write in every lane.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The first estimate is about 4,000 um2 of cells and 1,315 um2 of macros. At the specified 54% utilization
+that is 9,840 um2, about 99 x 99 um. The outline is fixed from measured area at RTL freeze.
+
+Every pin is on the west edge, which faces the spine, with ``clk`` at the middle of the edge. Data flows
+from the pins through the permute stage to the channel memory, through the SC core to the banks and back,
+and out through the candidate stage. The channel memory stands nearest the permute stage and the stage-9 PE
+inputs, and the banks adjoin the PE array. Macros are placed R0, MX, MY or R180 with their pin edges facing
+a channel, because their M4 supply pins need M5 straps across them.
+
+Top
+~~~
+
+Lanes stand in four rows of mirrored pairs either side of a vertical spine. Right-hand lanes are placed R0
+and left-hand lanes MY, so every lane's pin edge faces the spine and the two lanes of a pair take their
+clock at the same height. The spine and the channels between rows are at most 12 um wide. The remaining top
+logic sits in a south strip. ``clk`` and the ``reg_`` pins are at the southwest corner, and the ``llr_`` and
+``dec_`` pins on the south edge at the foot of the spine.
+
+With lanes of about 100 x 100 um the die is about 215 um wide. Four rows, three row channels and a south
+strip of about 30 um give about 450 um of height, close to twice the width.
+
+Spine tracks
+~~~~~~~~~~~~
+
+=====  =========  ===========  ==========================  =============================================
+layer  direction  pitch (um)   tracks in a 12 um spine     use
+=====  =========  ===========  ==========================  =============================================
+M3     vertical   0.036        333                         short spine connections, row taps
+M5     vertical   0.048        250                         broadcast and return bundles
+M7     vertical   0.064        187                         long bundles, also over the inner 35 um of
+                                                           each lane column (about 550 tracks a side)
+=====  =========  ===========  ==========================  =============================================
+
+About 1,000 vertical signals cross the foot of the spine (broadcast 240, returns 400, configuration 40,
+scan 280). The spine alone has 770 tracks, so the long bundles run on M7 over the lanes, which stop at M6.
+
+Clocking
+--------
+
+The clock enters at the southwest corner, runs east along the south strip to the spine and up to an H-tree
+root at mid-height. Branches of equal length reach the four row taps. Each tap drives the pins of its two
+lanes over mirrored routes and a local tree for the top's registers of that row. The south strip's
+registers hang from a branch balanced to the taps. Trunk buffers are SLVT, routed on M6 and M7 at double
+width and spacing.
+
+===========================================  ==================  ==================
+budget at SS                                 nominal             with 5% derate
+===========================================  ==================  ==================
+clock port to each lane pin                  280 ps or less      294 ps
+spread between the eight lane pins           10 ps
+lane pin to lane sinks                       220 ps or less      231 ps
+skew inside a lane                           30 ps
+top sinks against the mean lane sink         within 15 ps
+insertion, port to any sink                  540 ps              570 ps (limit 600)
+skew across both levels                      55 ps               about 90 ps (limit 100)
+===========================================  ==================  ==================
+
+The derate adds about 10% of the unshared clock path (about 340 ps) to skew and 5% to insertion. SRAM clock
+pins behind their gates are balanced with the flops, never on a separate macro tree.
+
+Port budgets count from the mean clock arrival at the port registers, which is where the sign-off timing
+check measures them. The integration notes publish that arrival so that the logic outside is clocked to it.
+
+Power
+-----
+
+The specified macro power is 1.8 mW per 64x64 macro and 1.2 mW per 32x46 macro, 12.6 mW a lane and
+100.8 mW for the design. At the typical corner's 0.7 V that is 2.57 mA per 64x64 macro, 1.71 mA per 32x46
+macro and 18.0 mA a lane.
+
+The static IR-drop limit of 3% per rail is shared out as 0.5% inside the lane, fed at its M6 pins, and 2.5%
+at the top, fed at the baseband's bumps. These are assumed to alternate VDD and VSS every 25 um along the M9
+straps (50 um per rail), each modelled as source points under a 16 um pad.
+
+Each macro's ``rclk`` and ``wclk`` are gated by its read and write enables. The Liberty views charge 1.345 pJ
+to every clock edge on both pins, 5.4 mW a macro ungated at 1 GHz. The channel memory is accessed on about
+130 of 2,400 cycles and the banks on about 640, so gating brings the figure near the specified power.

@@ -1,0 +1,29 @@
+include = "signoff/aesc_lane.limits.toml"
+design = "designs/aesc_lane.json"
+
+[files]
+synth = "build/aesc_lane/synth.v"
+odb = "build/aesc_lane/final.odb"
+gds = "build/aesc_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aesc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aesc_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -1,0 +1,1198 @@
+`timescale 1ns/1ps
+
+module aesc_tb;
+
+  localparam int LANES = 8;
+  localparam int CHAINS = 138;
+  localparam int HEADER = 68;
+  localparam int MAX_FRAMES = 40;
+  localparam int MAX_ENTRIES = HEADER + MAX_FRAMES * 332;
+  localparam int REG_TIMEOUT = 1000;
+  localparam logic [15:0] NO_FRAME = 16'hffff;
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] K_COUNT = 16'h0008;
+  localparam logic [15:0] FRAMES_IN = 16'h000c;
+  localparam logic [15:0] FRAMES_OUT = 16'h0010;
+  localparam logic [15:0] FRAMES_DROPPED = 16'h0014;
+  localparam logic [15:0] MASK = 16'h0100;
+  localparam logic [15:0] LANE = 16'h0200;
+  localparam logic [31:0] IDENTITY = 32'h0104_1041;
+  localparam logic [31:0] BUSY = 32'h0000_0001;
+  localparam logic [31:0] EN_APPLIED = 32'h0000_0002;
+  localparam logic [31:0] FRAME_ERR = 32'h0000_0100;
+  localparam logic [31:0] CFG_ERR = 32'h0000_0200;
+  localparam logic [31:0] K_ERR = 32'h0000_0400;
+  localparam logic [31:0] ALL = 32'hffff_ffff;
+
+  // CLOCKS
+  real period_ns = 1.0;
+  real reg_period_ns = 4.0;
+  real reg_phase_ns = 1.37;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // reg_clk keeps an odd phase against clk, so its edges never meet a clk edge
+  initial begin
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
+    #(reg_phase_ns);
+    forever begin
+      reg_clk = ~reg_clk;
+      #(reg_period_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic llr_valid = 1'b0;
+  logic llr_ready;
+  logic llr_last = 1'b0;
+  logic [191:0] llr_data = '0;
+  logic dec_valid;
+  logic dec_ready = 1'b0;
+  logic dec_last;
+  logic [31:0] dec_data;
+  logic dec_crc_ok;
+  logic [15:0] dec_metric;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  aesc_top dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .llr_valid (llr_valid),
+    .llr_ready (llr_ready),
+    .llr_last (llr_last),
+    .llr_data (llr_data),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .dec_last (dec_last),
+    .dec_data (dec_data),
+    .dec_crc_ok (dec_crc_ok),
+    .dec_metric (dec_metric),
+    .reg_clk (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req (reg_req),
+    .reg_we (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // RESULT REPORTING
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, text);
+    if (errors >= 25) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic int random_below(input int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % limit);
+  endfunction
+
+  // CASE FILE
+  // Layout of the model's case files: frames, K, words, stride, 32 mask words, 8 x (AW, BW, AP, BP), then per
+  // frame 32 beats, words, crc_ok, metric, winner and 32 result words, then per-lane data the bench ignores.
+  logic [191:0] case_file [MAX_ENTRIES];
+  string case_name = "";
+  int case_frames = 0;
+  int case_k = 0;
+  int stride = 332;
+
+  function automatic logic [31:0] case_mask(input int m);
+    return case_file[4 + m][31:0];
+  endfunction
+
+  function automatic logic [31:0] case_lane(input int lane, input int r);
+    return case_file[36 + 4 * lane + r][31:0];
+  endfunction
+
+  function automatic int frame_base(input int f);
+    return HEADER + f * stride;
+  endfunction
+
+  task automatic load_case(input string name);
+    int fd;
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"case file missing: ", path});
+      finish_run();
+    end
+    $fclose(fd);
+    for (int i = 0; i < MAX_ENTRIES; i++) begin
+      case_file[i] = '0;
+    end
+    $readmemh(path, case_file);
+    case_name = name;
+    case_frames = int'(case_file[0]);
+    case_k = int'(case_file[1]);
+    stride = int'(case_file[3]);
+    if (stride != 332 || case_frames < 1 || case_frames > MAX_FRAMES || case_file[2] != (case_k + 31) / 32) begin
+      fail($sformatf("case %s has an unexpected header: frames %0d, K %0d, stride %0d", path, case_frames, case_k, stride));
+      finish_run();
+    end
+    $display("case %s: K = %0d, %0d frames", name, case_k, case_frames);
+  endtask
+
+  // BENCH STATE
+  typedef struct packed {
+    logic [191:0] data;
+    logic last;
+    logic [15:0] frame;
+    logic [7:0] beat;
+    logic [63:0] not_before;
+  } beat_t;
+
+  typedef struct packed {
+    logic [15:0] frame;
+    logic [6:0] words;
+    logic crc_ok;
+    logic [15:0] metric;
+  } result_t;
+
+  beat_t beat_q [$];
+  result_t result_q [$];
+  logic [31:0] word_q [$];
+  longint in_start [$];
+  longint out_start [$];
+  longint last_accept = 0;
+  int llr_idle_pct = 0;
+  int dec_stall_pct = 0;
+  logic dec_hold = 1'b0;
+  logic llr_flush = 1'b0;
+  logic feeding = 1'b0;
+  int feed_next = 0;
+  logic en_state = 1'b0;
+  int k_taken = 0;
+  int frame_beats = 0;
+  logic frame_whole = 1'b1;
+  logic [15:0] frame_id = '0;
+  int frames_in = 0;
+  int frames_out = 0;
+  int frames_dropped = 0;
+  int out_beat = 0;
+  logic [31:0] shadow_mask [32];
+  logic [31:0] shadow_lane [LANES][4];
+
+  task automatic clear_shadow();
+    for (int m = 0; m < 32; m++) begin
+      shadow_mask[m] = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      shadow_lane[lane][0] = IDENTITY;
+      shadow_lane[lane][1] = '0;
+      shadow_lane[lane][2] = IDENTITY;
+      shadow_lane[lane][3] = '0;
+    end
+  endtask
+
+  // A core reset drops every frame in flight and clears the register file.
+  task automatic clear_core_state();
+    result_q.delete();
+    word_q.delete();
+    out_beat = 0;
+    frame_beats = 0;
+    frames_in = 0;
+    frames_out = 0;
+    frames_dropped = 0;
+    en_state = 1'b0;
+    k_taken = 0;
+    clear_shadow();
+  endtask
+
+  // EXPECTED RESULTS
+  task automatic expect_result(input int f);
+    result_t result;
+    int base;
+    base = frame_base(f);
+    result.frame = 16'(f);
+    result.words = 7'((k_taken + 31) / 32);
+    result.crc_ok = case_file[base + 33][0];
+    result.metric = case_file[base + 34][15:0];
+    if (int'(result.words) != int'(case_file[base + 32])) begin
+      fail($sformatf("K taken at EN (%0d) does not match case %s", k_taken, case_name));
+    end
+    result_q.push_back(result);
+    for (int j = 0; j < int'(result.words); j++) begin
+      word_q.push_back(case_file[base + 36 + j][31:0]);
+    end
+  endtask
+
+  task automatic take_beat(input beat_t beat);
+    if (frame_beats == 0) begin
+      if (!en_state) begin
+        fail($sformatf("llr_ beat accepted to start a frame while EN is 0 (frame %0d beat %0d)", beat.frame, beat.beat));
+      end
+      frame_id = beat.frame;
+      frame_whole = 1'b1;
+      in_start.push_back(cycle);
+    end
+    if (beat.frame != frame_id || int'(beat.beat) != frame_beats) begin
+      frame_whole = 1'b0;
+    end
+    frame_beats = frame_beats + 1;
+    if (beat.last) begin
+      last_accept = cycle;
+      if (frame_beats == 32 && frame_whole && frame_id != NO_FRAME) begin
+        frames_in = frames_in + 1;
+        expect_result(int'(frame_id));
+      end else if (frame_beats == 32) begin
+        fail("bench error: a 32-beat frame mixes frames");
+      end else begin
+        frames_dropped = frames_dropped + 1;
+      end
+      frame_beats = 0;
+    end
+  endtask
+
+  task automatic push_beat(input int f, input int b, input logic last, input longint not_before);
+    beat_t beat;
+    beat.data = case_file[frame_base(f) + (b % 32)];
+    beat.last = last;
+    beat.frame = 16'(f);
+    beat.beat = 8'(b);
+    beat.not_before = not_before;
+    beat_q.push_back(beat);
+  endtask
+
+  task automatic send_frame(input int f);
+    for (int b = 0; b < 32; b++) begin
+      push_beat(f, b, b == 31, 0);
+    end
+  endtask
+
+  // LLR SOURCE
+  always @(posedge clk) begin
+    if (llr_valid && llr_ready && rst_n) begin
+      if (beat_q.size() == 0) begin
+        fail("bench error: beat accepted with none queued");
+      end else begin
+        take_beat(beat_q[0]);
+        void'(beat_q.pop_front());
+      end
+    end
+    if (llr_flush) begin
+      beat_q.delete();
+      llr_valid <= 1'b0;
+      llr_last <= 1'b0;
+    end else if (!llr_valid || llr_ready) begin
+      if (beat_q.size() > 0 && cycle >= longint'(beat_q[0].not_before) && random_below(100) >= llr_idle_pct) begin
+        llr_valid <= 1'b1;
+        llr_data <= beat_q[0].data;
+        llr_last <= beat_q[0].last;
+      end else begin
+        llr_valid <= 1'b0;
+        llr_last <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (feeding && beat_q.size() < 32) begin
+      send_frame(feed_next % case_frames);
+      feed_next = feed_next + 1;
+    end
+  end
+
+  // DEC SINK AND CHECKER
+  logic dec_waiting = 1'b0;
+  logic [49:0] dec_held = '0;
+
+  always @(posedge clk) begin
+    dec_ready <= !dec_hold && random_below(100) >= dec_stall_pct;
+  end
+
+  task automatic take_result_beat();
+    result_t result;
+    logic [31:0] word;
+    if (result_q.size() == 0) begin
+      fail($sformatf("dec_ beat %h with no result outstanding", dec_data));
+      return;
+    end
+    result = result_q[0];
+    word = word_q.pop_front();
+    if (out_beat == 0) begin
+      out_start.push_back(cycle);
+    end
+    if (dec_data != word || dec_crc_ok != result.crc_ok || dec_metric != result.metric) begin
+      fail($sformatf("result %0d (case frame %0d) beat %0d: data %h crc_ok %b metric %0d, expected %h %b %0d",
+                     frames_out, result.frame, out_beat, dec_data, dec_crc_ok, $signed(dec_metric), word,
+                     result.crc_ok, $signed(result.metric)));
+    end
+    if (dec_last != (out_beat == int'(result.words) - 1)) begin
+      fail($sformatf("result %0d: dec_last %b at beat %0d of %0d", frames_out, dec_last, out_beat, result.words));
+    end
+    out_beat = out_beat + 1;
+    if (dec_last || out_beat == int'(result.words)) begin
+      while (out_beat < int'(result.words)) begin
+        void'(word_q.pop_front());
+        out_beat = out_beat + 1;
+      end
+      void'(result_q.pop_front());
+      out_beat = 0;
+      frames_out = frames_out + 1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dec_waiting && (!dec_valid || {dec_last, dec_crc_ok, dec_metric, dec_data} != dec_held)) begin
+        fail("dec_ beat withdrawn or changed before it was accepted");
+      end
+      if (dec_valid && dec_ready) begin
+        take_result_beat();
+      end
+    end
+    dec_waiting <= rst_n && dec_valid && !dec_ready;
+    dec_held <= {dec_last, dec_crc_ok, dec_metric, dec_data};
+  end
+
+  // CORE RESET CHECKS
+  // Skipped on the first edges of the run, before the reset has acted on a random start.
+  int edges_after_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (cycle > 4 && llr_ready) begin
+        fail("llr_ready high at a clk edge while rst_n is low");
+      end
+      if (cycle > 4 && dec_valid) begin
+        fail("dec_valid high at a clk edge while rst_n is low");
+      end
+      edges_after_reset <= 0;
+    end else begin
+      if (edges_after_reset < 2 && (llr_ready || dec_valid)) begin
+        fail("llr_ready or dec_valid high within two clk edges of the rst_n release");
+      end
+      if (edges_after_reset < 3) begin
+        edges_after_reset <= edges_after_reset + 1;
+      end
+    end
+  end
+
+  // REGISTER PORT CHECKS
+  int reg_edges_after_reset = 0;
+  logic reg_req_before = 1'b0;
+  logic reg_ack_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reg_edges_after_reset == 0 && reg_ack) begin
+        fail("reg_ack high while reg_rst_n is low");
+      end
+      reg_edges_after_reset <= 0;
+    end else begin
+      if (reg_edges_after_reset == 0 && reg_ack) begin
+        fail("reg_ack high at the first reg_clk edge after reg_rst_n is released");
+      end
+      if (reg_edges_after_reset >= 2 && reg_ack && !reg_ack_before && !reg_req_before) begin
+        fail("reg_ack rose without a request");
+      end
+      if (reg_edges_after_reset >= 2 && !reg_ack && reg_ack_before && reg_req_before) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+      if (reg_edges_after_reset < 3) begin
+        reg_edges_after_reset <= reg_edges_after_reset + 1;
+      end
+    end
+    reg_req_before <= reg_req;
+    reg_ack_before <= reg_ack;
+  end
+
+  // REGISTER HOST
+  // The host is in the reg_rst_n domain, so a reg_rst_n pulse abandons its access.
+  task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic done);
+    int waited;
+    done = 1'b0;
+    read_data = '0;
+    @(posedge reg_clk);
+    if (!reg_rst_n) begin
+      return;
+    end
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+      if (!reg_rst_n) begin
+        reg_req <= 1'b0;
+        return;
+      end
+    end while (!reg_ack && waited < REG_TIMEOUT);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for the access to %h", address));
+      reg_req <= 1'b0;
+      return;
+    end
+    read_data = reg_rdata;
+    done = 1'b1;
+    reg_req <= 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+      if (!reg_rst_n) begin
+        return;
+      end
+    end while (reg_ack && waited < REG_TIMEOUT);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stays high after the access to %h", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic done;
+    reg_access(1'b1, address, data, unused, done);
+    if (!done) begin
+      fail($sformatf("write of %h to %h not completed", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic done;
+    reg_access(1'b0, address, '0, data, done);
+    if (!done) begin
+      fail($sformatf("read of %h not completed", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] care,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & care) != (expected & care)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h in bits %h", what, address, data, expected, care));
+    end
+  endtask
+
+  // CONFIGURATION
+  task automatic configure();
+    for (int m = 0; m < 32; m++) begin
+      if (shadow_mask[m] != case_mask(m)) begin
+        reg_write(MASK + 16'(4 * m), case_mask(m));
+        shadow_mask[m] = case_mask(m);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (shadow_lane[lane][r] != case_lane(lane, r)) begin
+          reg_write(LANE + 16'(16 * lane + 4 * r), case_lane(lane, r));
+          shadow_lane[lane][r] = case_lane(lane, r);
+        end
+      end
+    end
+    reg_expect(K_COUNT, 32'(case_k), ALL, "K after configuration");
+    reg_expect(STATUS, '0, CFG_ERR, "configuration written while idle");
+  endtask
+
+  task automatic set_enable();
+    k_taken = case_k;
+    en_state = 1'b1;
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, 32'h1, ALL, "CTRL after EN set");
+    reg_expect(STATUS, EN_APPLIED, EN_APPLIED | K_ERR, "EN applied");
+  endtask
+
+  task automatic clear_enable();
+    reg_write(CTRL, 32'h0);
+    en_state = 1'b0;
+  endtask
+
+  task automatic check_counters(input string what);
+    reg_expect(FRAMES_IN, 32'(frames_in), ALL, {what, ": FRAMES_IN"});
+    reg_expect(FRAMES_OUT, 32'(frames_out), ALL, {what, ": FRAMES_OUT"});
+    reg_expect(FRAMES_DROPPED, 32'(frames_dropped), ALL, {what, ": FRAMES_DROPPED"});
+  endtask
+
+  task automatic check_defaults(input string what);
+    reg_expect(CTRL, '0, ALL, what);
+    reg_expect(STATUS, '0, ALL, what);
+    reg_expect(K_COUNT, '0, ALL, what);
+    reg_expect(FRAMES_IN, '0, ALL, what);
+    reg_expect(FRAMES_OUT, '0, ALL, what);
+    reg_expect(FRAMES_DROPPED, '0, ALL, what);
+    for (int m = 0; m < 32; m = m + 5) begin
+      reg_expect(MASK + 16'(4 * m), '0, ALL, what);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(LANE + 16'(16 * lane), IDENTITY, ALL, what);
+      reg_expect(LANE + 16'(16 * lane + 4), '0, ALL, what);
+      reg_expect(LANE + 16'(16 * lane + 8), IDENTITY, ALL, what);
+      reg_expect(LANE + 16'(16 * lane + 12), '0, ALL, what);
+    end
+  endtask
+
+  // WAITING
+  task automatic wait_results(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((beat_q.size() != 0 || frame_beats != 0 || result_q.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d beats unsent and %0d results outstanding after %0d cycles", what, beat_q.size(),
+                     result_q.size(), limit));
+    end
+  endtask
+
+  task automatic wait_outputs(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((frame_beats != 0 || result_q.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d results outstanding after %0d cycles", what, result_q.size(), limit));
+    end
+  endtask
+
+  task automatic wait_queue(input int left, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (beat_q.size() > left && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d beats still unsent after %0d cycles", what, beat_q.size(), limit));
+    end
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 60; poll++) begin
+      reg_read(STATUS, status);
+      if (!status[0]) begin
+        return;
+      end
+    end
+    fail({what, ": STATUS.BUSY stays high"});
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    clear_shadow();
+    #(20.3);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    #(3.3);
+    rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+  endtask
+
+  // Asserted and released off the clk edges. With flush, the upstream source is reset too.
+  task automatic pulse_core_reset(input logic flush);
+    rst_n = 1'b0;
+    clear_core_state();
+    if (flush) begin
+      feeding = 1'b0;
+      llr_flush = 1'b1;
+    end
+    #(12.3);
+    rst_n = 1'b1;
+    llr_flush = 1'b0;
+  endtask
+
+  task automatic pulse_reg_reset();
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // An access with a reset of one side at offset_ns after reg_req rises.
+  task automatic caught_access(input logic core, input real offset_ns, input logic write, input logic [15:0] address,
+                               input logic [31:0] data, output logic [31:0] read_data, output logic done);
+    fork
+      reg_access(write, address, data, read_data, done);
+      begin
+        wait (reg_req === 1'b1);
+        #(offset_ns);
+        if (core) begin
+          pulse_core_reset(1'b1);
+          send_frame(feed_next % case_frames);
+          feed_next = feed_next + 1;
+        end else begin
+          pulse_reg_reset();
+        end
+      end
+    join
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    int count;
+    int first;
+    int last;
+    longint period;
+    count = 12;
+    void'($value$plusargs("frames=%d", count));
+    configure();
+    set_enable();
+    for (int f = 0; f < count; f++) begin
+      send_frame(f % case_frames);
+    end
+    wait_results(count * 3000 + 10000, "workload");
+
+    // SUSTAINED PERIOD
+    first = 2;
+    last = out_start.size() - 1;
+    if (last - first < 3) begin
+      fail("too few results to measure the frame period");
+    end else begin
+      period = (out_start[last] - out_start[first] + longint'(last - first - 1)) / longint'(last - first);
+      $display("first result %0d cycles after the first beat; input period %0d cycles",
+               out_start[0] - in_start[0], (in_start[last] - in_start[first]) / longint'(last - first));
+      $display("FIGURE frame_cycles %0d", period);
+    end
+    wait_idle("workload");
+    check_counters("workload");
+  endtask
+
+  // RUN: SINGLE FRAME AND END OF BURST
+  task automatic run_single();
+    int m;
+    logic [31:0] changed;
+    configure();
+    set_enable();
+
+    // lone frame
+    send_frame(0);
+    wait_results(8000, "lone frame");
+    wait_idle("after a lone frame");
+    check_counters("lone frame");
+
+    // burst, EN cleared, configuration refused while busy
+    send_frame(1);
+    send_frame(2);
+    send_frame(3);
+    wait_queue(0, 12000, "burst");
+    clear_enable();
+    reg_expect(STATUS, BUSY, BUSY | EN_APPLIED, "after EN cleared behind a burst");
+    m = 31;
+    changed = case_mask(m) ^ 32'h0000_0100;
+    reg_write(MASK + 16'(4 * m), changed);
+    reg_expect(MASK + 16'(4 * m), case_mask(m), ALL, "mask write while BUSY");
+    reg_expect(STATUS, CFG_ERR, CFG_ERR, "mask write while BUSY");
+    reg_write(STATUS, CFG_ERR);
+    reg_expect(STATUS, '0, CFG_ERR, "CFG_ERR written with one");
+    wait_outputs(12000, "end of burst");
+    wait_idle("end of burst");
+    check_counters("end of burst");
+
+    // configuration accepted once idle
+    reg_write(MASK + 16'(4 * m), changed);
+    reg_expect(MASK + 16'(4 * m), changed, ALL, "mask write after the burst");
+    reg_expect(STATUS, '0, CFG_ERR | BUSY | EN_APPLIED, "mask write after the burst");
+    reg_expect(K_COUNT, 32'($countones(changed) - $countones(case_mask(m)) + case_k), ALL, "K follows the mask");
+    reg_write(MASK + 16'(4 * m), case_mask(m));
+    reg_expect(K_COUNT, 32'(case_k), ALL, "K after the mask is restored");
+
+    // a frame waits while EN is 0
+    send_frame(4);
+    repeat (600) @(posedge clk);
+    if (beat_q.size() != 32) begin
+      fail("frame accepted while EN is 0");
+    end
+    set_enable();
+    wait_results(8000, "frame after EN set again");
+    wait_idle("final");
+    check_counters("final");
+  endtask
+
+  // RUN: JUST IN TIME
+  // Frame k's last beat is held until its decode could start: T(k) = max(A(k), T(k-1) + P), where A is the
+  // acceptance of the last beat and P the sustained period measured on a back-to-back pair.
+  task automatic run_justintime();
+    int offsets [8] = '{-3, -2, -1, 0, 1, 2, 3, 6};
+    longint period;
+    longint start;
+    longint target;
+    int f;
+    configure();
+    set_enable();
+
+    // period of a back-to-back pair
+    send_frame(0);
+    send_frame(1);
+    wait_results(10000, "back-to-back pair");
+    period = out_start[out_start.size() - 1] - out_start[out_start.size() - 2];
+    $display("pair period %0d cycles", period);
+
+    // lone frame, then a chain of frames each just in time
+    send_frame(2);
+    wait_queue(0, 4000, "lone frame");
+    repeat (2) @(posedge clk);
+    start = last_accept;
+    for (int i = 0; i < 8; i++) begin
+      f = (3 + i) % case_frames;
+      target = start + period + longint'(offsets[i]);
+      for (int b = 0; b < 31; b++) begin
+        push_beat(f, b, 1'b0, 0);
+      end
+      push_beat(f, 31, 1'b1, target - 1);
+      wait_queue(0, 6000, "just-in-time frame");
+      repeat (2) @(posedge clk);
+      $display("frame %0d: last beat %0d cycles after its decode could start", f, last_accept - (start + period));
+      start = (last_accept > start + period) ? last_accept : start + period;
+    end
+    wait_results(12000, "just in time");
+    for (int i = 1; i < out_start.size(); i++) begin
+      $display("result %0d starts %0d cycles after result %0d", i, out_start[i] - out_start[i - 1], i - 1);
+    end
+    wait_idle("just in time");
+    check_counters("just in time");
+  endtask
+
+  // RUN: FRAMING
+  task automatic run_framing();
+    configure();
+    set_enable();
+
+    // early, late and missing llr_last, each followed by a good frame
+    send_frame(0);
+    for (int b = 0; b < 20; b++) begin
+      push_beat(1, b, b == 19, 0);
+    end
+    send_frame(2);
+    for (int b = 0; b < 34; b++) begin
+      push_beat(3, b, b == 33, 0);
+    end
+    send_frame(4);
+    for (int b = 0; b < 32; b++) begin
+      push_beat(5, b, 1'b0, 0);
+    end
+    send_frame(6);
+    send_frame(7);
+    wait_results(30000, "bad llr_last");
+    if (frames_dropped != 3 || frames_in != 4) begin
+      fail("bench error: framing sequence miscounted");
+    end
+    check_counters("bad llr_last");
+    reg_expect(STATUS, FRAME_ERR, FRAME_ERR, "FRAME_ERR after dropped frames");
+    reg_write(STATUS, FRAME_ERR);
+    reg_expect(STATUS, '0, FRAME_ERR, "FRAME_ERR written with one");
+
+    // EN cleared after beat 15: the frame is completed and decoded, the next waits
+    for (int b = 0; b < 16; b++) begin
+      push_beat(8, b, 1'b0, 0);
+    end
+    wait_queue(0, 2000, "first half of frame 8");
+    clear_enable();
+    for (int b = 16; b < 32; b++) begin
+      push_beat(8, b, b == 31, 0);
+    end
+    send_frame(9);
+    wait_outputs(8000, "frame completed after EN cleared");
+    repeat (500) @(posedge clk);
+    if (beat_q.size() != 32) begin
+      fail("frame 9 accepted after EN was cleared");
+    end
+    wait_idle("EN cleared mid-frame");
+    reg_expect(STATUS, '0, EN_APPLIED | BUSY, "EN cleared mid-frame");
+    set_enable();
+    wait_results(8000, "frame 9 after EN set again");
+
+    // core reset at beat 16; the source keeps presenting the rest of the frame
+    send_frame(10);
+    wait_queue(16, 2000, "first half of frame 10");
+    #(0.3);
+    pulse_core_reset(1'b0);
+    repeat (30) @(posedge reg_clk);
+    check_defaults("register after rst_n");
+    if (beat_q.size() != 16) begin
+      fail("beats accepted after rst_n while EN is 0");
+    end
+    configure();
+    set_enable();
+    send_frame(11);
+    send_frame(12);
+    wait_results(12000, "frames after a core reset at beat 16");
+    wait_idle("core reset at beat 16");
+    check_counters("core reset at beat 16");
+    reg_expect(STATUS, FRAME_ERR, FRAME_ERR, "FRAME_ERR for the rest of frame 10");
+  endtask
+
+  // RUN: REGISTER PORT RESETS
+  task automatic run_regreset();
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] pattern;
+    logic done;
+    realtime started;
+    real span;
+    real offset;
+    configure();
+    set_enable();
+
+    // length of one access
+    started = $realtime;
+    reg_read(K_COUNT, data);
+    span = $realtime - started;
+    $display("one register access takes %0.1f ns", span);
+
+    // reg_rst_n alone at every phase of an access, in mid-traffic
+    feeding = 1'b1;
+    repeat (1500) @(posedge clk);
+    for (int step = 0; step <= 10; step++) begin
+      offset = step * span / 8.0 + 0.29;
+      if (step % 2 == 0) begin
+        caught_access(1'b0, offset, 1'b1, CTRL, 32'h1, data, done);
+      end else begin
+        caught_access(1'b0, offset, 1'b0, K_COUNT, '0, data, done);
+        if (done && data != 32'(case_k)) begin
+          fail($sformatf("read completed before reg_rst_n returned %h", data));
+        end
+      end
+      reg_expect(K_COUNT, 32'(case_k), ALL, "first access after reg_rst_n");
+      reg_expect(CTRL, 32'h1, ALL, "CTRL after a write of EN caught by reg_rst_n");
+    end
+    feeding = 1'b0;
+    wait_results(16000, "traffic across reg_rst_n");
+    clear_enable();
+    wait_idle("traffic across reg_rst_n");
+    check_counters("traffic across reg_rst_n");
+
+    // caught configuration writes keep their own data
+    old = case_mask(31);
+    for (int step = 0; step <= 10; step++) begin
+      offset = step * span / 8.0 + 0.61;
+      pattern = 32'h5a0f_3c01 ^ (32'(step) << 20) ^ (32'(step) << 4);
+      caught_access(1'b0, offset, 1'b1, MASK + 16'd124, pattern, data, done);
+      reg_read(MASK + 16'd124, data);
+      if (data != old && data != pattern) begin
+        fail($sformatf("write caught by reg_rst_n left MASK[31] at %h (before %h, written %h)", data, old, pattern));
+      end
+      if (done && data != pattern) begin
+        fail($sformatf("acknowledged write lost: MASK[31] %h, written %h", data, pattern));
+      end
+      old = data;
+      reg_expect(CTRL, '0, ALL, "CTRL after a caught MASK write");
+      reg_expect(MASK, case_mask(0), ALL, "MASK[0] after a caught MASK[31] write");
+    end
+    reg_write(MASK + 16'd124, case_mask(31));
+    reg_expect(STATUS, '0, CFG_ERR | K_ERR, "caught writes in idle");
+
+    // rst_n alone at every phase of an access, in mid-traffic
+    for (int step = 0; step <= 6; step++) begin
+      offset = step * span / 5.0 + 0.43;
+      configure();
+      set_enable();
+      feeding = 1'b1;
+      repeat (1200) @(posedge clk);
+      if (step % 2 == 0) begin
+        caught_access(1'b1, offset, 1'b1, CTRL, 32'h1, data, done);
+      end else begin
+        caught_access(1'b1, offset, 1'b0, FRAMES_IN, '0, data, done);
+      end
+      if (!done) begin
+        fail($sformatf("access caught by rst_n at %0.1f ns not acknowledged", offset));
+      end
+      repeat (30) @(posedge reg_clk);
+      reg_expect(CTRL, '0, ALL, "CTRL after a write of EN caught by rst_n");
+      reg_expect(STATUS, '0, ALL, "STATUS after rst_n");
+      reg_expect(K_COUNT, '0, ALL, "K after rst_n");
+      reg_expect(FRAMES_IN, '0, ALL, "FRAMES_IN after rst_n");
+      if (beat_q.size() != 32) begin
+        fail("llr_ beat accepted after rst_n before EN was set");
+      end
+    end
+
+    // a write in the first reg_clk cycle after rst_n ends is acknowledged and discarded
+    pulse_core_reset(1'b1);
+    reg_write(CTRL, 32'h1);
+    repeat (30) @(posedge reg_clk);
+    reg_expect(CTRL, '0, ALL, "write in the first cycle after rst_n");
+    reg_expect(STATUS, '0, ALL, "write in the first cycle after rst_n");
+    check_defaults("register after rst_n");
+
+    // traffic after the resets
+    configure();
+    set_enable();
+    send_frame(1);
+    send_frame(2);
+    wait_results(12000, "traffic after resets");
+    wait_idle("traffic after resets");
+    check_counters("traffic after resets");
+  endtask
+
+  // RUN: K RANGE
+  task automatic run_krange();
+    logic [31:0] word;
+    int m;
+
+    // K = 12
+    configure();
+    set_enable();
+    for (int f = 0; f < 3; f++) begin
+      send_frame(f);
+    end
+    wait_results(14000, "K = 12");
+    clear_enable();
+    wait_idle("K = 12");
+    check_counters("K = 12");
+
+    // EN refused at K = 0 and K = 11
+    for (int i = 0; i < 32; i++) begin
+      if (shadow_mask[i] != 0) begin
+        reg_write(MASK + 16'(4 * i), '0);
+        shadow_mask[i] = '0;
+      end
+    end
+    reg_expect(K_COUNT, '0, ALL, "K of an empty mask");
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, '0, ALL, "EN with K = 0");
+    reg_expect(STATUS, K_ERR, ALL, "EN with K = 0");
+    reg_write(STATUS, K_ERR);
+    reg_expect(STATUS, '0, ALL, "K_ERR written with one");
+    m = 31;
+    while (case_mask(m) == 0) begin
+      m = m - 1;
+    end
+    configure();
+    word = case_mask(m) & (case_mask(m) - 1);
+    reg_write(MASK + 16'(4 * m), word);
+    shadow_mask[m] = word;
+    reg_expect(K_COUNT, 32'd11, ALL, "K = 11");
+    send_frame(3);
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, '0, ALL, "EN with K = 11");
+    reg_expect(STATUS, K_ERR, ALL, "EN with K = 11");
+    repeat (300) @(posedge clk);
+    if (beat_q.size() != 32) begin
+      fail("frame accepted after EN was refused");
+    end
+    reg_write(STATUS, K_ERR);
+    configure();
+    set_enable();
+    wait_results(8000, "K = 12 after refusals");
+    clear_enable();
+    wait_idle("K = 12 after refusals");
+
+    // K = 1,024 and K = 100
+    load_case("k1024");
+    configure();
+    set_enable();
+    for (int f = 0; f < 3; f++) begin
+      send_frame(f);
+    end
+    wait_results(14000, "K = 1024");
+    clear_enable();
+    wait_idle("K = 1024");
+    load_case("k0100");
+    configure();
+    set_enable();
+    for (int f = 0; f < 3; f++) begin
+      send_frame(f);
+    end
+    wait_results(14000, "K = 100");
+    wait_idle("K = 100");
+    check_counters("K range");
+  endtask
+
+  // RUN: LONG DEC_ STALL
+  task automatic run_decstall();
+    int waited;
+    configure();
+    set_enable();
+    dec_hold = 1'b1;
+    for (int f = 0; f < 4; f++) begin
+      send_frame(f);
+    end
+    waited = 0;
+    while (frames_in < 3 && waited < 12000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (frames_in < 3) begin
+      fail($sformatf("only %0d frames accepted while dec_ready is low", frames_in));
+    end
+    repeat (7500) @(posedge clk);
+    if (frames_in != 3 || frame_beats != 0) begin
+      fail($sformatf("input not stopped after two frames behind an unread result: %0d frames and %0d beats accepted",
+                     frames_in, frame_beats));
+    end
+    if (!dec_valid) begin
+      fail("no result offered during the dec_ stall");
+    end
+    reg_expect(STATUS, BUSY, BUSY, "BUSY during the dec_ stall");
+    dec_hold = 1'b0;
+    wait_results(20000, "after the dec_ stall");
+    wait_idle("after the dec_ stall");
+    check_counters("after the dec_ stall");
+  endtask
+
+  // RUN: LANE REGISTER READ-BACK DURING TRAFFIC
+  task automatic run_cfgread();
+    logic [31:0] data;
+    int sweeps;
+    configure();
+    set_enable();
+    dec_stall_pct = 75;
+    for (int f = 0; f < 6; f++) begin
+      send_frame(f);
+    end
+    repeat (200) @(posedge clk);
+
+    // refused and ignored writes while busy
+    reg_write(LANE + 16'h34, case_lane(3, 1) ^ 32'h1);
+    reg_expect(LANE + 16'h34, case_lane(3, 1), ALL, "lane write while EN is 1");
+    reg_expect(STATUS, CFG_ERR | BUSY | EN_APPLIED, CFG_ERR | BUSY | EN_APPLIED, "lane write while EN is 1");
+    reg_write(STATUS, CFG_ERR | BUSY | EN_APPLIED);
+    reg_expect(STATUS, BUSY | EN_APPLIED, CFG_ERR | BUSY | EN_APPLIED, "CFG_ERR written with one");
+    reg_write(16'h0300, 32'hffff_ffff);
+    reg_write(K_COUNT, 32'h0);
+    reg_expect(16'h0300, '0, ALL, "unmapped address");
+    reg_expect(16'h0018, '0, ALL, "unmapped address");
+    reg_expect(16'h0280, '0, ALL, "unmapped address");
+    reg_expect(16'hfffc, '0, ALL, "unmapped address");
+    reg_expect(K_COUNT, 32'(case_k), ALL, "K after a write to it");
+    reg_expect(LANE + 16'h0003, case_lane(0, 0), ALL, "address bits 1:0 ignored");
+
+    // read-back while results leave
+    sweeps = 0;
+    while (result_q.size() != 0 || beat_q.size() != 0 || frame_beats != 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int r = 0; r < 4; r++) begin
+          reg_expect(LANE + 16'(16 * lane + 4 * r), case_lane(lane, r), ALL, "lane register during traffic");
+        end
+      end
+      for (int m = 0; m < 32; m = m + 3) begin
+        reg_expect(MASK + 16'(4 * m), case_mask(m), ALL, "mask during traffic");
+      end
+      sweeps = sweeps + 1;
+      if (sweeps > 20) begin
+        fail("results still outstanding after 20 read-back sweeps");
+        break;
+      end
+    end
+    $display("%0d read-back sweeps during traffic", sweeps);
+    dec_stall_pct = 0;
+    wait_results(10000, "read-back");
+    wait_idle("read-back");
+    check_counters("read-back");
+  endtask
+
+  // RUN: RANDOM STALLS
+  logic stalls_running = 1'b0;
+
+  always @(posedge clk) begin
+    if (stalls_running && cycle % 400 == 0) begin
+      llr_idle_pct = random_below(70);
+      dec_stall_pct = (random_below(6) == 0) ? 100 : random_below(90);
+    end
+  end
+
+  task automatic run_stalls();
+    stalls_running = 1'b1;
+    configure();
+    set_enable();
+    for (int f = 0; f < 8; f++) begin
+      send_frame(random_below(case_frames));
+    end
+    wait_results(8 * 5000 + 20000, "random stalls");
+    stalls_running = 1'b0;
+    llr_idle_pct = 0;
+    dec_stall_pct = 0;
+    wait_idle("random stalls");
+    check_counters("random stalls");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(500_000.0);
+    fail("watchdog: run did not finish in 500 us");
+    finish_run();
+  end
+
+  // MAIN
+  initial begin
+    string test;
+    string name;
+    int seed;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    name = (test == "justintime") ? "justintime" : (test == "krange") ? "k0012" : "k0500";
+    void'($value$plusargs("case=%s", name));
+    $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test, seed, period_ns, reg_period_ns);
+    load_case(name);
+    power_on();
+    case (test)
+      "workload": run_workload();
+      "single": run_single();
+      "justintime": run_justintime();
+      "framing": run_framing();
+      "regreset": run_regreset();
+      "krange": run_krange();
+      "decstall": run_decstall();
+      "cfgread": run_cfgread();
+      "stalls": run_stalls();
+      default: fail({"unknown test ", test});
+    endcase
+    if (result_q.size() != 0 || beat_q.size() != 0) begin
+      fail($sformatf("run ends with %0d results and %0d beats outstanding", result_q.size(), beat_q.size()));
+    end
+    finish_run();
+  end
+
+endmodule
