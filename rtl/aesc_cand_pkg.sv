@@ -22,7 +22,7 @@ package aesc_cand_pkg;
   localparam int CHAN_WRITE_DEPTH = 3;
   localparam int CAND_CHAN_READ_DEPTH = 2;
   localparam int CAND_READ_LAT = 3;
-  localparam int CAND_DONE_DEPTH = 8;
+  localparam int CAND_DONE_DEPTH = 7;
 
   // LANE REGISTER RESET VALUES
   localparam logic [24:0] MAP_IDENTITY = 25'h1041041;

@@ -22,8 +22,6 @@ package aesc_core_pkg;
 
   // FRAME
   localparam int CORE_FRAME_WORDS = 2304;
-  localparam int CORE_STAGES = 10;
-  localparam int CORE_LEAF_LEVELS = 11;
 
   // LATENCIES
   // Edges after the one that loads a word into the core's input register.

@@ -1,19 +1,18 @@
 // Core schedule stream: one word a cycle, 2,304 operation words a frame.
 module aesc_core_sched
+  import aesc_pkg::*;
+  import aesc_core_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start,
   input  logic                  start_buffer,
-  input  logic [aesc_pkg::N-1:0]          mask,
-  output logic [aesc_core_pkg::SCH_CORE_W-1:0] sch_core,
+  input  logic [N-1:0]          mask,
+  output logic [SCH_CORE_W-1:0] sch_core,
   output logic                  busy,
   output logic                  last,
   output logic                  waiting
 );
-
-  import aesc_pkg::*;
-  import aesc_core_pkg::*;
 
   // Operations run in SC order. A leaf i starts with the g of stage ctz(i)
   // (f of stage 9 for leaf 0), followed by f down to stage 0.
@@ -145,7 +144,7 @@ module aesc_core_sched
   always_comb begin
     case (stage)
       4'd9:    chunk = {position[1], position[4:2] + 3'd2, position[0]};
-      4'd8:    chunk = {position[0], position[3:1] + 3'd3};
+      4'd8:    chunk = {1'b0, position[0], position[3:1] + 3'd3};
       4'd7:    chunk = {2'b00, position[0], position[2:1] + 2'd2};
       4'd6:    chunk = {3'b000, position[0], ~position[1]};
       4'd5:    chunk = {4'b0000, position[0]};

@@ -2,8 +2,7 @@
 module aesc_psum (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          leaf,
-  input  logic [3:0]    level,
+  input  logic [10:0]   level_select,   // one-hot partial-sum level of this cycle's leaf
   input  logic          decision,
   output logic [1022:0] partial_sums,
   output logic [1023:0] xhat,
@@ -33,7 +32,7 @@ module aesc_psum (
     localparam int SIZE = 1 << t;
 
     always_ff @(posedge clk) begin
-      if (leaf && level == 4'(t)) begin
+      if (level_select[t]) begin
         partial_sums[SIZE-1 +: SIZE] <= open_codeword[SIZE-1 +: SIZE] ^ {SIZE{decision}};
       end
     end
@@ -50,13 +49,13 @@ module aesc_psum (
       root_pending <= 1'b0;
       xhat_valid <= 1'b0;
     end else begin
-      root_pending <= leaf && level == 4'd10;
+      root_pending <= level_select[10];
       xhat_valid <= root_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (leaf && level == 4'd10) begin
+    if (level_select[10]) begin
       root_decision <= decision;
     end
   end

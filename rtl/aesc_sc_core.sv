@@ -1,21 +1,27 @@
 // Successive-cancellation core of a lane: 16 processing elements, two LLR banks and the partial sums.
 module aesc_sc_core
+  import aesc_pkg::*;
+  import aesc_core_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic [aesc_core_pkg::SCH_CORE_W-1:0] sch,
+  input  logic [SCH_CORE_W-1:0] sch,
   output logic                  chan_ren,
   output logic [5:0]            chan_raddr,
-  input  logic [aesc_pkg::BEAT_W-1:0]     chan_rdata,
-  output logic [aesc_pkg::N-1:0]          xhat,
+  input  logic [BEAT_W-1:0]     chan_rdata,
+  output logic [N-1:0]          xhat,
   output logic                  xhat_valid
 );
 
-  import aesc_pkg::*;
-  import aesc_core_pkg::*;
-
   localparam int BANK_W = 8 * PES;
+
+  // Selects are decoded one cycle ahead, one-hot, so the operand and partial-sum
+  // multiplexers in front of the PEs are a single AND-OR level. Slice c of stage t
+  // (16 partial sums from bit 16c) has select slice_base(t) + c.
+  function automatic int slice_base(input int stage);
+    slice_base = 64 - (1 << (11 - stage + 4 - 4)) + (stage == 4 ? 0 : 0);
+  endfunction
 
   // ISSUE
   // The word in sch issues its bank and channel reads. Its operation runs
@@ -51,12 +57,18 @@ module aesc_sc_core
   end
 
   // OPERATION PIPELINE
-  core_op_t   read_op;
-  core_op_t   data_op;
-  core_op_t   execute;
-  logic [9:0] stage_select;
-  logic       bank_write_select;
-  logic       bank_b_select;
+  core_op_t    read_op;
+  core_op_t    data_op;
+  core_op_t    execute;
+  logic [9:0]  stage_select;
+  logic [10:0] level_select;
+  logic        bank_write_select;
+  logic        bank_b_select;
+  logic [62:0] slice_select;
+  logic        chan_low_select;
+  logic        chan_high_select;
+  logic        forward_select;
+  logic        bank_read_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,8 +76,14 @@ module aesc_sc_core
       data_op <= '0;
       execute <= '0;
       stage_select <= '0;
+      level_select <= '0;
       bank_write_select <= 1'b0;
       bank_b_select <= 1'b0;
+      slice_select <= '0;
+      chan_low_select <= 1'b0;
+      chan_high_select <= 1'b0;
+      forward_select <= 1'b0;
+      bank_read_select <= 1'b0;
     end else begin
       read_op <= issue;
       data_op <= read_op;
@@ -73,8 +91,20 @@ module aesc_sc_core
       for (int t = 0; t < 10; t++) begin
         stage_select[t] <= data_op.op && data_op.stage == 4'(t);
       end
+      for (int k = 0; k < 11; k++) begin
+        level_select[k] <= data_op.op && data_op.stage == 4'd0 && data_op.chunk[3:0] == 4'(k);
+      end
       bank_write_select <= data_op.op && data_op.stage >= 4'd5;
       bank_b_select <= bank_b_chunk(data_op.stage, data_op.chunk);
+      for (int t = 4; t < 10; t++) begin
+        for (int c = 0; c < (1 << (t - 4)); c++) begin
+          slice_select[SLICE_BASE[t] + c] <= data_op.op && data_op.stage == 4'(t) && data_op.chunk == 5'(c);
+        end
+      end
+      chan_low_select <= data_op.op && data_op.stage == 4'd9 && !data_op.chunk[0];
+      chan_high_select <= data_op.op && data_op.stage == 4'd9 && data_op.chunk[0];
+      forward_select <= data_op.op && data_op.forward;
+      bank_read_select <= data_op.op && !data_op.forward && data_op.stage >= 4'd4 && data_op.stage <= 4'd8;
     end
   end
 
@@ -166,8 +196,8 @@ module aesc_sc_core
   logic [PES-1:0]    bank_u;
   logic [BANK_W-1:0] result;
 
-  assign bank_a = execute.forward ? write_data_a : read_data_a;
-  assign bank_b = execute.forward ? write_data_b : read_data_b;
+  assign bank_a = ({BANK_W{forward_select}} & write_data_a) | ({BANK_W{bank_read_select}} & read_data_a);
+  assign bank_b = ({BANK_W{forward_select}} & write_data_b) | ({BANK_W{bank_read_select}} & read_data_b);
 
   always_comb begin
     small_a = '0;
@@ -188,23 +218,18 @@ module aesc_sc_core
       small_b[15:0] = stage2_llr[31:16];
       small_u[1:0] = partial_sums[2:1];
     end
-    if (stage_select[0]) begin
-      small_a[7:0] = stage1_llr[7:0];
-      small_b[7:0] = stage1_llr[15:8];
-      small_u[0] = partial_sums[0];
-    end
   end
 
-  always_comb begin
-    bank_u = '0;
-    for (int i = 0; i < PES; i++) begin
-      if (stage_select[9]) bank_u[i] = partial_sums[511 + 16 * execute.chunk + i];
-      if (stage_select[8]) bank_u[i] = partial_sums[255 + 16 * execute.chunk[3:0] + i];
-      if (stage_select[7]) bank_u[i] = partial_sums[127 + 16 * execute.chunk[2:0] + i];
-      if (stage_select[6]) bank_u[i] = partial_sums[63 + 16 * execute.chunk[1:0] + i];
-      if (stage_select[5]) bank_u[i] = partial_sums[31 + 16 * execute.chunk[0] + i];
-      if (stage_select[4]) bank_u[i] = partial_sums[15 + i];
+  for (genvar i = 0; i < PES; i++) begin : g_slice
+    logic [62:0] candidates;
+
+    for (genvar t = 4; t < 10; t++) begin : g_stage
+      for (genvar c = 0; c < (1 << (t - 4)); c++) begin : g_chunk
+        assign candidates[SLICE_BASE[t] + c] = partial_sums[(1 << t) - 1 + 16 * c + i];
+      end
     end
+
+    assign bank_u[i] = |(candidates & slice_select);
   end
 
   // PROCESSING ELEMENTS
@@ -213,19 +238,14 @@ module aesc_sc_core
     logic signed [7:0] b;
     logic              u;
 
-    always_comb begin
-      if (stage_select[9]) begin
-        a = 8'(signed'(chan_hold[6*i +: 6]));
-        b = execute.chunk[0] ? 8'(signed'(chan_hold[BEAT_W/2 + 6*i +: 6])) : 8'(signed'(chan_rdata[6*i +: 6]));
-      end else if (stage_select[3:0] != 4'd0) begin
-        a = small_a[8*i +: 8];
-        b = small_b[8*i +: 8];
-      end else begin
-        a = bank_a[8*i +: 8];
-        b = bank_b[8*i +: 8];
-      end
-      u = small_u[i] | bank_u[i];
-    end
+    logic signed [7:0] chan_a;
+    logic signed [7:0] chan_b;
+
+    assign chan_a = 8'(signed'(chan_hold[6*i +: 6]));
+    assign chan_b = chan_high_select ? 8'(signed'(chan_hold[BEAT_W/2 + 6*i +: 6])) : 8'(signed'(chan_rdata[6*i +: 6]));
+    assign a = ({8{chan_low_select | chan_high_select}} & chan_a) | small_a[8*i +: 8] | bank_a[8*i +: 8];
+    assign b = ({8{chan_low_select | chan_high_select}} & chan_b) | small_b[8*i +: 8] | bank_b[8*i +: 8];
+    assign u = small_u[i] | bank_u[i];
 
     aesc_pe u_pe (
       .g_function  (execute.g_function),
@@ -272,15 +292,32 @@ module aesc_sc_core
   end
 
   // LEAF
-  logic decision;
+  // The leaf decision has its own sign logic on the stage-1 flops, so the loop of
+  // decision, partial sums and next g stays clear of the PE operand multiplexers.
+  logic signed [7:0] leaf_a;
+  logic signed [7:0] leaf_b;
+  logic signed [8:0] leaf_sum;
+  logic              leaf_negative;
+  logic              decision;
 
-  assign decision = !execute.frozen && result[7];
+  assign leaf_a = stage1_llr[7:0];
+  assign leaf_b = stage1_llr[15:8];
+  assign leaf_sum = partial_sums[0] ? (9'(leaf_b) - 9'(leaf_a)) : (9'(leaf_b) + 9'(leaf_a));
+
+  always_comb begin
+    if (execute.g_function) begin
+      leaf_negative = leaf_sum[8];
+    end else begin
+      leaf_negative = (leaf_a[7] ^ leaf_b[7]) && leaf_a != 8'sd0 && leaf_b != 8'sd0;
+    end
+  end
+
+  assign decision = !execute.frozen && leaf_negative;
 
   aesc_psum u_psum (
     .clk          (clk),
     .rst_n        (rst_n),
-    .leaf         (stage_select[0]),
-    .level        (execute.chunk[3:0]),
+    .level_select (level_select),
     .decision     (decision),
     .partial_sums (partial_sums),
     .xhat         (xhat),

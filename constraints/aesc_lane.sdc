@@ -1,0 +1,43 @@
+# CLOCK
+if {![info exists clock_period]} {
+  set clock_period 1000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The top's tree reaches the lane's clock pin about 280 ps after its own clock port.
+set_clock_latency -source 280 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file views are typical only, so they carry a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# MODE
+# Shift holds scan_en high and function holds it low. The flow reads this file without either, so that
+# the shift paths behind the clock gates are timed and repaired too.
+if {[info exists scan_enable]} {
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 8 $outputs
+
+# SPINE INTERFACE
+# Every input is captured by a boundary flop and every output leaves one. The row-tap registers
+# of the top stand within 30 um of the pins and are clocked at the lane's mean register arrival.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 250 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 250 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,293 @@
+# Holds a placed level and the flow's settings to the floorplan and scan targets. Exits 1 on any miss.
+
+set level $::env(LEVEL)
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures {}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+
+proc config_value {level name} {
+  set file [open flow/$level/config.mk]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
+    error "flow/$level/config.mk sets no $name"
+  }
+  return [string trim $value]
+}
+
+# A copy with one macro turned R90, which the macro checks below must refuse.
+if {[info exists ::env(BAD)] && $::env(BAD) eq "rotate_macro"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setOrient R90
+      puts "rotated [$inst getName] to R90 in this copy"
+      break
+    }
+  }
+}
+
+# TARGETS
+set targets {
+  aesc_lane {utilization {48 60} top_layer M6 supply_layer M6 chains 16 chain_limit 450 pin_edge west}
+  aesc_top {utilization {30 80} top_layer M7 supply_layer M9 chains 10 chain_limit 450 pin_edge south}
+}
+set target [dict get $targets $level]
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match FILLER* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+lassign [dict get $target utilization] low high
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% outside %s to %s%%" $utilization $low $high]
+}
+
+# MACROS
+# Legal orientations keep the M4 supply pins horizontal, under the M5 straps, and the pin edge
+# facing east or west.
+set hard_blockages {}
+set partial_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    lappend partial_blockages [$blockage getBBox]
+  } else {
+    lappend hard_blockages [$blockage getBBox]
+  }
+}
+proc covers {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+}
+set halo [expr {round(1.0 * $dbu)}]
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  if {$orient ni {R0 MX MY R180}} {
+    fail "macro $name is $orient, not R0, MX, MY or R180"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name leaves the core"
+  }
+  set pin_side [expr {$orient in {R0 MX} ? "west" : "east"}]
+  set to_east [um [expr {[$core xMax] - [$box xMax]}]]
+  set to_north [um [expr {[$core yMax] - [$box yMax]}]]
+  set to_south [um [expr {[$box yMin] - [$core yMin]}]]
+  if {$level eq "aesc_lane" && $to_east > 1.0 && $to_north > 1.0 && $to_south > 1.0} {
+    fail "macro $name stands inside the logic, off the east, north and south edges"
+  }
+  set x1 [expr {[$box xMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y1 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set y2 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  set x2 [expr {min($x2, [$core xMax])}]
+  set found 0
+  foreach blockage $hard_blockages {
+    if {[covers $blockage $x1 $y1 $x2 $y2]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    fail "macro $name has no 1 um keep-out"
+  }
+  set found 0
+  foreach blockage $partial_blockages {
+    set on_pin_side [expr {$pin_side eq "west" ? [$blockage xMax] <= $x1 + 1 : [$blockage xMin] >= $x2 - 1}]
+    if {$on_pin_side && [$blockage yMin] <= [$box yMin] && [$blockage yMax] >= [$box yMax]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    fail "macro $name has no room for hold buffers on its $pin_side pin edge"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [[$other getBBox] intersects $box]} {
+      fail "macro $name overlaps [$other getName]"
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+        [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+      fail "cell [$inst getName] lies in the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# PINS
+set die_x1 [$die xMin]
+set die_x2 [$die xMax]
+set die_y1 [$die yMin]
+set die_y2 [$die yMax]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  if {![llength $boxes]} {
+    fail "pin $name is not placed"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach box $boxes {
+      if {[[$box getTechLayer] getName] ne [dict get $target supply_layer]} {
+        fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+        break
+      }
+    }
+    continue
+  }
+  switch [dict get $target pin_edge] {
+    west {
+      if {[$box xMin] != $die_x1} {
+        fail "pin $name is not on the west edge"
+      }
+    }
+    south {
+      if {[$box yMin] != $die_y1} {
+        fail "pin $name is not on the south edge"
+      }
+    }
+  }
+  if {$level eq "aesc_lane" && $name eq "clk"} {
+    set offset [um [expr {abs(([$box yMin] + [$box yMax]) / 2 - ($die_y1 + $die_y2) / 2)}]]
+    if {$offset > 1.0} {
+      fail [format "clk is %.2f um off the middle of the west edge" $offset]
+    }
+  }
+}
+
+# ROUTING LAYERS
+set top_layer [dict get $target top_layer]
+if {[config_value $level MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "flow/$level/config.mk routes to [config_value $level MAX_ROUTING_LAYER], not $top_layer"
+}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer [dict get $target supply_layer]] getRoutingLevel]
+foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $limit} {
+        fail "net [$net getName] has wiring on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+
+# SUPPLY
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "grid of $net: $message"
+  }
+}
+
+# SCAN CHAINS
+# Each chain is walked from scan_in[k] through SI pins to scan_out[k].
+set chains [dict get $target chains]
+set chain_limit [dict get $target chain_limit]
+set stitched 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  if {$input eq "NULL"} {
+    fail "no port scan_in\[$chain\]"
+    continue
+  }
+  set net [$input getNet]
+  set length 0
+  set visited {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $iterm
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set flop [$next getInst]
+    if {[dict exists $visited [$flop getName]]} {
+      fail "chain $chain loops at [$flop getName]"
+      break
+    }
+    dict set visited [$flop getName] 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$output eq "NULL" || [$output getNet] ne $net} {
+    fail "chain $chain does not end at scan_out\[$chain\]"
+  }
+  if {$length == 0 || $length > $chain_limit} {
+    fail "chain $chain holds $length flops, limit $chain_limit"
+  }
+  incr stitched $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+puts "scan: $stitched of $scan_flops scan flops in $chains chains"
+if {$stitched != $scan_flops} {
+  fail "[expr {$scan_flops - $stitched}] scan flops are in no chain"
+}
+
+# VERDICT
+if {[llength $failures]} {
+  puts "FLOORPLAN CHECK FAIL: [llength $failures] misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,60 @@
+AESC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_ROOT ?= build
+FLOW_THREADS := 8
+
+# The platform overwrites DONT_USE_CELLS, so it goes on ORFS's command line. DFFHQx4 and DFFLQx4 have
+# no scan twin, so yosys must map flops to DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# RTL
+RTL_DIR ?= rtl
+RTL_PACKAGES = $(abspath $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
+RTL_MODULES = $(abspath $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))))
+export AESC_LANE_RTL ?= $(RTL_PACKAGES) $(RTL_MODULES)
+export AESC_TOP_RTL ?= $(RTL_PACKAGES) $(RTL_MODULES)
+export AESC_ROOT
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(AESC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD_ROOT)/$(1)) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
+results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
+openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: flow-ci floorplan-check floorplan-check-bad
+.PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
+
+# STAGES
+define level_rules
+synth-$(1):
+	$(call orfs,$(1)) synth
+	cp $(call results,$(1))/1_2_yosys.v $(BUILD_ROOT)/$(1)/synth.v
+	cp $(call results,$(1))/1_synth.odb $(BUILD_ROOT)/$(1)/synth.odb
+
+floorplan-$(1): synth-$(1)
+	$(call orfs,$(1)) floorplan
+	cp $(call results,$(1))/2_floorplan.odb $(BUILD_ROOT)/$(1)/floorplan.odb
+
+place-$(1): floorplan-$(1)
+	$(call orfs,$(1)) place
+	cp $(call results,$(1))/3_place.odb $(BUILD_ROOT)/$(1)/placed.odb
+	cp $(call results,$(1))/3_place.sdc $(BUILD_ROOT)/$(1)/placed.sdc
+	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=constraints/$(1).sdc \
+	  $(openroad) flow/common/report_place.tcl 2>&1 | tee $(BUILD_ROOT)/$(1)/report_place.log
+endef
+$(foreach level,aesc_lane aesc_top,$(eval $(call level_rules,$(level))))
+
+# CI
+EARLY_aesc_lane = $(BUILD_ROOT)/aesc_lane/placed.odb
+EARLY_aesc_top = $(BUILD_ROOT)/aesc_top/synth.v
+
+flow-ci: place-aesc_lane floorplan-check
+
+floorplan-check:
+	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb $(openroad) flow/check_floorplan.tcl
+
+# A copy of the placed lane with one macro turned R90 must fail the check.
+floorplan-check-bad:
+	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb BAD=rotate_macro $(openroad) flow/check_floorplan.tcl; \
+	  status=$$?; if [ $$status -eq 0 ]; then echo "floorplan check passed a rotated macro"; exit 1; fi; \
+	  echo "floorplan check failed on the rotated macro, as it must"

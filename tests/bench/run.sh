@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Usage: tests/bench/run.sh [NAME ...]   (NAME = test name, e.g. workload; default every run of designs/aesc_top.json)
+set -u
+cd "$(dirname "$0")/../.."
+build=build/tb/obj
+mkdir -p "$build"
+
+# FILE LIST
+if [ -f designs/aesc_top.json ]; then
+  mapfile -t files < <(python3 -c 'import json; d = json.load(open("designs/aesc_top.json")); print("\n".join(d["files"]))')
+  mapfile -t runs < <(python3 -c 'import json; d = json.load(open("designs/aesc_top.json")); print("\n".join(d["bench"]["plusargs"]))')
+else
+  files=($(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg.sv$'))
+  runs=("+test=workload")
+fi
+files+=(tb/models/*.v)
+if [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=${name/,/ +}")
+  done
+fi
+
+# BUILD
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY --timescale 1ns/1ps \
+    --top-module aesc_tb -Mdir "$build" -o sim -j 8 "${files[@]}" tb/aesc_tb.sv > "$build/build.log" 2>&1; then
+  grep -m 20 '%Error' "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+# RUNS
+status=0
+total=0
+printf '%-28s %-6s %8s  %s\n' run result seconds "first failure or figure"
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  log="$build/${name//[=,]/_}.log"
+  start=$(date +%s.%N)
+  timeout 300 "$build/sim" $plusargs +period_ns=1.0 > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=pass
+    note=$(grep -m 1 '^FIGURE' "$log")
+  else
+    result=FAIL
+    status=1
+    note=$(grep -m 1 'BENCH FAIL' "$log")
+  fi
+  printf '%-28s %-6s %8.2f  %s\n' "$name" "$result" "$seconds" "${note:0:110}"
+done
+printf 'total %.1f s\n' "$total"
+exit $status
