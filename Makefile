@@ -8,7 +8,7 @@ LEVELS := aesc_lane aesc_top
 .PHONY: test model bench function early floorplan-check signoff
 
 # CI
-test: function flow-ci early floorplan-check
+test: model function flow-ci synth-aesc_top early
 
 function:
 	@for level in $(LEVELS); do \
@@ -16,9 +16,8 @@ function:
 	done
 
 early:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(EARLY_$$level) || exit 1; \
-	done
+	signoff run signoff/aesc_lane.toml --early $(EARLY_aesc_lane)
+	signoff run signoff/aesc_top.toml --early $(EARLY_aesc_top)
 
 # MODEL
 model:

@@ -72,14 +72,14 @@ if {$utilization < $low || $utilization > $high} {
 # Legal orientations keep the M4 supply pins horizontal, under the M5 straps, and the pin edge
 # facing east or west.
 set hard_blockages {}
-set partial_blockages {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    lappend partial_blockages [$blockage getBBox]
-  } else {
+  if {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] == 100} {
     lappend hard_blockages [$blockage getBBox]
   }
 }
+set hold_room_width [config_value $level HOLD_ROOM_WIDTH]
+set hold_room_density [config_value $level HOLD_ROOM_DENSITY]
+set hold_rooms {}
 proc covers {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
 }
@@ -118,15 +118,11 @@ foreach inst $macros {
   if {!$found} {
     fail "macro $name has no 1 um keep-out"
   }
-  set found 0
-  foreach blockage $partial_blockages {
-    set on_pin_side [expr {$pin_side eq "west" ? [$blockage xMax] <= $x1 + 1 : [$blockage xMin] >= $x2 - 1}]
-    if {$on_pin_side && [$blockage yMin] <= [$box yMin] && [$blockage yMax] >= [$box yMax]} {
-      set found 1
-    }
-  }
-  if {!$found} {
-    fail "macro $name has no room for hold buffers on its $pin_side pin edge"
+  set strip [expr {round($hold_room_width * $dbu)}]
+  if {$pin_side eq "west"} {
+    dict set hold_rooms $name [list [expr {$x1 - $strip}] [$box yMin] $x1 [$box yMax]]
+  } else {
+    dict set hold_rooms $name [list $x2 [$box yMin] [expr {$x2 + $strip}] [$box yMax]]
   }
   foreach other $macros {
     if {$other ne $inst && [[$other getBBox] intersects $box]} {
@@ -145,6 +141,27 @@ foreach inst [$block getInsts] {
         [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
       fail "cell [$inst getName] lies in the keep-out of [$macro getName]"
     }
+  }
+}
+
+# The strip along each pin edge must still have room for the hold buffers.
+dict for {name room} $hold_rooms {
+  lassign $room x1 y1 x2 y2
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set dx [expr {min([$cell xMax], $x2) - max([$cell xMin], $x1)}]
+    set dy [expr {min([$cell yMax], $y2) - max([$cell yMin], $y1)}]
+    if {$dx > 0 && $dy > 0} {
+      set used [expr {$used + double($dx) * $dy}]
+    }
+  }
+  set density [expr {100.0 * $used / (double($x2 - $x1) * ($y2 - $y1))}]
+  if {$density > $hold_room_density + 10} {
+    fail [format "strip on the pin edge of %s is %.0f%% full, planned %s%%" $name $density $hold_room_density]
   }
 }
 

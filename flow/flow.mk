@@ -25,24 +25,34 @@ openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
 
 # STAGES
+# Each stage starts again from its input whenever that input or one of its own scripts changed.
 define level_rules
-synth-$(1):
-	$(call orfs,$(1)) synth
+synth-$(1): $(BUILD_ROOT)/$(1)/synth.odb
+floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan.odb
+place-$(1): $(BUILD_ROOT)/$(1)/placed.odb
+
+$(BUILD_ROOT)/$(1)/synth.odb: $(AESC_$(2)_RTL) constraints/$(1).sdc flow/$(1)/config.mk
+	$(call orfs,$(1)) clean_synth synth
 	cp $(call results,$(1))/1_2_yosys.v $(BUILD_ROOT)/$(1)/synth.v
-	cp $(call results,$(1))/1_synth.odb $(BUILD_ROOT)/$(1)/synth.odb
+	cp $(call results,$(1))/1_synth.odb $$@
 
-floorplan-$(1): synth-$(1)
-	$(call orfs,$(1)) floorplan
-	cp $(call results,$(1))/2_floorplan.odb $(BUILD_ROOT)/$(1)/floorplan.odb
+$(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
+  flow/common/floorplan_util.tcl flow/$(1)/config.mk
+	$(call orfs,$(1)) clean_floorplan floorplan
+	cp $(call results,$(1))/2_floorplan.odb $$@
 
-place-$(1): floorplan-$(1)
-	$(call orfs,$(1)) place
-	cp $(call results,$(1))/3_place.odb $(BUILD_ROOT)/$(1)/placed.odb
+$(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/report_place.tcl flow/$(1)/config.mk
+	$(call orfs,$(1)) clean_place place
 	cp $(call results,$(1))/3_place.sdc $(BUILD_ROOT)/$(1)/placed.sdc
 	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=constraints/$(1).sdc \
-	  $(openroad) flow/common/report_place.tcl 2>&1 | tee $(BUILD_ROOT)/$(1)/report_place.log
+	  $(openroad) flow/common/report_place.tcl > $(abspath $(BUILD_ROOT)/$(1)/report_place.log) 2>&1 || \
+	  { tail -40 $(abspath $(BUILD_ROOT)/$(1)/report_place.log); exit 1; }
+	grep -E "^(setup_|cells|flops|cell_area|macros|utilization|slvt|FLOW CHECK)" $(BUILD_ROOT)/$(1)/report_place.log
+	cp $(call results,$(1))/3_place.odb $$@
 endef
-$(foreach level,aesc_lane aesc_top,$(eval $(call level_rules,$(level))))
+$(eval $(call level_rules,aesc_lane,LANE))
+$(eval $(call level_rules,aesc_top,TOP))
 
 # CI
 EARLY_aesc_lane = $(BUILD_ROOT)/aesc_lane/placed.odb

@@ -133,16 +133,21 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     total = 0
-    for k, seed, points in CASES:
+    for k, seed, points in CASES + [(100, 3100, (-8.0,))]:
         rng = np.random.default_rng(seed)
         mask = polar.info_mask(k)
         maps = polar.lane_maps(mask, rng)
+        name = f"k{k:04d}"
+        if seed == 3100:
+            # every lane, lane 0 too, writes beat 31 into channel word 0
+            maps = [(polar.IDENTITY, 31, ap, bp) for _, _, ap, bp in maps]
+            name = "justintime"
         frames = special_frames(rng, mask, k)
         chosen, taken = pool_frames(rng, mask, k, maps, points)
         frames += chosen
         order = rng.permutation(len(frames))
         frames = [frames[i] for i in order]
-        path = out / f"k{k:04d}.hex"
+        path = out / f"{name}.hex"
         summary = write_case(path, k, mask, maps, frames)
         total += len(frames)
         passing = sum(all_pass for all_pass, _, _ in summary)

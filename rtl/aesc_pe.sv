@@ -1,40 +1,45 @@
-// Min-sum processing element: f or g on one LLR pair, saturated to +-127.
+// Min-sum processing element on sign-magnitude LLRs: f or g on one pair, saturated to +-127.
 module aesc_pe (
-  input  logic              g_function,
-  input  logic              partial_sum,
-  input  logic signed [7:0] a,
-  input  logic signed [7:0] b,
-  output logic signed [7:0] result
+  input  logic       g_function,
+  input  logic       partial_sum,
+  input  logic [7:0] a,            // sign in bit 7, magnitude in bits 6:0
+  input  logic [7:0] b,
+  output logic [7:0] result
 );
 
-  // F
-  // Inputs never reach -128, so the magnitudes fit seven bits.
+  // Sign-magnitude keeps f to one comparison and g to one add or subtract.
+  logic       sign_a;
+  logic       sign_b;
   logic [6:0] magnitude_a;
   logic [6:0] magnitude_b;
-  logic [6:0] magnitude_min;
-  logic [7:0] f_result;
 
-  assign magnitude_a = a[7] ? 7'(-a) : 7'(a);
-  assign magnitude_b = b[7] ? 7'(-b) : 7'(b);
-  assign magnitude_min = (magnitude_a < magnitude_b) ? magnitude_a : magnitude_b;
-  assign f_result = (a[7] ^ b[7]) ? -{1'b0, magnitude_min} : {1'b0, magnitude_min};
+  assign sign_a = a[7] ^ (g_function & partial_sum);
+  assign sign_b = b[7];
+  assign magnitude_a = a[6:0];
+  assign magnitude_b = b[6:0];
 
-  // G
-  logic signed [8:0] sum;
-  logic [7:0]        g_result;
+  // MAGNITUDES
+  logic [7:0] magnitude_sum;
+  logic [7:0] a_minus_b;
+  logic [7:0] b_minus_a;
+  logic       a_larger;
 
-  assign sum = partial_sum ? (9'(b) - 9'(a)) : (9'(b) + 9'(a));
+  assign magnitude_sum = {1'b0, magnitude_a} + {1'b0, magnitude_b};
+  assign a_minus_b = {1'b0, magnitude_a} - {1'b0, magnitude_b};
+  assign b_minus_a = {1'b0, magnitude_b} - {1'b0, magnitude_a};
+  assign a_larger = b_minus_a[7];
 
+  // F AND G
   always_comb begin
-    if (sum > 9'sd127) begin
-      g_result = 8'sd127;
-    end else if (sum < -9'sd127) begin
-      g_result = -8'sd127;
+    if (!g_function) begin
+      result = {a[7] ^ sign_b, a_larger ? magnitude_b : magnitude_a};
+    end else if (sign_a == sign_b) begin
+      result = {sign_b, magnitude_sum[7] ? 7'd127 : magnitude_sum[6:0]};
+    end else if (a_larger) begin
+      result = {sign_a, a_minus_b[6:0]};
     end else begin
-      g_result = sum[7:0];
+      result = {sign_b, b_minus_a[6:0]};
     end
   end
-
-  assign result = g_function ? g_result : f_result;
 
 endmodule

@@ -20,7 +20,7 @@ module aesc_sc_core
   // multiplexers in front of the PEs are a single AND-OR level. Slice c of stage t
   // (16 partial sums from bit 16c) has select slice_base(t) + c.
   function automatic int slice_base(input int stage);
-    slice_base = 64 - (1 << (11 - stage + 4 - 4)) + (stage == 4 ? 0 : 0);
+    slice_base = 64 - (1 << (stage - 3));
   endfunction
 
   // ISSUE
@@ -98,7 +98,7 @@ module aesc_sc_core
       bank_b_select <= bank_b_chunk(data_op.stage, data_op.chunk);
       for (int t = 4; t < 10; t++) begin
         for (int c = 0; c < (1 << (t - 4)); c++) begin
-          slice_select[SLICE_BASE[t] + c] <= data_op.op && data_op.stage == 4'(t) && data_op.chunk == 5'(c);
+          slice_select[slice_base(t) + c] <= data_op.op && data_op.stage == 4'(t) && data_op.chunk == 5'(c);
         end
       end
       chan_low_select <= data_op.op && data_op.stage == 4'd9 && !data_op.chunk[0];
@@ -170,7 +170,7 @@ module aesc_sc_core
   // and the two high halves are then kept for the odd chunk.
   always_ff @(posedge clk) begin
     if (chan_read_done) begin
-      if (stage_select[9] && !execute.chunk[0]) begin
+      if (chan_low_select) begin
         chan_hold <= {chan_rdata[BEAT_W-1:BEAT_W/2], chan_hold[BEAT_W-1:BEAT_W/2]};
       end else begin
         chan_hold <= chan_rdata;
@@ -225,7 +225,7 @@ module aesc_sc_core
 
     for (genvar t = 4; t < 10; t++) begin : g_stage
       for (genvar c = 0; c < (1 << (t - 4)); c++) begin : g_chunk
-        assign candidates[SLICE_BASE[t] + c] = partial_sums[(1 << t) - 1 + 16 * c + i];
+        assign candidates[slice_base(t) + c] = partial_sums[(1 << t) - 1 + 16 * c + i];
       end
     end
 
@@ -233,16 +233,26 @@ module aesc_sc_core
   end
 
   // PROCESSING ELEMENTS
+  // Channel LLRs are two's complement; every internal LLR is sign-magnitude
+  // (sign in bit 7), so -0 can occur and is treated as 0.
+  function automatic logic [7:0] sign_magnitude(input logic [5:0] llr);
+    logic [6:0] wide;
+    wide = {{1{llr[5]}}, llr};
+    sign_magnitude = {llr[5], llr[5] ? 7'(-wide) : wide};
+  endfunction
+
   for (genvar i = 0; i < PES; i++) begin : g_pe
-    logic signed [7:0] a;
-    logic signed [7:0] b;
-    logic              u;
+    logic [7:0] a;
+    logic [7:0] b;
+    logic       u;
 
-    logic signed [7:0] chan_a;
-    logic signed [7:0] chan_b;
+    logic [7:0] chan_a;
+    logic [7:0] chan_b;
+    logic [5:0] chan_b_llr;
 
-    assign chan_a = 8'(signed'(chan_hold[6*i +: 6]));
-    assign chan_b = chan_high_select ? 8'(signed'(chan_hold[BEAT_W/2 + 6*i +: 6])) : 8'(signed'(chan_rdata[6*i +: 6]));
+    assign chan_b_llr = chan_high_select ? chan_hold[BEAT_W/2 + 6*i +: 6] : chan_rdata[6*i +: 6];
+    assign chan_a = sign_magnitude(chan_hold[6*i +: 6]);
+    assign chan_b = sign_magnitude(chan_b_llr);
     assign a = ({8{chan_low_select | chan_high_select}} & chan_a) | small_a[8*i +: 8] | bank_a[8*i +: 8];
     assign b = ({8{chan_low_select | chan_high_select}} & chan_b) | small_b[8*i +: 8] | bank_b[8*i +: 8];
     assign u = small_u[i] | bank_u[i];
@@ -294,21 +304,28 @@ module aesc_sc_core
   // LEAF
   // The leaf decision has its own sign logic on the stage-1 flops, so the loop of
   // decision, partial sums and next g stays clear of the PE operand multiplexers.
-  logic signed [7:0] leaf_a;
-  logic signed [7:0] leaf_b;
-  logic signed [8:0] leaf_sum;
-  logic              leaf_negative;
-  logic              decision;
+  // An LLR of magnitude 0 decides 0 whatever its sign.
+  logic       leaf_sign_a;
+  logic       leaf_sign_b;
+  logic [6:0] leaf_magnitude_a;
+  logic [6:0] leaf_magnitude_b;
+  logic       leaf_negative;
+  logic       decision;
 
-  assign leaf_a = stage1_llr[7:0];
-  assign leaf_b = stage1_llr[15:8];
-  assign leaf_sum = partial_sums[0] ? (9'(leaf_b) - 9'(leaf_a)) : (9'(leaf_b) + 9'(leaf_a));
+  assign leaf_sign_a = stage1_llr[7] ^ (execute.g_function & partial_sums[0]);
+  assign leaf_sign_b = stage1_llr[15];
+  assign leaf_magnitude_a = stage1_llr[6:0];
+  assign leaf_magnitude_b = stage1_llr[14:8];
 
   always_comb begin
-    if (execute.g_function) begin
-      leaf_negative = leaf_sum[8];
+    if (!execute.g_function) begin
+      leaf_negative = (leaf_sign_a ^ leaf_sign_b) && leaf_magnitude_a != 7'd0 && leaf_magnitude_b != 7'd0;
+    end else if (leaf_sign_a == leaf_sign_b) begin
+      leaf_negative = leaf_sign_b && (leaf_magnitude_a != 7'd0 || leaf_magnitude_b != 7'd0);
+    end else if (leaf_magnitude_a > leaf_magnitude_b) begin
+      leaf_negative = leaf_sign_a;
     end else begin
-      leaf_negative = (leaf_a[7] ^ leaf_b[7]) && leaf_a != 8'sd0 && leaf_b != 8'sd0;
+      leaf_negative = leaf_sign_b && leaf_magnitude_b != leaf_magnitude_a;
     end
   end
 

@@ -761,7 +761,7 @@ module aesc_tb;
   // Frame k's last beat is held until its decode could start: T(k) = max(A(k), T(k-1) + P), where A is the
   // acceptance of the last beat and P the sustained period measured on a back-to-back pair.
   task automatic run_justintime();
-    int offsets [8] = '{-3, -2, -1, 0, 1, 2, 3, 6};
+    int offsets [12] = '{-48, -40, -36, -34, -33, -32, -31, -30, -28, -16, 0, 6};
     longint period;
     longint start;
     longint target;
@@ -781,7 +781,7 @@ module aesc_tb;
     wait_queue(0, 4000, "lone frame");
     repeat (2) @(posedge clk);
     start = last_accept;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 12; i++) begin
       f = (3 + i) % case_frames;
       target = start + period + longint'(offsets[i]);
       for (int b = 0; b < 31; b++) begin
@@ -803,6 +803,7 @@ module aesc_tb;
 
   // RUN: FRAMING
   task automatic run_framing();
+    int left;
     configure();
     set_enable();
 
@@ -854,10 +855,12 @@ module aesc_tb;
     send_frame(10);
     wait_queue(16, 2000, "first half of frame 10");
     #(0.3);
+    left = beat_q.size();
     pulse_core_reset(1'b0);
+    $display("core reset after %0d beats of frame 10", 32 - left);
     repeat (30) @(posedge reg_clk);
     check_defaults("register after rst_n");
-    if (beat_q.size() != 16) begin
+    if (beat_q.size() != left) begin
       fail("beats accepted after rst_n while EN is 0");
     end
     configure();

@@ -40,7 +40,10 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AESC_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(AESC_ROOT)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(AESC_ROOT)/flow/common/hold_room.tcl
+export POST_GLOBAL_PLACE_TCL = $(AESC_ROOT)/flow/common/post_global_place.tcl
+export HOLD_ROOM_WIDTH = 4.0
+export HOLD_ROOM_DENSITY = 40
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

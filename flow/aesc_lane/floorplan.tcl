@@ -68,5 +68,5 @@ foreach inst $banks {
 
 # KEEP-OUTS
 foreach inst [concat $channel $banks] {
-  add_macro_keepouts $inst 1.0 west 4.0 40
+  add_macro_keepout $inst 1.0
 }

@@ -27,49 +27,43 @@ proc place_fixed_macro {inst x y orient} {
 }
 
 # KEEP-OUTS
-# A hard blockage keeps cells off the macro's sides, and a partial one on its pin side leaves room
-# for the hold buffers that its inputs need after the clock tree.
-proc add_macro_keepouts {inst halo pin_side pin_strip pin_density} {
+proc add_macro_keepout {inst halo} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set box [$inst getBBox]
   set halo_dbu [expr {round($halo * $dbu)}]
-  set strip_dbu [expr {round($pin_strip * $dbu)}]
-  set x1 [expr {[$box xMin] - $halo_dbu}]
-  set y1 [expr {[$box yMin] - $halo_dbu}]
-  set x2 [expr {[$box xMax] + $halo_dbu}]
-  set y2 [expr {[$box yMax] + $halo_dbu}]
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-  if {$pin_side eq "west"} {
-    set strip [odb::dbBlockage_create $block [expr {$x1 - $strip_dbu}] $y1 $x1 $y2]
-  } else {
-    set strip [odb::dbBlockage_create $block $x2 $y1 [expr {$x2 + $strip_dbu}] $y2]
-  }
-  $strip setMaxDensity $pin_density
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
 
 # PINS
-# Spreads pins over a stretch of an edge, one every few tracks of the layer, in the order given.
+# Spreads pins over a stretch of an edge (um along it), on the layer's tracks, in the order given.
 proc place_pins_on_edge {names edge layer low high} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set pitch [dict get {M4 0.048 M6 0.064} $layer]
-  set offset [dict get {M4 0.012 M6 0.016} $layer]
+  set pitch [dict get {M4 0.048 M5 0.048 M6 0.064 M7 0.064} $layer]
+  set offset [dict get {M4 0.012 M5 0.012 M6 0.016 M7 0.016} $layer]
   set count [llength $names]
   if {$count == 0} {
     return
   }
   set step [expr {($high - $low) / double($count)}]
   if {$step < 2 * $pitch} {
-    error "place_pins_on_edge: [llength $names] pins do not fit between $low and $high um on $layer"
+    error "place_pins_on_edge: $count pins do not fit between $low and $high um on $layer"
   }
-  set x [expr {$edge eq "west" ? [$die xMin] / double($dbu) : [$die xMax] / double($dbu)}]
   set index 0
   foreach name $names {
-    set y [expr {$low + ($index + 0.5) * $step}]
-    set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.192 0.024} -force_to_die_boundary
+    set along [expr {$low + ($index + 0.5) * $step}]
+    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      west {set location [list [expr {[$die xMin] / double($dbu)}] $along]}
+      east {set location [list [expr {[$die xMax] / double($dbu)}] $along]}
+      south {set location [list $along [expr {[$die yMin] / double($dbu)}]]}
+      north {set location [list $along [expr {[$die yMax] / double($dbu)}]]}
+    }
+    set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }

@@ -7,7 +7,8 @@ out=${TOP_BUILD:-build/top/unit}
 mkdir -p "$out"
 
 # BUILD
-sources=$(ls rtl/*_pkg.sv | sort -r; ls rtl/*.sv | grep -v _pkg.sv)
+rtl=${TOP_RTL:-rtl}
+sources=$(ls $rtl/*_pkg.sv | sort -r; ls $rtl/*.sv | grep -v _pkg.sv)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
   --top-module top_tb -Mdir "$out/obj" \
   $sources tb/models/*.v tests/unit/top_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }

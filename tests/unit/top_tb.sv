@@ -70,6 +70,7 @@ module top_tb;
   task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
     logic [31:0] value;
     reg_access(1'b0, addr, '0, value);
+    $display("%0t read 0x%04x = 0x%08x (%s)", $time, addr, value, what);
     if (value !== expected) fail($sformatf("%s: read 0x%08x at 0x%04x, expected 0x%08x", what, value, addr, expected));
   endtask
 
@@ -79,8 +80,13 @@ module top_tb;
       llr_valid = 1'b1;
       llr_last = (b == beats - 1);
       for (int w = 0; w < BEAT_W / 32; w++) llr_data[32*w +: 32] = $urandom;
-      do @(posedge clk); while (!llr_ready);
+      do @(posedge clk); while (!llr_ready && rst_n);
       #0.1;
+      if (!rst_n) begin
+        llr_valid = 1'b0;
+        llr_last = 1'b0;
+        return;
+      end
       llr_valid = 1'b0;
       llr_last = 1'b0;
       repeat (gap) @(posedge clk);
@@ -136,7 +142,7 @@ module top_tb;
 
   // WATCHDOG
   initial begin
-    #2ms;
+    #40us;
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -254,19 +260,19 @@ module top_tb;
     reg_expect(16'h0108, 32'h1, "core kept its registers over reg reset");
 
     // CORE RESET IN MID-FRAME WITH A WRITE PENDING
+    // The write starts before the register side can see the reset, so it is still pending when the core
+    // leaves reset and must be discarded.
     reg_write(16'h0000, 32'd1);
     fork
-      send_frame(16, 0);
+      send_frame(32, 0);
       begin
-        @(posedge reg_clk);
+        repeat (16) @(posedge clk);
         #0.2;
+        rst_n = 1'b0;
         reg_req = 1'b1;
         reg_we = 1'b1;
         reg_addr = 16'h010C;
         reg_wdata = 32'h1234;
-        @(posedge reg_clk);
-        #0.2;
-        rst_n = 1'b0;
         repeat (3) @(posedge clk);
         #0.2;
         rst_n = 1'b1;

@@ -1,0 +1,10 @@
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC is read again so that at_mean_arrival names a register near the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(AESC_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
