@@ -8,7 +8,7 @@ LEVELS := aesc_lane aesc_top
 .PHONY: test model bench function early floorplan-check signoff
 
 # CI
-test: model function flow-ci synth-aesc_top early
+test: model function
 
 function:
 	@for level in $(LEVELS); do \

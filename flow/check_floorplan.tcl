@@ -125,7 +125,9 @@ foreach inst $macros {
     dict set hold_rooms $name [list $x2 [$box yMin] [expr {$x2 + $strip}] [$box yMax]]
   }
   foreach other $macros {
-    if {$other ne $inst && [[$other getBBox] intersects $box]} {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
       fail "macro $name overlaps [$other getName]"
     }
   }

@@ -10,14 +10,14 @@ proc macro_instances {master_pattern} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Places a macro with its lower-left corner at x y (um), snapped to the site and row grid, and fixes it.
+# Places a macro with its lower-left corner at x y (um), snapped down to the site and row grid, and fixes it.
 proc place_fixed_macro {inst x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site_width [expr {round(0.054 * $dbu)}]
   set row_height [expr {round(0.270 * $dbu)}]
-  set x_dbu [expr {round($x * $dbu / $site_width) * $site_width}]
-  set y_dbu [expr {round($y * $dbu / $row_height) * $row_height}]
+  set x_dbu [expr {int(floor(round($x * $dbu) / double($site_width))) * $site_width}]
+  set y_dbu [expr {int(floor(round($y * $dbu) / double($row_height))) * $row_height}]
   $inst setOrient $orient
   $inst setLocation $x_dbu $y_dbu
   $inst setPlacementStatus FIRM

@@ -76,7 +76,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} $name]} {
     incr flops
   }
-  set unit [lindex [split [$inst getName] "./"] 0]
+  set path [split [$inst getName] "/"]
+  set unit [expr {[llength $path] > 1 ? [regsub -all {\\?\[[0-9]+\\?\]} [lindex $path 0] {[*]}] : "(lane or top level)"}]
   dict incr units $unit
 }
 set core [$block getCoreArea]
@@ -105,11 +106,12 @@ if {[llength $unmatched]} {
   }
   lappend failures "[llength $unmatched] constraints match nothing"
 }
-set unconstrained [sta::endpoint_violation_count max]
-check_setup -verbose -unconstrained_endpoints -unclocked -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
-set floating [llength [sta::unconstrained_endpoints]]
-if {$floating} {
-  lappend failures "$floating unconstrained endpoints"
+with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops -generated_clocks
+}
+puts $setup_report
+if {[string trim $setup_report] ne ""} {
+  lappend failures "check_setup reports unconstrained or unclocked items"
 }
 if {[llength $failures]} {
   puts "FLOW CHECK FAIL: [join $failures {, }]"
