@@ -59,9 +59,16 @@ processing elements (``PES``)               16         128            accepted r
 ``fakeregfile_32x46`` (6.08 x 16.8 um)      6          48             LLR banks A and B, 128 of 138 bits used
 macro area                                  1,315 um2  10,521 um2
 cells, planned                              26,000     222,000        8 lanes and 14,000 at the top
+cells, first placement                      40,640                    core 19,298, candidate 11,654,
+                                                                      permute 7,325
 SC compute cycles a frame                   2,304                     2N + (N/P) log2(N/4P)
 frame period, sustained                     2,380                     model; the bench goal is 2,400
 ==========================================  =========  =============  ==========================================
+
+The lane's first placement came to 40,640 cells, 56% over the plan. The SC core holds 1,023 partial sums,
+the 248 small-stage flops and a 1,024-bit codeword register with their networks, and the candidate stage keeps
+a 32-word result buffer in flops with per-word write enables. The planned size is corrected to the measured
+figure at RTL freeze, once the result buffer's clock gating is settled, and the design is neither padded nor cut.
 
 PES = 16 is the only value that gives 72 macros, because the bank width is 8 P bits. At P = 8 a frame takes
 2,048 + 128 x 5 = 2,688 cycles, and at P = 32 it takes 2,048 + 32 x 3 = 2,144, so the frame time moves by

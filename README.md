@@ -11,15 +11,16 @@ The design is not signed off. See "Status" below.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| sustained frame period (bench `frame_cycles`) | 2,400 cycles | not measured yet | | |
-| frame period, schedule model | 2,380 cycles | not measured yet | | |
-| cells, lane | 26,000 planned | not synthesized yet | | |
+| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff bench, run test=workload | 6a404d4 |
+| frame period, schedule model | 2,380 cycles | 2,309 (0 bank bubbles, R2 gap 4 edges) | `make model` | 6a404d4 |
+| cells, lane | 26,000 planned | 40,640 after placement (core 19,298, candidate 11,654, permute 7,325) | lane placement, flow scripts at de55c8d | de55c8d |
 | cells, top | 14,000 planned | not synthesized yet | | |
-| placed WNS at SS, lane / top | -50 ps or better | not placed yet | | |
+| placed WNS at SS, lane / top | -50 ps or better | lane +141 ps, TNS 0 (ideal clocks, no scan stitch) / top not placed | lane placement | de55c8d |
+| lane utilization | 54% | 70.8% on the first outline (9,564 um2 core): outline too small | lane placement | de55c8d |
 | insertion delay, port to any sink | 600 ps | no clock tree yet | | |
 | skew, both levels | 100 ps | no clock tree yet | | |
 | hold buffers | under 10% of cell area | no clock tree yet | | |
-| SLVT cells | at most 32% | not synthesized yet | | |
+| SLVT cells | at most 32% | 22.1% of lane cells | lane placement | de55c8d |
 | static IR drop, lane / top | 0.5% / 2.5% | no grid analysis yet | | |
 
 ## Layout
@@ -46,6 +47,17 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 ## Status
 
-Closed: nothing yet.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the bit-exact model with
+its cases and schedule count, the full RTL of both levels at full size (PES = 16, 9 macros a lane, 8 lanes), and
+a top-level bench whose runs pass but two. The figures above come from commit 6a404d4 (bench and model) and
+de55c8d (lane placement with the flow scripts of that commit, run from a clean clone).
 
-Open: every sign-off check. Items not yet met are listed in `tb/pending` and `signoff/pending`.
+Open:
+- Bench runs `regreset` and `decstall` fail and are listed in `tb/pending`.
+- The lane is 56% over its planned 26,000 cells and its first outline is too small (70.8% utilization
+  against 54%). The floorplan check fails on that and on an error of its own, so CI does not run the flow yet.
+- The top is not synthesized or placed in CI. Scan is not stitched, and no clock tree, routing, GDS or
+  sign-off run exists for either level.
+- Coverage, mutants, gate-level simulation and every layout and timing check of `signoff` have not run.
+- The test automorphisms are lower-triangular block-diagonal maps, which SC decoding cannot tell apart, so the
+  lanes differ only through clipping and saturation. The decoder applies whatever maps the host configures.
