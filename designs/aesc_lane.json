@@ -63,7 +63,8 @@
       "+test=krange",
       "+test=decstall",
       "+test=cfgread",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

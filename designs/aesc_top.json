@@ -74,7 +74,8 @@
       "+test=krange",
       "+test=decstall",
       "+test=cfgread",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

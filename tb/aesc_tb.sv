@@ -759,7 +759,7 @@ module aesc_tb;
 
   // RUN: JUST IN TIME
   // Frame k's last beat is held until its decode could start: T(k) = max(A(k), T(k-1) + P), where A is the
-  // acceptance of the last beat and P the sustained period measured on a back-to-back pair.
+  // acceptance of the last beat and P the steady period of back-to-back frames.
   task automatic run_justintime();
     int offsets [12] = '{-48, -40, -36, -34, -33, -32, -31, -30, -28, -16, 0, 6};
     longint period;
@@ -769,20 +769,21 @@ module aesc_tb;
     configure();
     set_enable();
 
-    // period of a back-to-back pair
+    // steady period of three back-to-back frames
     send_frame(0);
     send_frame(1);
-    wait_results(10000, "back-to-back pair");
+    send_frame(2);
+    wait_results(14000, "back-to-back frames");
     period = out_start[out_start.size() - 1] - out_start[out_start.size() - 2];
-    $display("pair period %0d cycles", period);
+    $display("steady period %0d cycles", period);
 
     // lone frame, then a chain of frames each just in time
-    send_frame(2);
+    send_frame(3);
     wait_queue(0, 4000, "lone frame");
     repeat (2) @(posedge clk);
     start = last_accept;
     for (int i = 0; i < 12; i++) begin
-      f = (3 + i) % case_frames;
+      f = (4 + i) % case_frames;
       target = start + period + longint'(offsets[i]);
       for (int b = 0; b < 31; b++) begin
         push_beat(f, b, 1'b0, 0);

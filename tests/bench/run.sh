@@ -22,7 +22,12 @@ if [ $# -gt 0 ]; then
 fi
 
 # BUILD
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY --timescale 1ns/1ps \
+# A full build takes about 15 minutes, so it is skipped while the binary is newer than every source.
+stale=1
+if [ -x "$build/sim" ] && [ -z "$(find "${files[@]}" tb/aesc_tb.sv designs/aesc_top.json -newer "$build/sim")" ]; then
+  stale=0
+fi
+if [ $stale = 1 ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY --timescale 1ns/1ps \
     --top-module aesc_tb -Mdir "$build" -o sim -j 8 "${files[@]}" tb/aesc_tb.sv > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
