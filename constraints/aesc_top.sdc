@@ -64,6 +64,10 @@ set_output_delay {*}$register_side -min 0 $register_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# reg_rst_n also resets the core side's copy of the handshake through its own two-flop synchronizer. Its
+# assertion there is asynchronous: the port's 2 ns outside plus one core period inside bound it.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
+
 # REGISTER PORT CROSSINGS
 # Requests and acknowledges cross through two-flop synchronizers, and the bundled address, data and read
 # data are held stable from the start of a transfer until the other side has seen its synchronized

@@ -32,7 +32,9 @@ proc config_value {level name} {
 if {[info exists ::env(BAD)] && $::env(BAD) eq "rotate_macro"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
       $inst setOrient R90
+      $inst setPlacementStatus FIRM
       puts "rotated [$inst getName] to R90 in this copy"
       break
     }
@@ -42,7 +44,7 @@ if {[info exists ::env(BAD)] && $::env(BAD) eq "rotate_macro"} {
 # TARGETS
 set targets {
   aesc_lane {utilization {48 60} top_layer M6 supply_layer M6 chains 16 chain_limit 450 pin_edge west}
-  aesc_top {utilization {30 80} top_layer M7 supply_layer M9 chains 10 chain_limit 450 pin_edge south}
+  aesc_top {utilization {10 60} top_layer M7 supply_layer M9 chains 10 chain_limit 450 pin_edge south}
 }
 set target [dict get $targets $level]
 
@@ -60,8 +62,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The lane counts its macros, as the partition utilization does. The top counts only its own cells
+# against the area that the lanes leave free.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$level eq "aesc_lane"} {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+} else {
+  set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+}
 lassign [dict get $target utilization] low high
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 if {$utilization < $low || $utilization > $high} {
@@ -83,7 +91,8 @@ set hold_rooms {}
 proc covers {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
 }
-set halo [expr {round(1.0 * $dbu)}]
+set keepout [config_value $level MACRO_KEEPOUT]
+set halo [expr {round($keepout * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
   set orient [$inst getOrient]
@@ -116,12 +125,12 @@ foreach inst $macros {
     }
   }
   if {!$found} {
-    fail "macro $name has no 1 um keep-out"
+    fail "macro $name has no $keepout um keep-out"
   }
   set strip [expr {round($hold_room_width * $dbu)}]
-  if {$pin_side eq "west"} {
+  if {$strip > 0 && $pin_side eq "west"} {
     dict set hold_rooms $name [list [expr {$x1 - $strip}] [$box yMin] $x1 [$box yMax]]
-  } else {
+  } elseif {$strip > 0} {
     dict set hold_rooms $name [list $x2 [$box yMin] [expr {$x2 + $strip}] [$box yMax]]
   }
   foreach other $macros {
@@ -167,6 +176,49 @@ dict for {name room} $hold_rooms {
   }
 }
 
+# SPINE AND CHANNELS
+# Left lanes are mirrored so that every lane's pin edge faces the spine, and no channel between
+# partitions is wider than 12 um.
+if {$level eq "aesc_top"} {
+  set lanes {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "aesc_lane"} {
+      lappend lanes $inst
+    }
+  }
+  set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $lanes]
+  if {[llength $lanes] != 8} {
+    fail "found [llength $lanes] lanes, not 8"
+  }
+  set left {}
+  set right {}
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < ([$die xMin] + [$die xMax]) / 2} {
+      lappend left $inst
+      set wanted MY
+    } else {
+      lappend right $inst
+      set wanted R0
+    }
+    if {[$inst getOrient] ne $wanted} {
+      fail "lane [$inst getName] is [$inst getOrient], not $wanted"
+    }
+  }
+  foreach low [lrange $left 0 end-1] high [lrange $left 1 end] {
+    set gap [um [expr {[[$high getBBox] yMin] - [[$low getBBox] yMax]}]]
+    if {$gap > 12.0 || $gap < 0} {
+      fail [format "row channel between %s and %s is %.2f um" [$low getName] [$high getName] $gap]
+    }
+  }
+  foreach west $left east $right {
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$gap > 12.0 || $gap < 0} {
+      fail [format "spine between %s and %s is %.2f um" [$west getName] [$east getName] $gap]
+    }
+  }
+}
+
 # PINS
 set die_x1 [$die xMin]
 set die_x2 [$die xMax]
@@ -207,6 +259,14 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  set centre [um [expr {([$box xMin] + [$box xMax]) / 2 - $die_x1}]]
+  set die_middle [um [expr {($die_x2 - $die_x1) / 2}]]
+  if {$level eq "aesc_top" && [regexp {^(clk|rst_n|reg_)} $name] && $centre > 60.0} {
+    fail [format "pin %s is %.1f um from the southwest corner" $name $centre]
+  }
+  if {$level eq "aesc_top" && [regexp {^(llr_|dec_)} $name] && abs($centre - $die_middle) > 40.0} {
+    fail [format "pin %s is %.1f um from the foot of the spine" $name [expr {abs($centre - $die_middle)}]]
+  }
   if {$level eq "aesc_lane" && $name eq "clk"} {
     set offset [um [expr {abs(([$box yMin] + [$box yMax]) / 2 - ($die_y1 + $die_y2) / 2)}]]
     if {$offset > 1.0} {
@@ -227,6 +287,9 @@ foreach net [$block getNets] {
   set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
       set layer [$box getTechLayer]
       if {[$layer getRoutingLevel] > $limit} {
         fail "net [$net getName] has wiring on [$layer getName]"
@@ -251,7 +314,33 @@ foreach net {VDD VSS} {
 }
 
 # SCAN CHAINS
-# Each chain is walked from scan_in[k] through SI pins to scan_out[k].
+# Each chain is walked from scan_in[k] through SI pins to scan_out[k]. Buffers and inverters that repair
+# put on the way are followed.
+proc chain_step {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $iterm $nets]
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list NULL $nets]
+}
+
 set chains [dict get $target chains]
 set chain_limit [dict get $target chain_limit]
 set stitched 0
@@ -264,14 +353,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set net [$input getNet]
   set length 0
   set visited {}
+  set reached {}
   while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $iterm
-        break
-      }
-    }
+    lassign [chain_step $net] next reached
     if {$next eq "NULL"} {
       break
     }
@@ -285,7 +369,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
   set output [$block findBTerm "scan_out\[$chain\]"]
-  if {$output eq "NULL" || [$output getNet] ne $net} {
+  if {$output eq "NULL" || [$output getNet] ni $reached} {
     fail "chain $chain does not end at scan_out\[$chain\]"
   }
   if {$length == 0 || $length > $chain_limit} {

@@ -1,6 +1,7 @@
 AESC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_ROOT ?= build
+export BUILD_ROOT
 FLOW_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS, so it goes on ORFS's command line. DFFHQx4 and DFFLQx4 have
@@ -21,8 +22,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: flow-ci floorplan-check floorplan-check-bad
+.PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
+
+FLOW_SDC_aesc_lane = constraints/aesc_lane.sdc
+FLOW_SDC_aesc_top = constraints/aesc_top.flow.sdc
+REPORT_LIBS_aesc_top = $(abspath $(BUILD_ROOT))/aesc_lane/views/aesc_lane_ss.lib
 
 # STAGES
 # Each stage starts again from its input whenever that input or one of its own scripts changed.
@@ -31,22 +36,22 @@ synth-$(1): $(BUILD_ROOT)/$(1)/synth.odb
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/placed.odb
 
-$(BUILD_ROOT)/$(1)/synth.odb: $(AESC_$(2)_RTL) constraints/$(1).sdc flow/$(1)/config.mk
+$(BUILD_ROOT)/$(1)/synth.odb: $(AESC_$(2)_RTL) $(wildcard constraints/$(1)*.sdc) flow/$(1)/config.mk
 	$(call orfs,$(1)) clean_synth synth
 	cp $(call results,$(1))/1_2_yosys.v $(BUILD_ROOT)/$(1)/synth.v
 	cp $(call results,$(1))/1_synth.odb $$@
 
 $(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
-  flow/common/floorplan_util.tcl flow/$(1)/config.mk
+  flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk
 	$(call orfs,$(1)) clean_floorplan floorplan
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
 $(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
-  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/report_place.tcl flow/$(1)/config.mk
+  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/common/report_place.tcl flow/$(1)/config.mk
 	$(call orfs,$(1)) clean_place place
 	cp $(call results,$(1))/3_place.sdc $(BUILD_ROOT)/$(1)/placed.sdc
-	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=constraints/$(1).sdc \
-	  $(openroad) flow/common/report_place.tcl > $(abspath $(BUILD_ROOT)/$(1)/report_place.log) 2>&1 || \
+	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=$(FLOW_SDC_$(1)) \
+	  EXTRA_LIBS="$(REPORT_LIBS_$(1))" $(openroad) flow/common/report_place.tcl > $(abspath $(BUILD_ROOT)/$(1)/report_place.log) 2>&1 || \
 	  { tail -40 $(abspath $(BUILD_ROOT)/$(1)/report_place.log); exit 1; }
 	grep -E "^(setup_|cells|flops|cell_area|macros|utilization|slvt|FLOW CHECK)" $(BUILD_ROOT)/$(1)/report_place.log
 	cp $(call results,$(1))/3_place.odb $$@
@@ -63,8 +68,34 @@ flow-ci: place-aesc_lane floorplan-check
 floorplan-check:
 	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb $(openroad) flow/check_floorplan.tcl
 
-# A copy of the placed lane with one macro turned R90 must fail the check.
+floorplan-check-top:
+	LEVEL=aesc_top ODB=$(BUILD_ROOT)/aesc_top/placed.odb $(openroad) flow/check_floorplan.tcl
+
+# A copy of the placed lane with one macro turned R90 must fail the check, and for that reason.
 floorplan-check-bad:
-	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb BAD=rotate_macro $(openroad) flow/check_floorplan.tcl; \
-	  status=$$?; if [ $$status -eq 0 ]; then echo "floorplan check passed a rotated macro"; exit 1; fi; \
-	  echo "floorplan check failed on the rotated macro, as it must"
+	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb BAD=rotate_macro $(openroad) flow/check_floorplan.tcl \
+	  > $(BUILD_ROOT)/aesc_lane/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(BUILD_ROOT)/aesc_lane/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL macro .* is R90" $(BUILD_ROOT)/aesc_lane/check_floorplan_bad.log; then \
+	    echo "floorplan check did not refuse the rotated macro"; exit 1; fi
+
+# A copy of the lane's SDC with a port name that matches nothing must fail the flow's constraint check.
+flow-check-bad:
+	mkdir -p $(BUILD_ROOT)/aesc_lane/bad
+	cp constraints/aesc_lane.sdc $(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc
+	echo 'set_input_delay -clock clk 100 [get_ports llr_data_missing]' >> $(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc
+	LEVEL=aesc_lane RESULTS=$(abspath $(call results,aesc_lane)) AESC_SDC=$(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc EXTRA_LIBS= CONGESTION=0 \
+	  $(openroad) flow/common/report_place.tcl > $(BUILD_ROOT)/aesc_lane/bad/report_place.log 2>&1; \
+	  status=$$?; grep -E "^(constraint matches nothing|FLOW CHECK)" $(BUILD_ROOT)/aesc_lane/bad/report_place.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^constraint matches nothing: get_ports llr_data_missing" $(BUILD_ROOT)/aesc_lane/bad/report_place.log; then \
+	    echo "flow check did not refuse the unmatched port"; exit 1; fi
+
+# LANE VIEWS
+# Until the lane is routed, the top starts from views of the placed lane, with ideal clocks.
+LANE_VIEWS_SOURCE ?= $(BUILD_ROOT)/aesc_lane/placed.odb
+views-aesc_lane:
+	for corner in ss ff tt; do \
+	  VIEW_CORNER=$$corner ODB=$(LANE_VIEWS_SOURCE) VIEWS=$(BUILD_ROOT)/aesc_lane/views AESC_SDC=constraints/aesc_lane.sdc \
+	    $(openroad) flow/common/write_views.tcl > $(BUILD_ROOT)/aesc_lane/views_$$corner.log 2>&1 || \
+	    { tail -20 $(BUILD_ROOT)/aesc_lane/views_$$corner.log; exit 1; }; \
+	done

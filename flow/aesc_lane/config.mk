@@ -27,13 +27,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export LANE_WIDTH = 100.008
-export LANE_HEIGHT = 99.900
+export LANE_WIDTH = 114.048
+export LANE_HEIGHT = 113.940
 export DIE_AREA = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = 1.080 1.080 $(shell echo "$(LANE_WIDTH) - 1.080" | bc) $(shell echo "$(LANE_HEIGHT) - 1.080" | bc)
 export FOOTPRINT_TCL = $(AESC_ROOT)/flow/aesc_lane/floorplan.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+export PRE_TAPCELL_TCL = $(AESC_ROOT)/flow/common/macro_keepouts.tcl
+export MACRO_KEEPOUT = 1.0
 export PDN_TCL = $(AESC_ROOT)/flow/aesc_lane/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -42,6 +45,7 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AESC_ROOT)/flow/common/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(AESC_ROOT)/flow/common/hold_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(AESC_ROOT)/flow/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(AESC_ROOT)/flow/common/post_detail_place.tcl
 export HOLD_ROOM_WIDTH = 4.0
 export HOLD_ROOM_DENSITY = 40
 export SCAN_CHAINS = 16
@@ -49,6 +53,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
+export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

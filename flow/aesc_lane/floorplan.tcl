@@ -47,26 +47,24 @@ foreach inst $channel {
 # Bank A stands on the north edge and bank B on the south edge, next to the PE array. Each macro faces
 # west into a channel of its own, which takes its pins' wiring and hold buffers.
 set banks [macro_instances fakeregfile_32x46]
-if {[llength $banks] != 6} {
-  error "expected 6 bank macros, found [llength $banks]"
+set bank_a [lsearch -all -inline -glob [lmap inst $banks {$inst getName}] *bank_a*]
+set bank_b [lsearch -all -inline -glob [lmap inst $banks {$inst getName}] *bank_b*]
+if {[llength $bank_a] != 3 || [llength $bank_b] != 3} {
+  error "expected 3 macros in each of bank A and bank B, found [llength $bank_a] and [llength $bank_b]"
 }
 set bank_width 6.08
 set bank_height 16.8
 set bank_channel 6.0
 set bank_east [expr {$channel_x - 6.0}]
-set index 0
 foreach inst $banks {
-  set column [expr {$index % 3}]
+  set name [$inst getName]
+  set north [expr {$name in $bank_a}]
+  set column [lsearch -exact [expr {$north ? $bank_a : $bank_b}] $name]
   set x [expr {$bank_east - (3 - $column) * $bank_width - (2 - $column) * $bank_channel}]
-  if {$index < 3} {
+  if {$north} {
     place_fixed_macro $inst $x [expr {$core_y2 - $bank_height}] MX
   } else {
     place_fixed_macro $inst $x $core_y1 R0
   }
-  incr index
 }
 
-# KEEP-OUTS
-foreach inst [concat $channel $banks] {
-  add_macro_keepout $inst 1.0
-}

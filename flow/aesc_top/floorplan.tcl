@@ -52,7 +52,3 @@ foreach name [port_names *] {
   }
 }
 
-# KEEP-OUTS
-foreach inst $lanes {
-  add_macro_keepout $inst 0.54
-}

@@ -4,10 +4,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round(1.0 * $dbu)}]
+set halo [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
 set strip [expr {round($::env(HOLD_ROOM_WIDTH) * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || $strip == 0} {
     continue
   }
   set box [$inst getBBox]

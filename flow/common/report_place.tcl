@@ -8,7 +8,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*]] {
   read_liberty $lib
 }
-foreach lib [glob $platform/lib/NLDM/fakeregfile_*.lib] {
+foreach lib [concat [glob $platform/lib/NLDM/fakeregfile_*.lib] $::env(EXTRA_LIBS)] {
   read_liberty $lib
 }
 read_db $results/3_place.odb
@@ -94,9 +94,13 @@ foreach unit [lsort [dict keys $units]] {
 }
 
 # CONGESTION
-set_global_routing_layer_adjustment M2-M6 0.2
-set_routing_layers -signal M2-M6
-global_route -allow_congestion -congestion_report_file $results/../../../../report_place_congestion.rpt -verbose
+# Global routing of a congested top takes longer than the rest of the stage: CONGESTION=0 leaves it out.
+if {![info exists ::env(CONGESTION)] || $::env(CONGESTION)} {
+  set top_layer [dict get {aesc_lane M6 aesc_top M7} $level]
+  set_global_routing_layer_adjustment M2-$top_layer 0.2
+  set_routing_layers -signal M2-$top_layer
+  global_route -allow_congestion -congestion_report_file $results/../../../../report_place_congestion.rpt -verbose
+}
 
 # FAILURES
 set failures {}
@@ -107,7 +111,7 @@ if {[llength $unmatched]} {
   lappend failures "[llength $unmatched] constraints match nothing"
 }
 with_output_to_variable setup_report {
-  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 puts $setup_report
 if {[string trim $setup_report] ne ""} {

@@ -1,10 +1,31 @@
-# Every DFFHQN becomes the SDFH of the same drive and threshold, with SE on scan_en and SI open until
-# the chains are stitched after global placement. Instances that match SCAN_EXCLUDE stay unscanned.
+# Every DFFHQN on the core clock becomes the SDFH of the same drive and threshold, with SE on scan_en
+# and SI open until the chains are stitched after global placement. Flops on other clocks, and instances
+# that match SCAN_EXCLUDE, stay unscanned.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+
+# CORE CLOCK NETS
+# Shift runs on clk alone, so only flops behind it (through buffers and clock gates) are scanned.
+set clock_nets [list [[$block findBTerm clk] getNet]]
+set pending $clock_nets
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG|CKINV)} $cell]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $clock_nets} {
+        lappend clock_nets [$output getNet]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 
 set swapped 0
 set kept 0
@@ -19,7 +40,7 @@ foreach inst [$block getInsts] {
       set skip 1
     }
   }
-  if {$skip} {
+  if {$skip || [[$inst findITerm CLK] getNet] ni $clock_nets} {
     incr kept
     continue
   }
@@ -44,10 +65,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Flops of other kinds have no scan twin and would stay out of the chains unnoticed.
+# Flops of other kinds on the core clock have no scan twin and would stay out of the chains unnoticed.
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $name] && ![regexp {^DFFHQNx} $name]} {
+  if {[regexp {^(DFF|DHL|DLL)} $name] && ![regexp {^DFFHQNx} $name] && [[$inst findITerm CLK] getNet] in $clock_nets} {
     set skip 0
     foreach pattern $excluded {
       if {[string match $pattern [$inst getName]]} {

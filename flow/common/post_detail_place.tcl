@@ -1,0 +1,2 @@
+# Buffers that repair added have no supply connections until this.
+global_connect
