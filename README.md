@@ -54,8 +54,11 @@ de55c8d (lane placement with the flow scripts of that commit, run from a clean c
 
 Open:
 - Bench runs `regreset` and `decstall` fail and are listed in `tb/pending`.
-- The lane is 56% over its planned 26,000 cells and its first outline is too small (70.8% utilization
-  against 54%). The floorplan check fails on that and on an error of its own, so CI does not run the flow yet.
+- The lane is 56% over its planned 26,000 cells. Its first outline was too small (70.8% utilization against
+  54%). The flow scripts of commit fd8eace resize it to 114 x 114 um, which places at 54.3% with +106 ps, but
+  that run has not been repeated from a clean clone, so CI does not run the flow yet.
+- The top places on provisional lane views, but its global route overflows (25,495), mostly vertical through
+  gaps that the lane abstract leaves open on M1 to M6.
 - The top is not synthesized or placed in CI. Scan is not stitched, and no clock tree, routing, GDS or
   sign-off run exists for either level.
 - Coverage, mutants, gate-level simulation and every layout and timing check of `signoff` have not run.
