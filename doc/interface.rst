@@ -80,7 +80,9 @@ The decoder sustains one frame every 2,400 cycles or fewer when frames arrive ba
 ``dec_ready`` is high. A frame's decode starts when all its beats have arrived, the previous frame's decode
 has ended and the result of the frame before that has left ``dec_``. The result of frame n is computed only
 after the result of frame n-1 has left, so a stall on ``dec_`` of any length never overwrites an unread
-result. It stops the input instead, after two frames.
+result. It stops the input instead: once two frames behind the unread result fill both channel buffers,
+``llr_ready`` falls, and the port's two input registers hold at most two beats of the next frame until a
+buffer is released.
 
 A lone frame, or the last frame of a burst, leaves ``dec_`` without waiting for another frame.
 

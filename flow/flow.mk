@@ -24,10 +24,24 @@ openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
+.PHONY: cts-aesc_lane grt-aesc_lane route-aesc_lane final-aesc_lane cts-aesc_top grt-aesc_top route-aesc_top final-aesc_top
 
 FLOW_SDC_aesc_lane = constraints/aesc_lane.sdc
 FLOW_SDC_aesc_top = constraints/aesc_top.flow.sdc
 REPORT_LIBS_aesc_top = $(abspath $(BUILD_ROOT))/aesc_lane/views/aesc_lane_ss.lib
+
+# CONTENT STAMPS
+# A stage depends on stamps of its input files, which change only when a file's content does, so that a new
+# checkout or a touched file does not start a stage again.
+STAMP_DIR = $(BUILD_ROOT)/stamp
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(dir $@); sum=$$(sha256sum $< | cut -d' ' -f1); \
+	  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+.PHONY: FORCE
+FORCE:
+# Each level's sources are the files that its design.json lists.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
 # STAGES
 # Each stage starts again from its input whenever that input or one of its own scripts changed.
@@ -36,18 +50,19 @@ synth-$(1): $(BUILD_ROOT)/$(1)/synth.odb
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/placed.odb
 
-$(BUILD_ROOT)/$(1)/synth.odb: $(AESC_$(2)_RTL) $(wildcard constraints/$(1)*.sdc) flow/$(1)/config.mk
+$(BUILD_ROOT)/$(1)/synth.odb: $(call stamp,$(call design_files,$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/config.mk)
 	$(call orfs,$(1)) clean_synth synth
 	cp $(call results,$(1))/1_2_yosys.v $(BUILD_ROOT)/$(1)/synth.v
 	cp $(call results,$(1))/1_synth.odb $$@
 
-$(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
-  flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk
+$(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb $(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
+  flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk)
 	$(call orfs,$(1)) clean_floorplan floorplan
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
-$(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
-  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/common/report_place.tcl flow/$(1)/config.mk
+$(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb $(call stamp,flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/common/report_place.tcl \
+  flow/$(1)/config.mk)
 	$(call orfs,$(1)) clean_place place
 	cp $(call results,$(1))/3_place.sdc $(BUILD_ROOT)/$(1)/placed.sdc
 	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=$(FLOW_SDC_$(1)) \
@@ -58,6 +73,35 @@ $(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb flow/common/scan
 endef
 $(eval $(call level_rules,aesc_lane,LANE))
 $(eval $(call level_rules,aesc_top,TOP))
+
+# Clock tree, global route, detailed route with fill, and the final database with its extraction and GDS.
+define late_rules
+cts-$(1): $(BUILD_ROOT)/$(1)/cts.odb
+grt-$(1): $(BUILD_ROOT)/$(1)/grt.odb
+route-$(1): $(BUILD_ROOT)/$(1)/routed.odb
+final-$(1): $(BUILD_ROOT)/$(1)/final.odb
+
+$(BUILD_ROOT)/$(1)/cts.odb: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,flow/$(1)/clock.tcl flow/common/pre_cts.tcl flow/$(1)/route.mk)
+	$(call orfs,$(1)) clean_cts cts
+	cp $(call results,$(1))/4_cts.odb $$@
+
+$(BUILD_ROOT)/$(1)/grt.odb: $(BUILD_ROOT)/$(1)/cts.odb $(call stamp,flow/common/pre_grt.tcl)
+	$(call orfs,$(1)) clean_route grt
+	cp $(call results,$(1))/5_1_grt.odb $$@
+
+$(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
+	$(call orfs,$(1)) route
+	cp $(call results,$(1))/5_route.odb $$@
+
+$(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/routed.odb
+	$(call orfs,$(1)) clean_finish finish
+	cp $(call results,$(1))/6_final.gds $(BUILD_ROOT)/$(1)/final.gds
+	cp $(call results,$(1))/6_final.v $(BUILD_ROOT)/$(1)/final.v
+	cp $(call results,$(1))/6_final.spef $(BUILD_ROOT)/$(1)/final.spef
+	cp $(call results,$(1))/6_final.odb $$@
+endef
+$(eval $(call late_rules,aesc_lane))
+$(eval $(call late_rules,aesc_top))
 
 # CI
 EARLY_aesc_lane = $(BUILD_ROOT)/aesc_lane/placed.odb

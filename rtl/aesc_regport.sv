@@ -36,6 +36,10 @@ module aesc_regport (
   logic [15:2] reg_addr_q;
   logic [31:0] reg_wdata_q;
   logic        start;
+  logic        core_ok_q;
+  logic        core_lost;        // the core side left ready and this side has not yet seen it return
+  logic        held;             // the pending request was raised before this side saw the core reset end
+  logic        discard;
 
   logic        core_ack;         // crosses to the reg_clk domain
   logic        core_ready;       // crosses to the reg_clk domain
@@ -50,17 +54,37 @@ module aesc_regport (
 
   assign start = reg_req & !ack_q & !request & !ack_sync & core_ok;
 
+  // A write raised before this side saw a core reset end is acknowledged here and never crosses, so that a
+  // request made against the state before the reset cannot act on the state after it. A read still crosses.
+  assign discard = start & held & reg_we;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      core_ok_q <= 1'b0;
+      core_lost <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      core_ok_q <= core_ok;
+      if (core_ok_q && !core_ok) begin
+        core_lost <= 1'b1;
+      end else if (core_ok) begin
+        core_lost <= 1'b0;
+      end
+      held <= reg_req & !ack_q & (held | core_lost | (core_ok_q & !core_ok));
+    end
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      if (start) begin
+      if (start && !discard) begin
         request <= 1'b1;
       end else if (request && ack_sync) begin
         request <= 1'b0;
       end
-      if (request && ack_sync) begin
+      if ((request && ack_sync) || discard) begin
         ack_q <= 1'b1;
       end else if (!reg_req) begin
         ack_q <= 1'b0;

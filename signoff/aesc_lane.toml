@@ -6,6 +6,16 @@ synth = "build/aesc_lane/synth.v"
 odb = "build/aesc_lane/final.odb"
 gds = "build/aesc_lane/final.gds"
 
+# Every lane port is registered at both ends. The top's row-tap registers stand within 30 um of the pins,
+# so each crossing leaves the top 250 ps of the period (doc/plan.rst, "Clock distribution").
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aesc_lane.func.sdc"]

@@ -6,6 +6,13 @@ synth = "build/aesc_top/synth.v"
 odb = "build/aesc_top/final.odb"
 gds = "build/aesc_top/final.gds"
 
+# The tester drives scan_in and scan_en and samples scan_out with 40% of the core clock period each way.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/aesc_top.func.sdc"]

@@ -1069,7 +1069,9 @@ module aesc_tb;
       fail($sformatf("only %0d frames accepted while dec_ready is low", frames_in));
     end
     repeat (7500) @(posedge clk);
-    if (frames_in != 3 || frame_beats != 0) begin
+    // two frames behind the unread result fill both channel buffers; the port registers hold at most two
+    // beats of the next frame
+    if (frames_in != 3 || frame_beats > 2) begin
       fail($sformatf("input not stopped after two frames behind an unread result: %0d frames and %0d beats accepted",
                      frames_in, frame_beats));
     end

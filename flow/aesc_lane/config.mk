@@ -55,9 +55,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
 export SKIP_REPORT_METRICS = 1
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(AESC_ROOT)/flow/aesc_lane/clock.tcl
-export AESC_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# CLOCK TREE AND ROUTING
+# Their settings are read only from the clock tree on, so a change there keeps placement.
+include $(AESC_ROOT)/flow/aesc_lane/route.mk

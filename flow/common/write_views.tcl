@@ -23,4 +23,22 @@ file mkdir $::env(VIEWS)
 write_timing_model -library_name aesc_lane_$corner $::env(VIEWS)/aesc_lane_$corner.lib
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/aesc_lane.lef
+
+  # The bloated blockages stop at the outermost rows and leave strips along the north and south edges open
+  # on M1 to M6, where the top's router would run wires it cannot finish. Every blockage takes the outline.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set file [open $::env(VIEWS)/aesc_lane.lef]
+  set text [read $file]
+  close $file
+  set start [string first "  OBS" $text]
+  if {$start < 0} {
+    error "write_views: the abstract has no OBS section"
+  }
+  set obs [regsub -all {RECT\s+[-0-9. ]+;} [string range $text $start end] $outline]
+  set file [open $::env(VIEWS)/aesc_lane.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obs"
+  close $file
 }
