@@ -53,6 +53,8 @@ S2                high      A ``dec_`` stall longer than a decode let   The cand
 S3                medium    A lane register read during result          The spine arbitrates ``cand_`` reads: the   bench run ``cfgread``
                             readout met the selector on one address     selector has priority and a tag steers
                             path.                                       the returned data.
-S4                medium    A write replayed after a core reset could   A write pending when the core leaves reset  bench run ``regreset``
-                            set EN on a cleared mask.                   is acknowledged and discarded.
+S4                medium    A write replayed after a core reset could   A write raised before the register side     bench run ``regreset``
+                            set EN on a cleared mask.                   saw the core reset end is acknowledged
+                                                                        and discarded, on either side of the
+                                                                        crossing.
 ================  ========  ==========================================  ==========================================  ==========================================
