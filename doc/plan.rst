@@ -58,17 +58,24 @@ processing elements (``PES``)               16         128            accepted r
 ``fakeregfile_64x64`` (8.36 x 28.0 um)      3          24             channel memory, 192-bit words
 ``fakeregfile_32x46`` (6.08 x 16.8 um)      6          48             LLR banks A and B, 128 of 138 bits used
 macro area                                  1,315 um2  10,521 um2
-cells, planned                              26,000     222,000        8 lanes and 14,000 at the top
-cells, first placement                      40,640                    core 19,298, candidate 11,654,
-                                                                      permute 7,325
+cells, first plan                           26,000     222,000        8 lanes and 14,000 at the top
+cells, planned from synthesis               42,200     362,000        8 lanes and 24,500 at the top
+cells at synthesis                          42,167                    top level 24,439
 SC compute cycles a frame                   2,304                     2N + (N/P) log2(N/4P)
 frame period, sustained                     2,380                     model; the bench goal is 2,400
 ==========================================  =========  =============  ==========================================
 
-The lane's first placement came to 40,640 cells, 56% over the plan. The SC core holds 1,023 partial sums,
-the 248 small-stage flops and a 1,024-bit codeword register with their networks, and the candidate stage keeps
-a 32-word result buffer in flops with per-word write enables. The planned size is corrected to the measured
-figure at RTL freeze, once the result buffer's clock gating is settled, and the design is neither padded nor cut.
+Both levels came out of synthesis more than 15% over the first plan, so the planned sizes follow synthesis.
+The design is neither padded nor cut.
+
+- The lane has 42,167 cells (62% over), and 40,816 once placed. The SC core (19,355 placed) holds 1,023
+  partial sums, 248 small-stage flops and the 1,024-bit codeword register with their networks. The
+  candidate stage (11,703) keeps its 32-word result buffer in flops with a write enable on each word, and the
+  permute stage (7,371) is two GF(2) address and position maps over 16 LLRs a cycle.
+- The top has 24,439 cells (75% over). The register file (8,020) holds the 1,024-bit frozen mask in flops
+  with its popcount for K and its read-back multiplexer. The selector (4,993) compares eight metrics and
+  buffers the winner's words, the spine (4,000) registers the broadcast and return bundles, and the two
+  schedule generators take 4,787.
 
 PES = 16 is the only value that gives 72 macros, because the bank width is 8 P bits. At P = 8 a frame takes
 2,048 + 128 x 5 = 2,688 cycles, and at P = 32 it takes 2,048 + 32 x 3 = 2,144, so the frame time moves by
@@ -95,8 +102,9 @@ Floorplan
 Lane
 ~~~~
 
-The first estimate is about 4,000 um2 of cells and 1,315 um2 of macros. At the specified 54% utilization
-that is 9,840 um2, about 99 x 99 um. The outline is fixed from measured area at RTL freeze.
+The lane's placed cells take 5,475 um2 and its macros 1,315 um2. At the specified 54% utilization the
+core is about 12,500 um2, so the lane is 114.048 x 113.940 um (a whole number of rows and of M6 pitches),
+with a 1.08 um margin round the core. Placement measured 54.3%.
 
 Every pin is on the west edge, which faces the spine, with ``clk`` at the middle of the edge. Data flows
 from the pins through the permute stage to the channel memory, through the SC core to the banks and back,
@@ -113,8 +121,8 @@ clock at the same height. The spine and the channels between rows are at most 12
 logic sits in a south strip. ``clk`` and the ``reg_`` pins are at the southwest corner, and the ``llr_`` and
 ``dec_`` pins on the south edge at the foot of the spine.
 
-With lanes of about 100 x 100 um the die is about 215 um wide. Four rows, three row channels and a south
-strip of about 30 um give about 450 um of height, close to twice the width.
+With lanes of 114.048 x 113.940 um, a 10.8 um spine, 4.32 um row channels, a 27 um south strip and a
+1.08 um margin, the die is 241.056 x 498.880 um.
 
 Spine tracks
 ~~~~~~~~~~~~

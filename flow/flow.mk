@@ -26,6 +26,10 @@ openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
 .PHONY: cts-aesc_lane grt-aesc_lane route-aesc_lane final-aesc_lane cts-aesc_top grt-aesc_top route-aesc_top final-aesc_top
 
+# The top reads the lane's abstract and timing views.
+LANE_VIEW_FILES = $(addprefix $(BUILD_ROOT)/aesc_lane/views/,aesc_lane.lef aesc_lane_ss.lib aesc_lane_ff.lib aesc_lane_tt.lib)
+BLOCK_VIEWS_aesc_top = $(LANE_VIEW_FILES)
+
 FLOW_SDC_aesc_lane = constraints/aesc_lane.sdc
 FLOW_SDC_aesc_top = constraints/aesc_top.flow.sdc
 REPORT_LIBS_aesc_top = $(abspath $(BUILD_ROOT))/aesc_lane/views/aesc_lane_ss.lib
@@ -50,13 +54,16 @@ synth-$(1): $(BUILD_ROOT)/$(1)/synth.odb
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/placed.odb
 
-$(BUILD_ROOT)/$(1)/synth.odb: $(call stamp,$(call design_files,$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/config.mk)
+$(BUILD_ROOT)/$(1)/synth.odb: $(call stamp,$(call design_files,$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/config.mk) \
+  | $(BLOCK_VIEWS_$(1))
 	$(call orfs,$(1)) clean_synth synth
 	cp $(call results,$(1))/1_2_yosys.v $(BUILD_ROOT)/$(1)/synth.v
 	cp $(call results,$(1))/1_synth.odb $$@
 
+$(BUILD_ROOT)/$(1)/synth.v: $(BUILD_ROOT)/$(1)/synth.odb
+
 $(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb $(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
-  flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk)
+  flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk $(BLOCK_VIEWS_$(1)))
 	$(call orfs,$(1)) clean_floorplan floorplan
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
@@ -81,7 +88,7 @@ grt-$(1): $(BUILD_ROOT)/$(1)/grt.odb
 route-$(1): $(BUILD_ROOT)/$(1)/routed.odb
 final-$(1): $(BUILD_ROOT)/$(1)/final.odb
 
-$(BUILD_ROOT)/$(1)/cts.odb: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,flow/$(1)/clock.tcl flow/common/pre_cts.tcl flow/$(1)/route.mk)
+$(BUILD_ROOT)/$(1)/cts.odb: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,flow/$(1)/clock.tcl flow/common/pre_cts.tcl flow/common/macro_gates.tcl flow/$(1)/route.mk)
 	$(call orfs,$(1)) clean_cts cts
 	cp $(call results,$(1))/4_cts.odb $$@
 
@@ -135,11 +142,70 @@ flow-check-bad:
 	    echo "flow check did not refuse the unmatched port"; exit 1; fi
 
 # LANE VIEWS
-# Until the lane is routed, the top starts from views of the placed lane, with ideal clocks.
-LANE_VIEWS_SOURCE ?= $(BUILD_ROOT)/aesc_lane/placed.odb
-views-aesc_lane:
+# Until the lane is routed, the top starts from views of the placed lane, with ideal clocks. With
+# LANE_VIEWS_STAGE=final they come from the routed lane and its extraction.
+LANE_VIEWS_STAGE ?= placed
+LANE_VIEWS_SPEF = $(if $(filter final,$(LANE_VIEWS_STAGE)),$(BUILD_ROOT)/aesc_lane/final.spef)
+views-aesc_lane: $(LANE_VIEW_FILES)
+$(LANE_VIEW_FILES) &: $(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb $(call stamp,flow/common/write_views.tcl constraints/aesc_lane.sdc)
 	for corner in ss ff tt; do \
-	  VIEW_CORNER=$$corner ODB=$(LANE_VIEWS_SOURCE) VIEWS=$(BUILD_ROOT)/aesc_lane/views AESC_SDC=constraints/aesc_lane.sdc \
+	  VIEW_CORNER=$$corner ODB=$(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb SPEF=$(LANE_VIEWS_SPEF) \
+	    VIEWS=$(BUILD_ROOT)/aesc_lane/views AESC_SDC=constraints/aesc_lane.sdc \
 	    $(openroad) flow/common/write_views.tcl > $(BUILD_ROOT)/aesc_lane/views_$$corner.log 2>&1 || \
 	    { tail -20 $(BUILD_ROOT)/aesc_lane/views_$$corner.log; exit 1; }; \
 	done
+
+# OWN CHECKS
+# Each check has a must-fail target that runs it on a broken input and passes only if the check refuses it.
+CHECKS = $(BUILD_ROOT)/checks
+.PHONY: xprop-check xprop-check-bad scan-check-aesc_lane scan-check-aesc_top scan-check-bad
+.PHONY: clock-report-aesc_lane clock-report-aesc_top clock-report-bad
+
+xprop-check:
+	bash tests/xprop/run.sh
+
+# With rst_n withheld the control outputs stay unknown.
+xprop-check-bad:
+	mkdir -p $(CHECKS)
+	bash tests/xprop/run.sh --bad > $(CHECKS)/xprop_bad.out 2>&1; \
+	  status=$$?; tail -3 $(CHECKS)/xprop_bad.out; \
+	  if [ $$status -eq 0 ] || ! grep -q "^XPROP FAIL llr_ready is unknown" $(CHECKS)/xprop_bad.out; then \
+	    echo "xprop check did not refuse the withheld reset"; exit 1; fi
+
+SCAN_ODB_aesc_lane ?= $(BUILD_ROOT)/aesc_lane/placed.odb
+SCAN_ODB_aesc_top ?= $(BUILD_ROOT)/aesc_top/placed.odb
+scan-check-aesc_lane: $(SCAN_ODB_aesc_lane)
+	ODB=$(SCAN_ODB_aesc_lane) bash tests/scan/run.sh aesc_lane
+
+scan-check-aesc_top: scan-check-aesc_lane $(SCAN_ODB_aesc_top)
+	ODB=$(SCAN_ODB_aesc_top) bash tests/scan/run.sh aesc_top
+
+# A copy of the lane netlist with one scan input of chain 5 opened must fail on that chain alone.
+scan-check-bad: $(SCAN_ODB_aesc_lane)
+	mkdir -p $(CHECKS)
+	ODB=$(SCAN_ODB_aesc_lane) bash tests/scan/run.sh aesc_lane --bad cut --chain 5 > $(CHECKS)/scan_bad.out 2>&1; \
+	  status=$$?; grep "^SCAN" $(CHECKS)/scan_bad.out; \
+	  if [ $$status -eq 0 ] || [ "$$(grep -c '^SCAN FAIL chain ' $(CHECKS)/scan_bad.out)" != 1 ] || \
+	    ! grep -q "^SCAN FAIL chain 5:" $(CHECKS)/scan_bad.out; then \
+	    echo "scan check did not refuse the cut chain"; exit 1; fi
+
+# The routed database with its extraction once it exists, else the tree's with estimated wires.
+clock_source = $(if $(wildcard $(BUILD_ROOT)/$(1)/final.spef),ODB=$(BUILD_ROOT)/$(1)/final.odb SPEF=$(BUILD_ROOT)/$(1)/final.spef,ODB=$(BUILD_ROOT)/$(1)/cts.odb)
+CLOCK_LIBS_aesc_top = $(abspath $(BUILD_ROOT))/aesc_lane/views/aesc_lane_$$corner.lib
+clock-report-aesc_lane clock-report-aesc_top: clock-report-%:
+	mkdir -p $(CHECKS)
+	status=0; for corner in ss ff; do \
+	  LEVEL=$* CORNER=$$corner $(call clock_source,$*) EXTRA_LIBS="$(CLOCK_LIBS_$*)" FLOW_HOME=$(FLOW_HOME) \
+	    $(openroad) flow/checks/clock_report.tcl > $(CHECKS)/clock_$*_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(parasitics|fault|insertion|skew|PASS|FAIL|CLOCK)" $(CHECKS)/clock_$*_$$corner.log; \
+	  grep -q "^CLOCK PASS" $(CHECKS)/clock_$*_$$corner.log || status=1; \
+	done; exit $$status
+
+# One leaf net of the lane's tree loaded with 100 fF must break the skew budget.
+clock-report-bad:
+	mkdir -p $(CHECKS)
+	LEVEL=aesc_lane CORNER=ss BAD=late_leaf ODB=$(BUILD_ROOT)/aesc_lane/cts.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(openroad) flow/checks/clock_report.tcl > $(CHECKS)/clock_bad.log 2>&1; \
+	  status=$$?; grep -E "^(fault|skew ss nominal all|FAIL|CLOCK)" $(CHECKS)/clock_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL skew ss nominal all" $(CHECKS)/clock_bad.log; then \
+	    echo "clock report did not refuse the loaded leaf"; exit 1; fi

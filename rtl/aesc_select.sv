@@ -65,7 +65,7 @@ module aesc_select
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       for (int l = 0; l < LANES; l++) begin
-        lane_key[l] <= {return_crc_ok[l], !return_metric[l][15], return_metric[l][14:0]};
+        lane_key[l] <= {return_crc_ok[l], return_metric[l] ^ 16'h8000};
       end
     end
     for (int i = 0; i < 4; i++) begin

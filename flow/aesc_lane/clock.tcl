@@ -1,3 +1,5 @@
+source $::env(AESC_ROOT)/flow/common/macro_gates.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again so that at_mean_arrival names a register near the mean clock arrival.
 set ::clock_tree_built 1

@@ -14,7 +14,12 @@ read_db $::env(ODB)
 source $platform/setRC.tcl
 set timing_views 1
 read_sdc $::env(AESC_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # The timing model would carry the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]

@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Usage: tests/scan/run.sh [LEVEL] [--with-blocks] [--bad cut|skip] [--chain K]
-#   ODB=path overrides build/LEVEL/placed.odb. At aesc_top the lanes are empty shells unless --with-blocks
-#   is given, and the lane must have been run first for its chain table.
 set -u
 cd "$(dirname "$0")/../.."
+build=${BUILD_ROOT:-build}
 level=aesc_lane
 bad=
 bad_chain=
@@ -17,8 +15,8 @@ while [ $# -gt 0 ]; do
     *) echo "SCAN FAIL unknown argument $1"; exit 1 ;;
   esac
 done
-odb=${ODB:-build/$level/placed.odb}
-out=build/checks/scan/$level${bad:+_$bad}
+odb=${ODB:-$build/$level/placed.odb}
+out=$build/checks/scan/$level${bad:+_$bad}
 mkdir -p "$out"
 for tool in openroad yosys iverilog vvp; do
   if ! command -v $tool > /dev/null; then
@@ -34,7 +32,7 @@ fi
 # CELL MODELS
 # Built from the kit's Liberty functions. The clock gate has a state table, which yosys leaves out, so its
 # model comes from tb/models.
-cells=build/checks/scan/cells.v
+cells=$build/checks/scan/cells.v
 if [ ! -s $cells ]; then
   libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
   commands=
@@ -48,17 +46,18 @@ if [ ! -s $cells ]; then
       commands="$commands read_liberty -ignore_miss_func $lib;"
     done
   done
-  yosys -q -p "$commands write_verilog -noattr $cells.tmp" > build/checks/scan/cells.log 2>&1 && mv $cells.tmp $cells
+  yosys -q -p "$commands write_verilog -noattr $cells.tmp" > $build/checks/scan/cells.log 2>&1 && mv $cells.tmp $cells
   if [ ! -s $cells ]; then
-    echo "SCAN FAIL cell models not built, see build/checks/scan/cells.log"
+    echo "SCAN FAIL cell models not built, see $build/checks/scan/cells.log"
     exit 1
   fi
 fi
 
 # TRACE AND NETLIST
+# At the top, a chain through a lane takes its length from the lane's own run, which must come first.
 block_chains=
 if [ $level = aesc_top ]; then
-  block_chains=build/checks/scan/aesc_lane/chains.txt
+  block_chains=$build/checks/scan/aesc_lane/chains.txt
   if [ ! -s $block_chains ]; then
     echo "SCAN FAIL no lane chain table $block_chains: run the lane first"
     exit 1
@@ -76,22 +75,24 @@ fi
 width=$(wc -l < $out/chains.txt)
 
 # SIMULATION
+# At the top the lanes are empty shells, and their chains go unshifted, unless --with-blocks is given.
 sources=($out/netlist.v $cells tb/models/*.v)
 if [ $level = aesc_top ]; then
   if [ $with_blocks = 1 ]; then
-    if [ ! -s build/checks/scan/aesc_lane/netlist.v ]; then
+    if [ ! -s $build/checks/scan/aesc_lane/netlist.v ]; then
       echo "SCAN FAIL no lane netlist: run the lane first"
       exit 1
     fi
-    sources+=(build/checks/scan/aesc_lane/netlist.v)
+    sources+=($build/checks/scan/aesc_lane/netlist.v)
   else
-    awk '/^module aesc_lane/ { keep = 1 } keep && /^ *(wire|[A-Za-z0-9_]+_ASAP7|assign)/ { print "endmodule"; exit } keep { print }' \
-      build/checks/scan/aesc_lane/netlist.v > $out/lane_shell.v
+    awk '/^module aesc_lane/ { keep = 1 }
+      keep && /^ *(wire|[A-Za-z0-9_]+_ASAP7|assign)/ { print "endmodule"; exit }
+      keep { print }' $build/checks/scan/aesc_lane/netlist.v > $out/lane_shell.v
     sources+=($out/lane_shell.v)
   fi
 fi
-iverilog -g2012 -DSCAN_DUT=$level -DSCAN_WIDTH=$width -s scan_tb -o $out/scan.vvp "${sources[@]}" tests/scan/scan_tb.sv \
-  > $out/build.log 2>&1
+iverilog -g2012 -DSCAN_DUT=$level -DSCAN_WIDTH=$width -s scan_tb -o $out/scan.vvp "${sources[@]}" \
+  tests/scan/scan_tb.sv > $out/build.log 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -f $out/scan.vvp ]; then
   grep -E 'error' $out/build.log | head -10

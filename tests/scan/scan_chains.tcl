@@ -38,33 +38,35 @@ proc drivers {net} {
 # Walks back from a net through buffers and inverters to the port, scan flop or block pin that drives it.
 proc scan_source {net} {
   set inversions 0
+  set buffers 0
   while {1} {
     if {$net eq "NULL"} {
-      return [list open {} $inversions]
+      return [list open {} $inversions $buffers]
     }
     set found [drivers $net]
     if {[llength $found] != 1} {
-      return [list open "[llength $found] drivers on [$net getName]" $inversions]
+      return [list open "[llength $found] drivers on [$net getName]" $inversions $buffers]
     }
     lassign [lindex $found 0] kind object
     if {$kind eq "port"} {
-      return [list port $object $inversions]
+      return [list port $object $inversions $buffers]
     }
     set inst [$object getInst]
     set master [$inst getMaster]
     set cell [$master getName]
     set pin [[$object getMTerm] getName]
     if {[$master isBlock]} {
-      return [list block [list $inst $pin] $inversions]
+      return [list block [list $inst $pin] $inversions $buffers]
     }
     if {[$master findMTerm SI] ne "NULL"} {
-      return [list flop [list $inst $pin] $inversions]
+      return [list flop [list $inst $pin] $inversions $buffers]
     }
     if {[regexp {^(INV|CKINV)} $cell]} {
       incr inversions
     } elseif {![regexp {^(BUF|HB|CKBUF)} $cell]} {
-      return [list logic "$cell [$inst getName]" $inversions]
+      return [list logic "$cell [$inst getName]" $inversions $buffers]
     }
+    incr buffers
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -72,7 +74,7 @@ proc scan_source {net} {
       }
     }
     if {[llength $inputs] != 1} {
-      return [list logic "$cell [$inst getName]" $inversions]
+      return [list logic "$cell [$inst getName]" $inversions $buffers]
     }
     set net [[lindex $inputs 0] getNet]
   }
@@ -100,17 +102,21 @@ if {![llength $outputs]} {
 set errors 0
 set table [open $out/chains.txt w]
 set lengths {}
+set own_lengths {}
+set total_buffers 0
 foreach chain $outputs {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set length 0
   set top_flops 0
   set inversions 0
+  set buffers 0
   set segments 0
   set members {}
   set status ok
   while {1} {
-    lassign [scan_source $net] kind object path_inversions
+    lassign [scan_source $net] kind object path_inversions path_buffers
     incr inversions $path_inversions
+    incr buffers $path_buffers
     if {$kind eq "flop"} {
       lassign $object inst pin
       set name [$inst getName]
@@ -158,8 +164,13 @@ foreach chain $outputs {
     puts "SCAN FAIL chain $chain $status"
   }
   lappend lengths $length
+  incr total_buffers $buffers
+  if {$segments == 0} {
+    lappend own_lengths $length
+  }
   dict set chain_members $chain $members
-  puts $table "chain $chain length $length inversions $inversions blocks $segments flops $top_flops status [expr {$status eq "ok" ? "ok" : "broken"}]"
+  set verdict [expr {$status eq "ok" ? "ok" : "broken"}]
+  puts $table "chain $chain length $length inversions $inversions blocks $segments flops $top_flops buffers $buffers status $verdict"
 }
 close $table
 
@@ -175,7 +186,19 @@ dict for {name seen} $scan_flops {
 if {$orphans} {
   incr errors
 }
-puts "scan chains [llength $outputs] scan flops [dict size $scan_flops] length min [tcl::mathfunc::min {*}$lengths] max [tcl::mathfunc::max {*}$lengths]"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan chains [llength $outputs] scan flops [dict size $scan_flops] buffers $total_buffers length min $shortest max $longest"
+
+# BALANCE
+# The level's own chains are cut to equal lengths, so they differ by less than one flop per chain.
+if {[llength $own_lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$own_lengths] - [tcl::mathfunc::min {*}$own_lengths]}]
+  if {$spread >= [llength $own_lengths]} {
+    incr errors
+    puts "SCAN FAIL own chains differ by $spread flops in length"
+  }
+}
 
 # FAULT INJECTION
 # BAD=cut opens the scan input of one flop in the middle of chain BAD_CHAIN, BAD=skip joins it to the
@@ -199,7 +222,8 @@ if {[info exists ::env(BAD)] && $::env(BAD) ne ""} {
       error "scan_chains: BAD must be cut or skip"
     }
   }
-  puts "fault: $::env(BAD) at the scan input of [[lindex $members $middle] getName], flop [expr {$middle + 1}] of chain $chain"
+  set position [expr {$middle + 1}]
+  puts "fault: $::env(BAD) at the scan input of [[lindex $members $middle] getName], flop $position of chain $chain"
 }
 
 # NETLIST

@@ -45,6 +45,7 @@ module scan_tb;
   int    inversions;
   int    blocks;
   int    flops;
+  int    buffers;
   string status;
   int    with_blocks;
   int    checked;
@@ -64,8 +65,8 @@ module scan_tb;
       $display("SCAN FAIL cannot open %s", table_file);
       $finish;
     end
-    while ($fscanf(file, "chain %d length %d inversions %d blocks %d flops %d status %s\n", chain, chain_length,
-                   inversions, blocks, flops, status) == 6) begin
+    while ($fscanf(file, "chain %d length %d inversions %d blocks %d flops %d buffers %d status %s\n", chain,
+                   chain_length, inversions, blocks, flops, buffers, status) == 7) begin
       if (chain < 0 || chain >= WIDTH) begin
         $display("SCAN FAIL chain %0d is outside scan_out[%0d:0]", chain, WIDTH - 1);
         $finish;

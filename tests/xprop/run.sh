@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Usage: tests/xprop/run.sh [--bad]   (--bad withholds rst_n, so the check must fail)
 set -u
 cd "$(dirname "$0")/../.."
-out=build/checks/xprop
+out=${BUILD_ROOT:-build}/checks/xprop
 mkdir -p "$out"
 plusargs=()
 name=xprop
+
+# --bad withholds rst_n, so that the outputs stay unknown and the check must fail.
 if [ "${1:-}" = --bad ]; then
   plusargs=(+withhold_reset=core)
   name=xprop_bad
@@ -13,7 +14,8 @@ fi
 
 # FILE LIST
 rtl=${RTL_DIR:-rtl}
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/aesc_top.json"))["files"]))' | sed "s#^rtl/#$rtl/#")
+mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/aesc_top.json"))["files"]))' |
+  sed "s#^rtl/#$rtl/#")
 if [ ${#files[@]} -eq 0 ]; then
   echo "XPROP FAIL no RTL files in designs/aesc_top.json"
   exit 1

@@ -64,7 +64,9 @@ module xprop_tb;
       if ($isunknown(dec_crc_ok)) unknown("dec_crc_ok", $sformatf("%b", dec_crc_ok));
       if ($isunknown(reg_ack)) unknown("reg_ack", $sformatf("%b", reg_ack));
       if ($isunknown(scan_out)) unknown("scan_out", $sformatf("%h", scan_out));
-      if (dec_valid === 1'b1 && $isunknown({dec_data, dec_metric})) unknown("dec_data or dec_metric", $sformatf("%h %h", dec_data, dec_metric));
+      if (dec_valid === 1'b1 && $isunknown({dec_data, dec_metric})) begin
+        unknown("dec_data or dec_metric", $sformatf("%h %h", dec_data, dec_metric));
+      end
       if (reg_ack === 1'b1 && read_pending && $isunknown(reg_rdata)) unknown("reg_rdata", $sformatf("%h", reg_rdata));
     end
   end
