@@ -48,7 +48,9 @@ FORCE:
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
 # STAGES
-# Each stage starts again from its input whenever that input or one of its own scripts changed.
+# Each stage starts again from its input whenever that input or one of its own scripts changed. The flow's
+# do- targets run a step without its own date checks, which would start again from synthesis whenever any
+# source file is touched.
 define level_rules
 synth-$(1): $(BUILD_ROOT)/$(1)/synth.odb
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan.odb
@@ -64,13 +66,13 @@ $(BUILD_ROOT)/$(1)/synth.v: $(BUILD_ROOT)/$(1)/synth.odb
 
 $(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb $(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
   flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk $(BLOCK_VIEWS_$(1)))
-	$(call orfs,$(1)) clean_floorplan floorplan
+	$(call orfs,$(1)) clean_floorplan do-floorplan
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
 $(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb $(call stamp,flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
   flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/common/report_place.tcl \
   flow/$(1)/config.mk)
-	$(call orfs,$(1)) clean_place place
+	$(call orfs,$(1)) clean_place do-place
 	cp $(call results,$(1))/3_place.sdc $(BUILD_ROOT)/$(1)/placed.sdc
 	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=$(FLOW_SDC_$(1)) \
 	  EXTRA_LIBS="$(REPORT_LIBS_$(1))" $(openroad) flow/common/report_place.tcl > $(abspath $(BUILD_ROOT)/$(1)/report_place.log) 2>&1 || \
@@ -88,20 +90,20 @@ grt-$(1): $(BUILD_ROOT)/$(1)/grt.odb
 route-$(1): $(BUILD_ROOT)/$(1)/routed.odb
 final-$(1): $(BUILD_ROOT)/$(1)/final.odb
 
-$(BUILD_ROOT)/$(1)/cts.odb: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,flow/$(1)/clock.tcl flow/common/pre_cts.tcl flow/common/macro_gates.tcl flow/$(1)/route.mk)
-	$(call orfs,$(1)) clean_cts cts
+$(BUILD_ROOT)/$(1)/cts.odb: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,$(wildcard flow/$(1)/clock*.tcl) flow/common/pre_cts.tcl flow/common/macro_gates.tcl flow/$(1)/route.mk)
+	$(call orfs,$(1)) clean_cts do-cts
 	cp $(call results,$(1))/4_cts.odb $$@
 
 $(BUILD_ROOT)/$(1)/grt.odb: $(BUILD_ROOT)/$(1)/cts.odb $(call stamp,flow/common/pre_grt.tcl)
-	$(call orfs,$(1)) clean_route grt
+	$(call orfs,$(1)) clean_route do-grt
 	cp $(call results,$(1))/5_1_grt.odb $$@
 
 $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
-	$(call orfs,$(1)) route
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$(1))/5_route.odb $$@
 
 $(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/routed.odb
-	$(call orfs,$(1)) clean_finish finish
+	$(call orfs,$(1)) clean_finish do-finish
 	cp $(call results,$(1))/6_final.gds $(BUILD_ROOT)/$(1)/final.gds
 	cp $(call results,$(1))/6_final.v $(BUILD_ROOT)/$(1)/final.v
 	cp $(call results,$(1))/6_final.spef $(BUILD_ROOT)/$(1)/final.spef

@@ -1,0 +1,124 @@
+# Clock wires as they will be routed (see pre_cts.tcl).
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set repeater_pitch 60.0
+
+# Places a trunk buffer at x y (um), on its row's site grid, fed by input_net, and returns the new net it drives.
+proc trunk_buffer {name x y input_net {output_name ""}} {
+  global block dbu trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set x_dbu [expr {round($x * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y_dbu >= [$box yMin] && $y_dbu < [$box yMax] && $x_dbu >= [$box xMin] && $x_dbu < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      set x_dbu [expr {[$box xMin] + (($x_dbu - [$box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x_dbu [$box yMin]
+      break
+    }
+  }
+  $inst setPlacementStatus FIRM
+  if {$output_name eq ""} {
+    set output_name ${name}_net
+  }
+  set output_net [odb::dbNet_create $block $output_name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  global_connect
+  return $output_net
+}
+
+# Runs a net from one point to another through repeaters no further apart than repeater_pitch.
+proc trunk_segment {prefix x1 y1 x2 y2 input_net} {
+  global repeater_pitch
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set count [expr {int(ceil($length / $repeater_pitch))}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / $count}]
+    set net [trunk_buffer ${prefix}_$step [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}] $net]
+  }
+  return $net
+}
+
+proc iterm_center {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# LANE CLOCK PINS
+# Rows of lane pairs, bottom up. Both pins of a row face the spine at one height.
+set clock_net [[$block findBTerm clk] getNet]
+set pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend pins [list $iterm {*}[iterm_center $iterm]]
+  }
+}
+if {[llength $pins] != 8} {
+  error "clock_trunk: expected 8 lane clock pins on clk, found [llength $pins]"
+}
+set pins [lsort -real -index 2 $pins]
+set rows {}
+for {set row 0} {$row < 4} {incr row} {
+  set pair [lrange $pins [expr {2 * $row}] [expr {2 * $row + 1}]]
+  if {abs([lindex $pair 0 2] - [lindex $pair 1 2]) > 0.01} {
+    error "clock_trunk: the clock pins of row $row are not at one height"
+  }
+  lappend rows $pair
+}
+set spine_x [expr {([lindex $rows 0 0 1] + [lindex $rows 0 1 1]) / 2.0}]
+set row_y {}
+foreach pair $rows {
+  lappend row_y [lindex $pair 0 2]
+  foreach pin $pair {
+    [lindex $pin 0] disconnect
+  }
+}
+
+# TRUNK
+# East along the south strip from the clock port, then north up the middle of the spine to the H-tree root
+# halfway between rows 1 and 2.
+lassign [iterm_center [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
+set trunk_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+set root_y [expr {([lindex $row_y 1] + [lindex $row_y 2]) / 2.0}]
+set net [trunk_buffer clk_trunk_port $port_x $trunk_y $clock_net]
+set net [trunk_segment clk_trunk_east $port_x $trunk_y $spine_x $trunk_y $net]
+set root_net [trunk_segment clk_trunk_north $spine_x $trunk_y $spine_x $root_y $net]
+
+# H-TREE
+# From the root, equal branches of one and a half row pitches reach the four row taps. Each tap drives the
+# two lane pins of its row, 5.4 um either side, over mirrored routes.
+set pitch [expr {[lindex $row_y 2] - [lindex $row_y 1]}]
+foreach {half members} {lower {0 1} upper {2 3}} {
+  set branch_y [expr {([lindex $row_y [lindex $members 0]] + [lindex $row_y [lindex $members 1]]) / 2.0}]
+  set net [trunk_buffer clk_h_${half}_mid $spine_x [expr {($root_y + $branch_y) / 2.0}] $root_net]
+  set branch_net [trunk_buffer clk_h_$half $spine_x $branch_y $net]
+  foreach row $members {
+    set tap_net [trunk_buffer clk_tap_$row $spine_x [lindex $row_y $row] $branch_net]
+    foreach pin [lindex $rows $row] {
+      [lindex $pin 0] connect $tap_net
+    }
+  }
+}
+
+# TOP REGISTERS
+# The top's own sinks hang from the root on clk_top, the only net that the tree builder works on. Their
+# arrival is aligned to the lane sinks after the tree (clock.tcl).
+set top_net [trunk_buffer clk_top_root $spine_x $root_y $root_net clk_top]
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clk_trunk_port"} {
+    $iterm disconnect
+    $iterm connect $top_net
+    incr moved
+  }
+}
+puts "clock_trunk: [llength [$block getInsts]] instances, $moved top sinks on clk_top, root at $spine_x $root_y, row pitch $pitch"
