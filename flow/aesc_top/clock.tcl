@@ -24,7 +24,7 @@ proc mean_arrival {pins} {
 }
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == aesc_lane"] -filter "name == clk"]
 set top_pins {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne "aesc_lane"} {
     lappend top_pins $pin
   }

@@ -3,8 +3,8 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set repeater_pitch 60.0
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set repeater_pitch 80.0
 
 # Places a trunk buffer at x y (um), on its row's site grid, fed by input_net, and returns the new net it drives.
 proc trunk_buffer {name x y input_net {output_name ""}} {
@@ -90,8 +90,8 @@ lassign [iterm_center [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_
 set trunk_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
 set root_y [expr {([lindex $row_y 1] + [lindex $row_y 2]) / 2.0}]
 set net [trunk_buffer clk_trunk_port $port_x $trunk_y $clock_net]
-set net [trunk_segment clk_trunk_east $port_x $trunk_y $spine_x $trunk_y $net]
-set root_net [trunk_segment clk_trunk_north $spine_x $trunk_y $spine_x $root_y $net]
+set foot_net [trunk_segment clk_trunk_east $port_x $trunk_y $spine_x $trunk_y $net]
+set root_net [trunk_segment clk_trunk_north $spine_x $trunk_y $spine_x $root_y $foot_net]
 
 # H-TREE
 # From the root, equal branches of one and a half row pitches reach the four row taps. Each tap drives the
@@ -110,9 +110,10 @@ foreach {half members} {lower {0 1} upper {2 3}} {
 }
 
 # TOP REGISTERS
-# The top's own sinks hang from the root on clk_top, the only net that the tree builder works on. Their
-# arrival is aligned to the lane sinks after the tree (clock.tcl).
-set top_net [trunk_buffer clk_top_root $spine_x $root_y $root_net clk_top]
+# The top's own sinks hang from the foot of the spine on clk_top, the only net that the tree builder works
+# on. Their tree is faster than the path through the trunk and a lane, so their arrival is aligned to the
+# lane sinks after the tree (clock.tcl).
+set top_net [trunk_buffer clk_top_root $spine_x [expr {$trunk_y + 2.0}] $foot_net clk_top]
 set moved 0
 foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] ne "clk_trunk_port"} {

@@ -20,6 +20,25 @@ proc place_fixed_macro {inst x y orient} {
   set y_dbu [expr {int(floor(round($y * $dbu) / double($row_height))) * $row_height}]
   $inst setOrient $orient
   $inst setLocation $x_dbu $y_dbu
+
+  # The pins are on M4. A macro whose pin centres miss the M4 tracks (offset 0.012, pitch 0.048) leaves
+  # the detailed router without access points, so it moves by under one pitch, towards the core's middle.
+  set pitch [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin_box [$iterm getBBox]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set up [expr {(($offset - $pin_y) % $pitch + $pitch) % $pitch}]
+      set core [$block getCoreArea]
+      set box [$inst getBBox]
+      if {$up != 0 && ([$box yMin] + [$box yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2} {
+        set up [expr {$up - $pitch}]
+      }
+      $inst setLocation $x_dbu [expr {$y_dbu + $up}]
+      break
+    }
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macro %-40s %-12s %-4s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient \
