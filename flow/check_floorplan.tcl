@@ -18,14 +18,24 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
+# The last setting wins, and route.mk is read after config.mk.
 proc config_value {level name} {
-  set file [open flow/$level/config.mk]
-  set text [read $file]
-  close $file
-  if {![regexp -line "^export $name\\s*=\\s*(.*)$" $text -> value]} {
-    error "flow/$level/config.mk sets no $name"
+  set value ""
+  foreach part {config route} {
+    if {![file exists flow/$level/$part.mk]} {
+      continue
+    }
+    set file [open flow/$level/$part.mk]
+    set text [read $file]
+    close $file
+    foreach {match setting} [regexp -all -inline -line "^export $name\\s*=\\s*(.*)$" $text] {
+      set value [string trim $setting]
+    }
   }
-  return [string trim $value]
+  if {$value eq ""} {
+    error "flow/$level sets no $name"
+  }
+  return $value
 }
 
 # A copy with one macro turned R90, which the macro checks below must refuse.
@@ -277,10 +287,11 @@ foreach bterm [$block getBTerms] {
 
 # ROUTING LAYERS
 set top_layer [dict get $target top_layer]
-if {[config_value $level MAX_ROUTING_LAYER] ne $top_layer} {
-  fail "flow/$level/config.mk routes to [config_value $level MAX_ROUTING_LAYER], not $top_layer"
-}
 set tech [ord::get_db_tech]
+set flow_layer [config_value $level MAX_ROUTING_LAYER]
+if {[[$tech findLayer $flow_layer] getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} {
+  fail "flow/$level routes to $flow_layer, above $top_layer"
+}
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set supply_level [[$tech findLayer [dict get $target supply_layer]] getRoutingLevel]
 foreach net [$block getNets] {

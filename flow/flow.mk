@@ -54,7 +54,7 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 define level_rules
 synth-$(1): $(BUILD_ROOT)/$(1)/synth.odb
 floorplan-$(1): $(BUILD_ROOT)/$(1)/floorplan.odb
-place-$(1): $(BUILD_ROOT)/$(1)/placed.odb
+place-$(1): $(BUILD_ROOT)/$(1)/placed.odb $(BUILD_ROOT)/$(1)/report_place.log
 
 $(BUILD_ROOT)/$(1)/synth.odb: $(call stamp,$(call design_files,$(1)) $(wildcard constraints/$(1)*.sdc) flow/$(1)/config.mk) \
   | $(BLOCK_VIEWS_$(1))
@@ -70,15 +70,18 @@ $(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb $(call stamp,flow
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
 $(BUILD_ROOT)/$(1)/placed.odb: $(BUILD_ROOT)/$(1)/floorplan.odb $(call stamp,flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
-  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/common/report_place.tcl \
-  flow/$(1)/config.mk)
+  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/$(1)/config.mk)
 	$(call orfs,$(1)) clean_place do-place
 	cp $(call results,$(1))/3_place.sdc $(BUILD_ROOT)/$(1)/placed.sdc
-	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=$(FLOW_SDC_$(1)) \
-	  EXTRA_LIBS="$(REPORT_LIBS_$(1))" $(openroad) flow/common/report_place.tcl > $(abspath $(BUILD_ROOT)/$(1)/report_place.log) 2>&1 || \
-	  { tail -40 $(abspath $(BUILD_ROOT)/$(1)/report_place.log); exit 1; }
-	grep -E "^(setup_|cells|flops|cell_area|macros|utilization|slvt|FLOW CHECK)" $(BUILD_ROOT)/$(1)/report_place.log
 	cp $(call results,$(1))/3_place.odb $$@
+
+# The placement report, with the flow's constraint check, global route and figures.
+$(BUILD_ROOT)/$(1)/report_place.log: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,flow/common/report_place.tcl)
+	cd $(AESC_ROOT) && LEVEL=$(1) RESULTS=$(abspath $(call results,$(1))) AESC_SDC=$(FLOW_SDC_$(1)) \
+	  EXTRA_LIBS="$(REPORT_LIBS_$(1))" $(openroad) flow/common/report_place.tcl > $(abspath $$@).part 2>&1 || \
+	  { tail -40 $(abspath $$@).part; exit 1; }
+	mv $$@.part $$@
+	grep -E "^(setup_|cells|flops|cell_area|macros|utilization|slvt|FLOW CHECK)" $$@
 endef
 $(eval $(call level_rules,aesc_lane,LANE))
 $(eval $(call level_rules,aesc_top,TOP))

@@ -1,4 +1,4 @@
-include = "signoff/aesc_top.limits.toml"
+include = ["signoff/aesc_top.limits.toml", "signoff/aesc_top.power.toml"]
 design = "designs/aesc_top.json"
 
 [files]

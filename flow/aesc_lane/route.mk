@@ -11,3 +11,8 @@ export POST_CTS_TCL = $(AESC_ROOT)/flow/aesc_lane/clock.tcl
 export AESC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+# Lane signals stop at M5 and M6 carries only the supply straps, so the top can cross the lanes on M6 and
+# reach the M7 tracks over them. Placement estimated congestion with M6 included.
+export MAX_ROUTING_LAYER = M5

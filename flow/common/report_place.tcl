@@ -96,10 +96,13 @@ foreach unit [lsort [dict keys $units]] {
 # CONGESTION
 # Global routing of a congested top takes longer than the rest of the stage: CONGESTION=0 leaves it out.
 if {![info exists ::env(CONGESTION)] || $::env(CONGESTION)} {
-  set top_layer [dict get {aesc_lane M6 aesc_top M7} $level]
+  set top_layer [dict get {aesc_lane M5 aesc_top M7} $level]
   set_global_routing_layer_adjustment M2-$top_layer 0.2
   set_routing_layers -signal M2-$top_layer
-  global_route -allow_congestion -congestion_report_file $results/../../../../report_place_congestion.rpt -verbose
+
+  # Ten rounds tell a routable placement from one that is not, where the default fifty can take an hour.
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file \
+    $results/../../../../report_place_congestion.rpt -verbose
 }
 
 # FAILURES

@@ -43,6 +43,9 @@ if {$corner eq "tt"} {
     error "write_views: the abstract has no OBS section"
   }
   set obs [regsub -all {RECT\s+[-0-9. ]+;} [string range $text $start end] $outline]
+
+  # M6 holds only the supply straps, which are pins, so the top may route over the lane there.
+  set obs [regsub {\n\s*LAYER M6 ;\n\s*RECT[^\n]*} $obs ""]
   set file [open $::env(VIEWS)/aesc_lane.lef w]
   puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obs"
   close $file

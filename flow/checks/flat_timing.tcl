@@ -1,0 +1,713 @@
+set start_time [clock seconds]
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set no_spef [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF) eq "1"}]
+set bad [expr {[info exists ::env(BAD)] ? $::env(BAD) : ""}]
+
+# Every line carries the corner and the mode. Without parasitics the corner reads ss_no_spef, so that no
+# such figure can be taken for an extracted one.
+set label [expr {$no_spef ? "${corner}_no_spef $mode" : "$corner $mode"}]
+set to_ns 0.001
+set failures 0
+
+proc fail {message} {
+  global failures label
+  puts "FAIL $label $message"
+  incr failures
+}
+
+proc finish {} {
+  global failures label no_spef start_time
+  puts "flat $label seconds [expr {[clock seconds] - $start_time}]"
+  if {$no_spef} {
+    puts "FLAT FAIL $label: no parasitics read, development figures only (failures $failures)"
+    exit 1
+  }
+  if {$failures} {
+    puts "FLAT FAIL $label failures $failures"
+    exit 1
+  }
+  puts "FLAT PASS $label"
+  exit 0
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# "top", or the index of the lane that holds the pin, port or instance
+proc partition {name} {
+  if {[regexp {^g_lane\[(\d+)\]\.u_lane/} $name -> k]} {
+    return $k
+  }
+  return top
+}
+
+# INPUTS
+set lane_netlist [setting LANE_NETLIST build/aesc_lane/final.v]
+set top_netlist [setting TOP_NETLIST build/aesc_top/final.v]
+set lane_spef [setting LANE_SPEF build/aesc_lane/final.spef]
+set top_spef [setting TOP_SPEF build/aesc_top/final.spef]
+set sdc constraints/aesc_top.$mode.sdc
+set inputs [list $lane_netlist $top_netlist $sdc constraints/aesc_top.sdc /opt/signoff/sdc.tcl]
+if {!$no_spef} {
+  lappend inputs $lane_spef $top_spef
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    fail "missing $file"
+  }
+}
+if {$corner ni {ss ff} || $mode ni {func shift}} {
+  fail "CORNER must be ss or ff and MODE func or shift"
+}
+if {$failures} {
+  finish
+}
+puts "flat $label netlists $lane_netlist $top_netlist"
+
+# LIBRARIES
+# The families and date stamps are the platform's. A wider glob would also read the placeholder flop views
+# and, through a link, a second copy of one SIMPLE library.
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get {ss SS ff FF} $corner]
+foreach {family stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+  foreach vt {LVT RVT SLVT} {
+    set found [glob -nocomplain $nldm/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${stamp}.lib*]
+    if {[llength $found] != 1} {
+      fail "expected one Liberty file for $family $vt $tag, found [llength $found]"
+      continue
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+set macro_libs [glob -nocomplain $nldm/fakeregfile_*.lib]
+if {![llength $macro_libs]} {
+  fail "no fakeregfile Liberty in $nldm"
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+if {$failures} {
+  finish
+}
+
+# NETLISTS
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design aesc_top
+
+# A lane that resolved to anything but the lane's own netlist is a black box here, and its paths are lost.
+set lanes {}
+for {set k 0} {$k < 8} {incr k} {
+  set lane [get_cells -quiet "g_lane\[$k\].u_lane"]
+  if {![llength $lane]} {
+    fail "no instance g_lane\[$k\].u_lane"
+    continue
+  }
+  if {[get_property $lane ref_name] ne "aesc_lane" || ![get_property $lane is_hierarchical]} {
+    fail "g_lane\[$k\].u_lane is [get_property $lane ref_name] and not linked to the lane netlist"
+    continue
+  }
+  lappend lanes $k
+}
+set extra [expr {[llength [get_cells -filter "ref_name == aesc_lane" *]] - [llength $lanes]}]
+if {$extra > 0} {
+  fail "$extra lane instances besides g_lane\[0..7\].u_lane"
+}
+
+set cells 0
+set unlinked {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  incr cells
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+puts "flat $label cells $cells lanes [llength $lanes]"
+if {[llength $unlinked]} {
+  fail "[llength $unlinked] instances without a Liberty cell, first [lrange $unlinked 0 4]"
+}
+if {$failures} {
+  finish
+}
+
+# PARASITICS
+proc annotation {{listing 0}} {
+  sta::redirect_string_begin
+  if {$listing} {
+    report_parasitic_annotation -report_unannotated
+  } else {
+    report_parasitic_annotation
+  }
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "parasitics: report_parasitic_annotation gave no counts"
+    finish
+  }
+  return [list $unannotated $partial $text]
+}
+
+# Each SPEF must annotate drivers that were bare before it. BAD=no_lane_spef leaves lane 5 out, which the
+# count below must refuse.
+proc read_parasitics {file path} {
+  global label
+  set before [lindex [annotation] 0]
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+  set after [lindex [annotation] 0]
+  set scope [expr {$path eq "" ? "top" : $path}]
+  puts "parasitics $label read $scope $file drivers [expr {$before - $after}]"
+  if {$after >= $before} {
+    fail "parasitics: $file annotates nothing in $scope"
+  }
+}
+
+if {$no_spef} {
+  puts "parasitics $label none: wire delays are zero, development only"
+} else {
+  read_parasitics $top_spef ""
+  foreach k $lanes {
+    if {$bad eq "no_lane_spef" && $k == 5} {
+      puts "parasitics $label fault: SPEF of g_lane\[5\].u_lane left out"
+      continue
+    }
+    read_parasitics $lane_spef "g_lane\[$k\].u_lane"
+  }
+
+  # A driver without loads has no extracted net and counts for nothing. The listing names bare drivers
+  # first, then the pins that a partly annotated net misses.
+  lassign [annotation 1] unannotated partial text
+  set loaded [dict create]
+  set unloaded 0
+  set missed {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[string match "Found * partially*" $line]} {
+      set section partial
+      continue
+    }
+    if {[string match "Found *" $line]} {
+      set section bare
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+      continue
+    }
+    if {$section eq "partial"} {
+      lappend missed $name
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+      if {[llength $pin]} {
+        set pin [sta::get_port_pin $pin]
+      }
+    }
+    set loads 1
+    if {[llength $pin] == 1} {
+      set loads 0
+      set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+          incr loads
+        }
+      }
+      $edges finish
+    }
+    if {$loads} {
+      dict lappend loaded [partition [string map {\\ ""} $name]] $name
+    } else {
+      incr unloaded
+    }
+  }
+  set loaded_count 0
+  dict for {scope names} $loaded {
+    set where [expr {$scope eq "top" ? "top" : "g_lane\[$scope\].u_lane"}]
+    puts "parasitics $label unannotated $where loaded [llength $names], first [lrange $names 0 2]"
+    incr loaded_count [llength $names]
+  }
+  puts "parasitics $label unannotated $unannotated loaded $loaded_count unloaded $unloaded partial $partial"
+  if {[llength $missed]} {
+    puts "parasitics $label partly annotated nets miss [llength $missed] pins, first [lrange $missed 0 4]"
+  }
+  if {$loaded_count || $partial} {
+    fail "parasitics: $loaded_count loaded drivers unannotated and $partial partially annotated, none allowed"
+  }
+  if {$failures} {
+    finish
+  }
+}
+
+# PATH GROUPS
+# A path's group follows where it starts and ends: in the top, in one lane, or across a lane's edge. The
+# groups are set ahead of the constraints, whose mean-arrival lookup times the whole design once.
+set starts [dict create]
+set ends [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict lappend starts [partition [get_full_name $pin]] $pin
+}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk reg_clk}} {
+    dict lappend starts top $port
+  }
+}
+set check_cells [lsort -unique [concat [all_registers -cells] [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+  [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]]]
+foreach pin [get_pins -of_objects $check_cells -filter "direction == input"] {
+  if {![get_property $pin is_clock]} {
+    dict lappend ends [partition [get_full_name $pin]] $pin
+  }
+}
+foreach port [all_outputs] {
+  dict lappend ends top $port
+}
+
+set groups [dict create in_top in_top]
+group_path -name in_top -from [dict get $starts top] -to [dict get $ends top]
+foreach k $lanes {
+  if {![dict exists $starts $k] || ![dict exists $ends $k]} {
+    fail "g_lane\[$k\].u_lane has no registers"
+    continue
+  }
+  group_path -name in_lane_$k -from [dict get $starts $k] -to [dict get $ends $k]
+  group_path -name top_to_lane_$k -from [dict get $starts top] -to [dict get $ends $k]
+  group_path -name lane_to_top_$k -from [dict get $starts $k] -to [dict get $ends top]
+  dict set groups in_lane_$k in_lane
+  dict set groups top_to_lane_$k top_to_lane
+  dict set groups lane_to_top_$k lane_to_top
+}
+
+# CONSTRAINTS
+# The top's constraints hold no SRAM, so the lane's 10% derate on the typical-only register file views
+# is set here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+foreach reference [array names ::clock_arrival::chosen] {
+  lassign [split $reference ,] clock pin
+  puts "constraints $label port budgets of $clock count from $pin"
+}
+
+# SLACK
+# The category of a path and its key for one lane, such as top_to_lane[3]
+proc category {path_end} {
+  set from [partition [get_full_name [get_property $path_end startpoint]]]
+  set to [partition [get_full_name [get_property $path_end endpoint]]]
+  if {$from eq "top" && $to eq "top"} {
+    return [list in_top in_top]
+  }
+  if {$from eq "top"} {
+    return [list top_to_lane "top_to_lane\[$to\]"]
+  }
+  if {$to eq "top"} {
+    return [list lane_to_top "lane_to_top\[$from\]"]
+  }
+  if {$from == $to} {
+    return [list in_lane "in_lane\[$from\]"]
+  }
+  return [list lane_to_lane "lane_to_lane\[$from\]"]
+}
+
+proc tool_figure {command pattern} {
+  sta::redirect_string_begin
+  {*}$command
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+    fail "could not read '$command': [string trim $text]"
+    return 0.0
+  }
+  return $value
+}
+
+proc slack_of {path_end} {
+  global to_ns
+  return [expr {[get_property $path_end slack] * $to_ns}]
+}
+
+set categories {in_top in_lane top_to_lane lane_to_top}
+foreach {check delay} {setup max hold min} {
+  set worst [dict create]
+  set worst_group [dict create]
+  foreach path_end [find_timing_paths -path_group [dict keys $groups] -path_delay $delay -group_path_count 1] {
+    set slack [slack_of $path_end]
+    set keys [category $path_end]
+    foreach key $keys {
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+        dict set worst_group $key [string map {[ _ ] ""} [lindex $keys 1]]
+      }
+    }
+  }
+
+  # An endpoint can end several paths of one group, one for each edge or capturing clock. It counts once,
+  # with its worst.
+  set violations [dict create]
+  foreach path_end [find_timing_paths -path_group [dict keys $groups] -path_delay $delay -group_path_count 1000000 \
+    -slack_max 0] {
+    set slack [slack_of $path_end]
+    if {$slack >= 0} {
+      continue
+    }
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    foreach key [category $path_end] {
+      if {![dict exists $violations $key $endpoint] || $slack < [dict get $violations $key $endpoint]} {
+        dict set violations $key $endpoint $slack
+      }
+    }
+  }
+
+  foreach name $categories {
+    set keys [list $name]
+    if {$name ne "in_top"} {
+      foreach k $lanes {
+        lappend keys "$name\[$k\]"
+      }
+    }
+    foreach key $keys {
+      if {![dict exists $worst $key]} {
+        fail "$check $key: no paths"
+        continue
+      }
+      set slacks {}
+      if {[dict exists $violations $key]} {
+        set slacks [dict values [dict get $violations $key]]
+      }
+      puts [format "%s %s %s wns %.3f tns %.3f paths %d" $check $label $key [dict get $worst $key] \
+        [tcl::mathop::+ 0.0 {*}$slacks] [llength $slacks]]
+    }
+  }
+  if {[dict exists $worst lane_to_lane]} {
+    fail [format "%s lane_to_lane wns %.3f: a path runs from one lane into another" $check [dict get $worst lane_to_lane]]
+  }
+
+  # Every path must fall in one of the groups.
+  set others {}
+  foreach name [sta::path_group_names] {
+    if {![dict exists $groups $name]} {
+      lappend others $name
+    }
+  }
+  puts "$check $label groups that must be empty: $others"
+  if {[llength $others]} {
+    foreach path_end [find_timing_paths -path_group $others -path_delay $delay -group_path_count 3] {
+      fail [format "%s path outside the groups: %s to %s slack %.3f" $check \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+        [slack_of $path_end]]
+    }
+  }
+
+  # Whole design, as the tool reports it
+  set side [expr {$delay eq "max" ? "-max" : "-min"}]
+  set wns [expr {[tool_figure [list report_worst_slack $side -digits 3] {worst slack \S+ (\S+)}] * $to_ns}]
+  set tns [expr {[tool_figure [list report_tns $side -digits 3] {tns \S+ (\S+)}] * $to_ns}]
+  puts [format "%s %s all wns %.3f tns %.3f paths %d" $check $label $wns $tns [sta::endpoint_violation_count $delay]]
+  set least 1e9
+  foreach name $categories {
+    if {[dict exists $worst $name]} {
+      set least [expr {min($least, [dict get $worst $name])}]
+    }
+  }
+  if {abs($least - $wns) > 0.0005} {
+    fail [format "%s worst slack %.3f lies outside the groups, whose worst is %.3f" $check $wns $least]
+  }
+
+  # Worst endpoints of each category, and the worst group's paths in full
+  foreach name $categories {
+    if {![dict exists $worst $name]} {
+      continue
+    }
+    set shown {}
+    foreach path_end [find_timing_paths -path_group [dict keys [dict filter $groups value $name]] -path_delay $delay \
+      -group_path_count 5 -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {[llength $shown] == 5 || $endpoint in $shown} {
+        continue
+      }
+      lappend shown $endpoint
+      puts [format "%s %s %s path %.3f from %s to %s" $check $label $name [slack_of $path_end] \
+        [get_full_name [get_property $path_end startpoint]] $endpoint]
+    }
+    report_checks -path_group [dict get $worst_group $name] -path_delay $delay -group_path_count 3 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  }
+}
+
+# CLOCK TREE
+# Sinks of the core clock are the flops' clock pins and both clock pins of each SRAM, since STA lists only
+# rclk among register clock pins.
+set sinks [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      dict set sinks [get_full_name $pin] srams
+    }
+  }
+}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![dict exists $sinks [get_full_name $pin]]} {
+    dict set sinks [get_full_name $pin] flops
+  }
+}
+
+# The tree as {driver {{sink pin edge} {node pin edge} ...}}, walked from the port through buffers and clock
+# gates. The first pins inside a lane give the arrival at its clock pin.
+set tree [dict create]
+set entries [dict create]
+set strays {}
+proc walk {pin edge} {
+  global tree sinks entries strays
+  set driver [get_full_name $pin]
+  set wires [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$wires has_next]} {
+    set wire [$wires next]
+    if {[$wire role] ne "wire"} {
+      continue
+    }
+    set load [$wire to_pin]
+    set name [get_full_name $load]
+    set lane [partition $name]
+    if {$lane ne "top" && [partition $driver] ne $lane} {
+      dict lappend entries $lane [list $load $edge]
+    }
+    if {[dict exists $sinks $name]} {
+      dict lappend tree $driver [list sink $load $edge]
+      continue
+    }
+    set onward 0
+    set arcs [[lindex [$load vertices] 0] out_edge_iterator]
+    while {[$arcs has_next]} {
+      set arc [$arcs next]
+      set out [$arc to_pin]
+      if {[get_property $out direction] ne "output"} {
+        continue
+      }
+      set next ""
+      foreach timing_arc [$arc timing_arcs] {
+        if {[$timing_arc from_edge_name] eq $edge} {
+          set next [$timing_arc to_edge_name]
+        }
+      }
+      if {$next ne ""} {
+        dict lappend tree $driver [list node $out $next]
+        walk $out $next
+        set onward 1
+      }
+    }
+    $arcs finish
+    if {!$onward} {
+      lappend strays $name
+    }
+  }
+  $wires finish
+}
+
+set root [sta::get_port_pin [get_ports clk]]
+walk $root rise
+set reached 0
+dict for {driver children} $tree {
+  foreach child $children {
+    if {[lindex $child 0] eq "sink"} {
+      incr reached
+    }
+  }
+}
+puts "clock $label sinks [dict size $sinks] reached $reached drivers [dict size $tree] other loads [llength $strays]"
+if {$reached != [dict size $sinks]} {
+  fail "clock: [expr {[dict size $sinks] - $reached}] of [dict size $sinks] sinks not reached from the clk port"
+}
+if {[llength $strays]} {
+  puts "clock $label other loads of the tree, first [lrange $strays 0 4]"
+}
+
+# ARRIVALS
+proc arrival {pin side edge} {
+  global to_ns
+  set value [get_property $pin arrival_${side}_$edge]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail "clock: no arrival at [get_full_name $pin] ($side $edge)"
+    return 0.0
+  }
+  return [expr {$value * $to_ns}]
+}
+
+# The latest late and the earliest early arrival under a driver for the sinks of one partition, and the
+# widest skew between two of them less the common path's derate, as timing credits it.
+proc spread {driver group} {
+  global tree sinks late early
+  set results {}
+  foreach child [dict get $tree $driver] {
+    lassign $child kind pin edge
+    set name [get_full_name $pin]
+    if {$kind eq "sink"} {
+      if {$group eq "all" || [partition $name] eq $group} {
+        lappend results [list [dict get $late $name] [dict get $early $name] -1.0]
+      }
+    } elseif {[dict exists $tree $name]} {
+      set result [spread $name $group]
+      if {[llength $result]} {
+        lappend results $result
+      }
+    }
+  }
+  if {![llength $results]} {
+    return {}
+  }
+  set skew [tcl::mathfunc::max {*}[lmap result $results {lindex $result 2}]]
+  if {[llength $results] > 1} {
+    set by_late [lsort -real -decreasing -index 0 $results]
+    set by_early [lsort -real -increasing -index 1 $results]
+    set credit [expr {[dict get $late $driver] - [dict get $early $driver]}]
+    if {[lindex $by_late 0] ne [lindex $by_early 0]} {
+      set pair [expr {[lindex $by_late 0 0] - [lindex $by_early 0 1]}]
+    } else {
+      set pair [expr {max([lindex $by_late 0 0] - [lindex $by_early 1 1], [lindex $by_late 1 0] - [lindex $by_early 0 1])}]
+    }
+    set skew [expr {max($skew, $pair - $credit)}]
+  }
+  return [list [tcl::mathfunc::max {*}[lmap result $results {lindex $result 0}]] \
+    [tcl::mathfunc::min {*}[lmap result $results {lindex $result 1}]] $skew]
+}
+
+proc statistics {names} {
+  global late early
+  set lates [lmap name $names {dict get $late $name}]
+  set earlies [lmap name $names {dict get $early $name}]
+  return [list [tcl::mathfunc::min {*}$earlies] [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] \
+    [tcl::mathfunc::max {*}$lates]]
+}
+
+proc measure {derate} {
+  global tree sinks entries lanes late early figures label root
+  set late [dict create [get_full_name $root] 0.0]
+  set early [dict create [get_full_name $root] 0.0]
+  dict for {driver children} $tree {
+    foreach child $children {
+      lassign $child kind pin edge
+      dict set late [get_full_name $pin] [arrival $pin max $edge]
+      dict set early [get_full_name $pin] [arrival $pin min $edge]
+    }
+  }
+  set groups [dict create]
+  dict for {name kind} $sinks {
+    if {[dict exists $late $name]} {
+      set where [partition $name]
+      dict lappend groups $where,$kind $name
+      dict lappend groups $where $name
+      if {$where ne "top"} {
+        dict lappend groups lanes $name
+      }
+    }
+  }
+
+  set pins {}
+  foreach k $lanes {
+    set lane "g_lane\[$k\]"
+    if {![dict exists $entries $k] || ![dict exists $groups $k]} {
+      fail "clock: clk does not reach $lane"
+      continue
+    }
+    set pin_late 0.0
+    set pin_early 1e9
+    foreach entry [dict get $entries $k] {
+      lassign $entry pin edge
+      set pin_late [expr {max($pin_late, [arrival $pin max $edge])}]
+      set pin_early [expr {min($pin_early, [arrival $pin min $edge])}]
+    }
+    lappend pins $pin_late $pin_early
+    set line [format "arrival %s %s %s pin %.3f" $label $derate $lane $pin_late]
+    foreach kind {flops srams} {
+      if {[dict exists $groups $k,$kind]} {
+        append line [format " %s min %.3f mean %.3f max %.3f count %d" $kind {*}[statistics [dict get $groups $k,$kind]] \
+          [llength [dict get $groups $k,$kind]]]
+      } else {
+        fail "clock: $lane has no $kind on clk"
+      }
+    }
+    set skew [expr {max(0.0, [lindex [spread [get_full_name $root] $k] 2])}]
+    puts [format "%s skew %.3f" $line $skew]
+    lassign [statistics [dict get $groups $k]] minimum mean maximum
+    dict set figures lane_pin $derate $lane $pin_late
+    dict set figures lane_insertion $derate $lane [expr {$maximum - $pin_late}]
+    dict set figures lane_skew $derate $lane $skew
+  }
+  if {[llength $pins]} {
+    dict set figures pin_spread $derate all [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+  }
+
+  if {![dict exists $groups top] || ![dict exists $groups lanes]} {
+    fail "clock: no sinks of clk in the top or in the lanes"
+    return
+  }
+  lassign [statistics [dict get $groups top]] minimum mean maximum
+  set lane_mean [lindex [statistics [dict get $groups lanes]] 1]
+  puts [format "arrival %s %s top flops min %.3f mean %.3f max %.3f count %d, mean lane sink %.3f" $label $derate \
+    $minimum $mean $maximum [llength [dict get $groups top]] $lane_mean]
+  dict set figures top_alignment $derate top [expr {max($maximum - $lane_mean, $lane_mean - $minimum)}]
+
+  set all [concat [dict get $groups top] [dict get $groups lanes]]
+  lassign [statistics $all] minimum mean maximum
+  set skew [lindex [spread [get_full_name $root] all] 2]
+  puts [format "arrival %s %s all min %.3f mean %.3f max %.3f skew %.3f count %d" $label $derate $minimum $mean \
+    $maximum $skew [llength $all]]
+  dict set figures insertion $derate all $maximum
+  dict set figures skew $derate all $skew
+}
+
+set figures [dict create]
+measure derated
+unset_timing_derate
+measure nominal
+
+# BUDGETS
+# The plan of record, "Clocking", at SS: figure, derate, limit in ns, row of the table. Insertion is held at
+# SS, where it is largest, and skew at both corners, because at FF it decides hold. The last two rows are
+# the specification's targets across both levels.
+set budgets {
+  {lane_pin nominal 0.280 budget "clock port to each lane pin" ss}
+  {lane_pin derated 0.294 budget "clock port to each lane pin" ss}
+  {pin_spread nominal 0.010 budget "spread between the eight lane pins" {ss ff}}
+  {lane_insertion nominal 0.220 budget "lane pin to lane sinks" ss}
+  {lane_insertion derated 0.231 budget "lane pin to lane sinks" ss}
+  {lane_skew nominal 0.030 budget "skew inside a lane" {ss ff}}
+  {top_alignment nominal 0.015 budget "top sinks against the mean lane sink" {ss ff}}
+  {insertion nominal 0.540 budget "insertion, port to any sink" ss}
+  {insertion derated 0.570 budget "insertion, port to any sink" ss}
+  {skew nominal 0.055 budget "skew across both levels" {ss ff}}
+  {insertion derated 0.600 limit "the specification's insertion target" ss}
+  {skew derated 0.100 limit "the specification's skew target" {ss ff}}
+}
+foreach budget $budgets {
+  lassign $budget figure derate limit kind name corners
+  if {$corner ni $corners} {
+    continue
+  }
+  if {![dict exists $figures $figure $derate]} {
+    fail "$figure $derate: no figure ($name)"
+    continue
+  }
+  dict for {group value} [dict get $figures $figure $derate] {
+    set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    puts [format "%s %s %s %s %s %.3f %s %.3f (%s)" $verdict $label $figure $derate $group $value $kind $limit $name]
+  }
+}
+
+finish
