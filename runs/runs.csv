@@ -1,2 +1,9 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,cell_area_um2,commit,note
 place-1,aesc_lane,global and detailed placement,141,0,not run,not run,not run,5459,de55c8d,ideal clocks; scan not stitched; 70.8% utilization on a 9564 um2 core
+place-2,aesc_lane,placement on the 114.048 x 113.940 um outline,98,0,not run,0,not run,5475,bc662c1,register-file pins on the M4 tracks; scan stitched into 16 chains of 340 to 345
+cts-1,aesc_lane,clock tree (stock),no setup violation,0,hold met after 5666 buffers,not run,not run,not run,55c1ef2,macro gates on a tree of their own: SRAM clocks 165 ps after the flops and 7 delay buffers at the root
+cts-2,aesc_lane,clock tree (macro gates hung two stages above the leaves),no setup violation,0,hold met after 2416 buffers,not run,not run,not run,306988c,insertion 0.170 ns at SS from the lane pin; skew 0.036 ns at SS
+route-1,aesc_lane,detailed route,not reached,,,0,stopped (DRT-0255),,55c1ef2,1001 register-file pins off the M4 tracks had no access point
+place-3,aesc_top,placement on placed-lane views with M1 to M6 blocked over the lanes,17,0,not run,did not converge in 40 min,not run,3130,063863d,spine alone carries the vertical bundles; M7 over the lanes unreachable without a free horizontal layer
+place-4,aesc_top,placement on placed-lane views with M6 open over the lanes,10,0,not run,0,not run,3135,306988c,global route M7 6.3% and M6 2.4% used
+grt-2,aesc_lane,global route with lane signals to M5,no setup violation,0,hold met after 182 more buffers,0,not run,not run,306988c,M3 57.6% and M2 49.3% used

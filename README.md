@@ -7,25 +7,30 @@ and the top returns the CRC-passing candidate with the best correlation metric. 
 
 The design is not signed off. See "Status" below.
 
+![placed top](doc/images/aesc_top_placed.png) ![placed lane](doc/images/aesc_lane_placed.png)
+
+The pictures show the top (eight lanes in four mirrored pairs beside the spine, the rest of the top in the
+south strip) and one lane (grey register files, cells coloured by unit), both placed (runs place-4 and
+place-2, commit 306988c).
+
 ## Targets and results
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff bench, run test=workload | 6a404d4 |
+| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff bench, run test=workload | 61b9cf3 |
 | frame period, schedule model | 2,380 cycles | 2,309 (0 bank bubbles, R2 gap 4 edges) | `make model` | 6a404d4 |
-| cells, lane | 26,000 planned | 40,640 after placement (core 19,298, candidate 11,654, permute 7,325) | lane placement, flow scripts at de55c8d | de55c8d |
-| cells, top | 14,000 planned | not synthesized yet | | |
-| placed WNS at SS, lane / top | -50 ps or better | lane +141 ps, TNS 0 (ideal clocks, no scan stitch) / top not placed | lane placement | de55c8d |
-| lane utilization | 54% | 70.8% on the first outline (9,564 um2 core): outline too small | lane placement | de55c8d |
-| insertion delay, port to any sink | 600 ps | no clock tree yet | | |
-| skew, both levels | 100 ps | no clock tree yet | | |
-| hold buffers | under 10% of cell area | no clock tree yet | | |
-| SLVT cells | at most 32% | 22.1% of lane cells | lane placement | de55c8d |
+| bench runs | all pass | 10 of 10 | signoff bench, both levels | 61b9cf3 |
+| cells, lane | 26,000 planned (first plan) | 42,167 at synthesis, 40,812 placed | place-2 | bc662c1 |
+| cells, top | 14,000 planned (first plan) | 24,439 at synthesis, 23,220 placed | place-4 | 306988c |
+| placed WNS at SS, lane / top | -50 ps or better | +98 ps / +10 ps, TNS 0 (ideal clocks, scan stitched) | place-2 / place-4 | bc662c1 / 306988c |
+| lane utilization | 54% | 54.3% on 114.048 x 113.940 um | place-2 | bc662c1 |
+| global-route overflow, lane / top | 0 | 0 / 0 | grt-2 / place-4 | 306988c |
+| insertion, lane pin to lane sinks at SS | 220 ps | 170 ps (flops and SRAM clock pins, estimated wires) | cts-2 | 306988c |
+| skew inside a lane at SS | 30 ps | 36 ps (open) | cts-2 | 306988c |
+| hold buffers | under 10% of cell area | lane 2,416 after the tree (2.5% of area) | cts-2 | 306988c |
+| SLVT cells | at most 32% | lane 22.0%, top 14.3% | place-2 / place-4 | 306988c |
+| scan chains | at most 500 flops each | lane 16 chains of 340 to 345, shifted end to end | `make scan-check-aesc_lane` | 306988c |
 | static IR drop, lane / top | 0.5% / 2.5% | no grid analysis yet | | |
-
-## Layout
-
-No placed layout yet.
 
 ## Using it
 
@@ -34,9 +39,14 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: `signoff run --only lock,design,bench` on both levels, the lane through global placement, `signoff run --early` on both levels, and the floorplan check |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench` on both levels, a four-state Icarus run, the lane through placement with the flow's constraint check and the floorplan check, a scan shift through every lane chain, and `signoff run --early` on both levels; each own check is also run once on a bad input and must refuse it |
+| `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level, and the own checks (scan, clock insertion and skew, four-state run) |
 | `make model` | the reference model's self-test and the cycle-level count of the schedule |
 | `make bench` | the top-level bench, every run, with a summary |
+| `make final-aesc_lane`, `make final-aesc_top` | one level to GDS; `synth-`, `floorplan-`, `place-`, `cts-`, `grt-` and `route-` stop earlier |
+
+A stage starts again only when the content of one of its inputs changes. `build/` holds every result and is
+not committed.
 
 ## Documents
 
@@ -47,20 +57,19 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the bit-exact model with
-its cases and schedule count, the full RTL of both levels at full size (PES = 16, 9 macros a lane, 8 lanes), and
-a top-level bench whose runs pass but two. The figures above come from commit 6a404d4 (bench and model) and
-de55c8d (lane placement with the flow scripts of that commit, run from a clean clone).
+Closed: the specification, the review table, the bit-exact model with its cases and schedule count, the full
+RTL of both levels at full size (PES = 16, 9 macros a lane, 8 lanes), a bench whose ten runs pass, both levels
+placed within 5% of the period at SS with no global-route overflow, and CI through the lane's placement and
+`signoff run --early` on both levels (commit 063863d passed `.ci/run` in a clean clone in 30 minutes).
 
 Open:
-- Bench runs `regreset` and `decstall` fail and are listed in `tb/pending`.
-- The lane is 56% over its planned 26,000 cells. Its first outline was too small (70.8% utilization against
-  54%). The flow scripts of commit fd8eace resize it to 114 x 114 um, which places at 54.3% with +106 ps, but
-  that run has not been repeated from a clean clone, so CI does not run the flow yet.
-- The top places on provisional lane views, but its global route overflows (25,495), mostly vertical through
-  gaps that the lane abstract leaves open on M1 to M6.
-- The top is not synthesized or placed in CI. Scan is not stitched, and no clock tree, routing, GDS or
-  sign-off run exists for either level.
-- Coverage, mutants, gate-level simulation and every layout and timing check of `signoff` have not run.
+- The lane is routing, and the top's clock trunk and tree have not run on a routed lane. No GDS and no full
+  `signoff run` exist yet, so every layout, timing and power check of `signoff` is still to run.
+- Skew inside the lane is 36 ps at SS with estimated wires, over its 30 ps budget.
+- The top's trunk from the southwest corner reaches the lane pins in about 300 ps at SS in a trial on the
+  placed top, over the 280 ps budget, because the path is about 560 um long; the budgets in the plan are to be
+  re-derived from the routed run.
+- Mutants: the lane passes, the top fails on survivors that the bench is being improved for. Mutants and
+  coverage are not in CI yet.
 - The test automorphisms are lower-triangular block-diagonal maps, which SC decoding cannot tell apart, so the
   lanes differ only through clipping and saturation. The decoder applies whatever maps the host configures.
