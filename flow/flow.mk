@@ -147,14 +147,16 @@ flow-check-bad:
 	    echo "flow check did not refuse the unmatched port"; exit 1; fi
 
 # LANE VIEWS
-# Until the lane is routed, the top starts from views of the placed lane, with ideal clocks. With
-# LANE_VIEWS_STAGE=final they come from the routed lane and its extraction.
+# CI starts the top from views of the placed lane, with ideal clocks. LANE_VIEWS_STAGE=cts takes them from
+# the lane's tree with estimated wires, so that the top can be built while the lane routes, and
+# LANE_VIEWS_STAGE=final from the routed lane and its extraction.
 LANE_VIEWS_STAGE ?= placed
 LANE_VIEWS_SPEF = $(if $(filter final,$(LANE_VIEWS_STAGE)),$(BUILD_ROOT)/aesc_lane/final.spef)
+LANE_VIEWS_PROPAGATED = $(if $(filter placed,$(LANE_VIEWS_STAGE)),0,1)
 views-aesc_lane: $(LANE_VIEW_FILES)
 $(LANE_VIEW_FILES) &: $(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb $(call stamp,flow/common/write_views.tcl constraints/aesc_lane.sdc)
 	for corner in ss ff tt; do \
-	  VIEW_CORNER=$$corner ODB=$(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb SPEF=$(LANE_VIEWS_SPEF) \
+	  VIEW_CORNER=$$corner ODB=$(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb SPEF=$(LANE_VIEWS_SPEF) PROPAGATED=$(LANE_VIEWS_PROPAGATED) \
 	    VIEWS=$(BUILD_ROOT)/aesc_lane/views AESC_SDC=constraints/aesc_lane.sdc \
 	    $(openroad) flow/common/write_views.tcl > $(BUILD_ROOT)/aesc_lane/views_$$corner.log 2>&1 || \
 	    { tail -20 $(BUILD_ROOT)/aesc_lane/views_$$corner.log; exit 1; }; \

@@ -1,6 +1,7 @@
 # LANE SINK ALIGNMENT
 # The top's registers are delayed until their mean arrival is within 8 ps of the lanes' mean sink arrival:
-# the arrival at the lane pins plus the mean of the lane view's clock tree paths.
+# the arrival at the lane pins plus the mean of the lane view's clock tree paths. Times are in ps, the
+# unit of the SDC and of the lane's view.
 set ::clock_tree_built 1
 read_sdc $::env(AESC_SDC)
 set_propagated_clock [all_clocks]
@@ -13,7 +14,7 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
     ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $lib_text -> lane_max]} {
   error "clock: no clock tree paths in $::env(LANE_TIMING_VIEW)"
 }
-set lane_insertion [expr {($lane_min + $lane_max) / 2.0 * 1e-12}]
+set lane_insertion [expr {($lane_min + $lane_max) / 2.0}]
 
 proc mean_arrival {pins} {
   set total 0.0
@@ -37,8 +38,8 @@ set top_net [$block findNet clk_top]
 for {set pad 0} {$pad < 24} {incr pad} {
   set target [expr {[mean_arrival $lane_pins] + $lane_insertion}]
   set gap [expr {$target - [mean_arrival $top_pins]}]
-  puts [format "clock: pad %d, lane sinks %.1f ps, top sinks %.1f ps" $pad [expr {$target * 1e12}] [expr {($target - $gap) * 1e12}]]
-  if {$gap < 8e-12} {
+  puts [format "clock: pad %d, lane sinks %.1f ps, top sinks %.1f ps" $pad $target [expr {$target - $gap}]]
+  if {$gap < 8.0} {
     break
   }
   set pad_net [odb::dbNet_create $block clk_top_pad_$pad]

@@ -3,13 +3,15 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set repeater_pitch 80.0
+# The flow sources this file inside a procedure, so the procedures below share these as globals.
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set ::repeater_pitch 80.0
 
 # Places a trunk buffer at x y (um), on its row's site grid, fed by input_net, and returns the new net it drives.
 proc trunk_buffer {name x y input_net {output_name ""}} {
-  global block dbu trunk_master
-  set inst [odb::dbInst_create $block $trunk_master $name]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
   set x_dbu [expr {round($x * $dbu)}]
   set y_dbu [expr {round($y * $dbu)}]
   foreach row [$block getRows] {
@@ -36,9 +38,8 @@ proc trunk_buffer {name x y input_net {output_name ""}} {
 
 # Runs a net from one point to another through repeaters no further apart than repeater_pitch.
 proc trunk_segment {prefix x1 y1 x2 y2 input_net} {
-  global repeater_pitch
   set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  set count [expr {int(ceil($length / $repeater_pitch))}]
+  set count [expr {int(ceil($length / $::repeater_pitch))}]
   set net $input_net
   for {set step 1} {$step <= $count} {incr step} {
     set fraction [expr {double($step) / $count}]
@@ -48,7 +49,7 @@ proc trunk_segment {prefix x1 y1 x2 y2 input_net} {
 }
 
 proc iterm_center {iterm} {
-  global dbu
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }

@@ -17,6 +17,10 @@ read_sdc $::env(AESC_SDC)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set_propagated_clock [all_clocks]
+} elseif {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
