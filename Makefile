@@ -8,14 +8,15 @@ LEVELS := aesc_lane aesc_top
 .PHONY: test model bench function early floorplan-check signoff signoff-runs own-checks
 
 # CI
-# The model, the bench on both levels, the lane through placement with its floorplan and constraint checks
+# The model, the bench with coverage and mutants on both levels, the lane through placement with its floorplan and constraint checks
 # (each seen to refuse a bad input), and both levels' constraints before routing.
 test: model function xprop-check xprop-check-bad flow-ci floorplan-check-bad flow-check-bad \
   scan-check-aesc_lane scan-check-bad early
 
+# The bench, its coverage and the mutants: about 25 minutes for both levels.
 function:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 early: $(EARLY_aesc_lane) $(EARLY_aesc_top)

@@ -2,6 +2,7 @@
 
 module aesc_tb;
 
+  localparam int N = 1024;
   localparam int LANES = 8;
   localparam int CHAINS = 138;
   localparam int HEADER = 68;
@@ -9,6 +10,8 @@ module aesc_tb;
   localparam int MAX_ENTRIES = HEADER + MAX_FRAMES * 332;
   localparam int REG_TIMEOUT = 1000;
   localparam logic [15:0] NO_FRAME = 16'hffff;
+  localparam logic [15:0] OWN_BASE = 16'h1000;
+  localparam int OWN_FRAMES = 32;
 
   // REGISTER MAP
   localparam logic [15:0] CTRL = 16'h0000;
@@ -26,6 +29,8 @@ module aesc_tb;
   localparam logic [31:0] CFG_ERR = 32'h0000_0200;
   localparam logic [31:0] K_ERR = 32'h0000_0400;
   localparam logic [31:0] ALL = 32'hffff_ffff;
+  localparam logic [31:0] MATRIX_BITS = 32'h01ff_ffff;
+  localparam logic [31:0] OFFSET_BITS = 32'h0000_001f;
 
   // CLOCKS
   real period_ns = 1.0;
@@ -128,11 +133,15 @@ module aesc_tb;
   // RANDOM NUMBERS
   logic [31:0] random_state = 32'h2545_f491;
 
-  function automatic int random_below(input int limit);
+  function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    return int'(random_state % limit);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
   endfunction
 
   // CASE FILE
@@ -220,6 +229,15 @@ module aesc_tb;
   int out_beat = 0;
   logic [31:0] shadow_mask [32];
   logic [31:0] shadow_lane [LANES][4];
+  logic [31:0] config_mask [32];
+  logic [31:0] config_lane [LANES][4];
+
+  // frames drawn by the bench, with the results of the reference model
+  logic [191:0] own_beat [OWN_FRAMES][32];
+  logic own_crc_ok [OWN_FRAMES];
+  logic [15:0] own_metric [OWN_FRAMES];
+  logic [31:0] own_word [OWN_FRAMES][32];
+  int own_count = 0;
 
   task automatic clear_shadow();
     for (int m = 0; m < 32; m++) begin
@@ -251,9 +269,20 @@ module aesc_tb;
   task automatic expect_result(input int f);
     result_t result;
     int base;
-    base = frame_base(f);
+    int own;
     result.frame = 16'(f);
     result.words = 7'((k_taken + 31) / 32);
+    if (f >= int'(OWN_BASE)) begin
+      own = f - int'(OWN_BASE);
+      result.crc_ok = own_crc_ok[own];
+      result.metric = own_metric[own];
+      result_q.push_back(result);
+      for (int j = 0; j < int'(result.words); j++) begin
+        word_q.push_back(own_word[own][j]);
+      end
+      return;
+    end
+    base = frame_base(f);
     result.crc_ok = case_file[base + 33][0];
     result.metric = case_file[base + 34][15:0];
     if (int'(result.words) != int'(case_file[base + 32])) begin
@@ -292,9 +321,16 @@ module aesc_tb;
     end
   endtask
 
+  function automatic logic [191:0] frame_beat(input int f, input int b);
+    if (f >= int'(OWN_BASE)) begin
+      return own_beat[f - int'(OWN_BASE)][b];
+    end
+    return case_file[frame_base(f) + b];
+  endfunction
+
   task automatic push_beat(input int f, input int b, input logic last, input longint not_before);
     beat_t beat;
-    beat.data = case_file[frame_base(f) + (b % 32)];
+    beat.data = frame_beat(f, b % 32);
     beat.last = last;
     beat.frame = 16'(f);
     beat.beat = 8'(b);
@@ -520,27 +556,52 @@ module aesc_tb;
   endtask
 
   // CONFIGURATION
-  task automatic configure();
+  function automatic int mask_ones();
+    int ones;
+    ones = 0;
     for (int m = 0; m < 32; m++) begin
-      if (shadow_mask[m] != case_mask(m)) begin
-        reg_write(MASK + 16'(4 * m), case_mask(m));
-        shadow_mask[m] = case_mask(m);
+      ones = ones + $countones(shadow_mask[m]);
+    end
+    return ones;
+  endfunction
+
+  task automatic write_configuration();
+    for (int m = 0; m < 32; m++) begin
+      if (shadow_mask[m] != config_mask[m]) begin
+        reg_write(MASK + 16'(4 * m), config_mask[m]);
+        shadow_mask[m] = config_mask[m];
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       for (int r = 0; r < 4; r++) begin
-        if (shadow_lane[lane][r] != case_lane(lane, r)) begin
-          reg_write(LANE + 16'(16 * lane + 4 * r), case_lane(lane, r));
-          shadow_lane[lane][r] = case_lane(lane, r);
+        if (shadow_lane[lane][r] != config_lane[lane][r]) begin
+          reg_write(LANE + 16'(16 * lane + 4 * r), config_lane[lane][r]);
+          shadow_lane[lane][r] = config_lane[lane][r];
         end
       end
     end
-    reg_expect(K_COUNT, 32'(case_k), ALL, "K after configuration");
+    reg_expect(K_COUNT, 32'(mask_ones()), ALL, "K after configuration");
     reg_expect(STATUS, '0, CFG_ERR, "configuration written while idle");
   endtask
 
+  task automatic case_configuration();
+    for (int m = 0; m < 32; m++) begin
+      config_mask[m] = case_mask(m);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 4; r++) begin
+        config_lane[lane][r] = case_lane(lane, r);
+      end
+    end
+  endtask
+
+  task automatic configure();
+    case_configuration();
+    write_configuration();
+  endtask
+
   task automatic set_enable();
-    k_taken = case_k;
+    k_taken = mask_ones();
     en_state = 1'b1;
     reg_write(CTRL, 32'h1);
     reg_expect(CTRL, 32'h1, ALL, "CTRL after EN set");
@@ -674,6 +735,408 @@ module aesc_tb;
         end
       end
     join
+  endtask
+
+  // REFERENCE MODEL
+  // One lane as the plan of record defines it: y'[pi(i)] = y[i], SC decoding with 8-bit min-sum LLRs
+  // saturated at 127, x[i] = x'[pi(i)], u = xG, the information bits at the unfrozen positions of u, CRC-11
+  // over them and the correlation metric of x' against y'.
+  bit model_unfrozen [N];
+  logic [31:0] model_map [LANES][4];
+  int frame_llr [N];
+  int sc_llr [11][N];
+  bit sc_left [10][N / 2];
+  bit sc_codeword [N];
+  bit model_bits [N];
+  logic lane_crc_ok [LANES];
+  int lane_metric [LANES];
+  logic [31:0] lane_word [LANES][32];
+
+  function automatic logic [4:0] apply_map(input logic [31:0] matrix, input logic [31:0] offset,
+                                           input logic [4:0] index);
+    logic [4:0] image;
+    for (int r = 0; r < 5; r++) begin
+      image[r] = ^(matrix[5 * r +: 5] & index) ^ offset[r];
+    end
+    return image;
+  endfunction
+
+  function automatic int clip_port(input int value);
+    return (value < -31) ? -31 : value;
+  endfunction
+
+  function automatic int saturate(input int value);
+    if (value > 127) begin
+      return 127;
+    end
+    if (value < -127) begin
+      return -127;
+    end
+    return value;
+  endfunction
+
+  function automatic int min_sum(input int a, input int b);
+    int magnitude_a;
+    int magnitude_b;
+    int magnitude;
+    magnitude_a = (a < 0) ? -a : a;
+    magnitude_b = (b < 0) ? -b : b;
+    magnitude = (magnitude_a < magnitude_b) ? magnitude_a : magnitude_b;
+    return ((a < 0) != (b < 0)) ? -magnitude : magnitude;
+  endfunction
+
+  // (xG)[j] is the XOR of x[i] over every i with i AND j = j, done in place on model_bits.
+  task automatic transform();
+    int half;
+    for (int level = 0; level < 10; level++) begin
+      half = 1 << level;
+      for (int base = 0; base < N; base = base + 2 * half) begin
+        for (int j = base; j < base + half; j++) begin
+          model_bits[j] = model_bits[j] ^ model_bits[j + half];
+        end
+      end
+    end
+  endtask
+
+  // LANE MODEL PROCESS
+  // The simulator compiles initial blocks without optimization, so the decoder runs in a clocked process of
+  // its own, one lane per clk edge.
+  logic model_pending = 1'b0;
+  int model_lane;
+
+  always @(posedge clk) if (model_pending) begin
+    int position [N];
+    logic [4:0] word_image [32];
+    logic [4:0] position_image [32];
+    logic [10:0] crc;
+    logic feedback;
+    int metric;
+    int count;
+    int top;
+    int half;
+
+    // y'[pi(i)] = y[i]
+    for (int v = 0; v < 32; v++) begin
+      word_image[v] = apply_map(model_map[model_lane][0], model_map[model_lane][1], 5'(v));
+      position_image[v] = apply_map(model_map[model_lane][2], model_map[model_lane][3], 5'(v));
+    end
+    for (int i = 0; i < N; i++) begin
+      position[i] = 32 * int'(word_image[i / 32]) + int'(position_image[i % 32]);
+      sc_llr[10][position[i]] = clip_port(frame_llr[i]);
+    end
+
+    // SC decoding
+    // sc_llr[10] holds y'. Level l keeps the 2^l LLRs of the current node and sc_left[l] the codeword of the
+    // last left child of that size. The root codeword x' is left in sc_codeword.
+    for (int i = 0; i < N; i++) begin
+      top = 9;
+      for (int l = 9; l >= 0; l--) begin
+        if (((i >> l) & 1) == 1) begin
+          top = l;
+        end
+      end
+      for (int l = top; l >= 0; l--) begin
+        half = 1 << l;
+        if (((i >> l) & 1) == 1) begin
+          for (int j = 0; j < half; j++) begin
+            sc_llr[l][j] = saturate(sc_llr[l + 1][j + half] + (sc_left[l][j] ? -sc_llr[l + 1][j] : sc_llr[l + 1][j]));
+          end
+        end else begin
+          for (int j = 0; j < half; j++) begin
+            sc_llr[l][j] = min_sum(sc_llr[l + 1][j], sc_llr[l + 1][j + half]);
+          end
+        end
+      end
+
+      sc_codeword[0] = model_unfrozen[i] && sc_llr[0][0] < 0;
+      for (int l = 0; l < 10; l++) begin
+        half = 1 << l;
+        if (((i >> l) & 1) == 0) begin
+          for (int j = 0; j < half; j++) begin
+            sc_left[l][j] = sc_codeword[j];
+          end
+          break;
+        end
+        for (int j = 0; j < half; j++) begin
+          sc_codeword[j + half] = sc_codeword[j];
+          sc_codeword[j] = sc_left[l][j] ^ sc_codeword[j];
+        end
+      end
+    end
+
+    // metric, x[i] = x'[pi(i)] and u = xG
+    metric = 0;
+    for (int i = 0; i < N; i++) begin
+      metric = metric + (sc_codeword[i] ? -sc_llr[10][i] : sc_llr[10][i]);
+      model_bits[i] = sc_codeword[position[i]];
+    end
+    transform();
+
+    // information bits and CRC
+    crc = '0;
+    count = 0;
+    for (int j = 0; j < 32; j++) begin
+      lane_word[model_lane][j] = '0;
+    end
+    for (int i = 0; i < N; i++) begin
+      if (model_unfrozen[i]) begin
+        lane_word[model_lane][count / 32][count % 32] = model_bits[i];
+        feedback = model_bits[i] ^ crc[10];
+        crc = {crc[9:0], 1'b0} ^ (feedback ? 11'h621 : 11'h000);
+        count = count + 1;
+      end
+    end
+    lane_crc_ok[model_lane] = (crc == '0);
+    lane_metric[model_lane] = metric;
+    model_pending = 1'b0;
+  end
+
+  task automatic model_frame();
+    for (int lane = 0; lane < LANES; lane++) begin
+      model_lane = lane;
+      model_pending = 1'b1;
+      wait (!model_pending);
+    end
+  endtask
+
+  function automatic logic beats(input int a, input int b);
+    if (lane_crc_ok[a] != lane_crc_ok[b]) begin
+      return lane_crc_ok[a];
+    end
+    return lane_metric[a] > lane_metric[b];
+  endfunction
+
+  function automatic int model_winner();
+    int winner;
+    winner = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (beats(lane, winner)) begin
+        winner = lane;
+      end
+    end
+    return winner;
+  endfunction
+
+  // Every other lane loses on CRC or metric, so a fault that changes the winner's candidate shows on dec_.
+  function automatic logic winner_alone(input int winner);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != winner && !beats(winner, lane)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic model_configuration();
+    for (int i = 0; i < N; i++) begin
+      model_unfrozen[i] = config_mask[i / 32][i % 32];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 4; r++) begin
+        model_map[lane][r] = config_lane[lane][r];
+      end
+    end
+  endtask
+
+  // The model must reproduce every lane of the case file before it is trusted with the bench's own frames.
+  task automatic check_model(input int frames);
+    int base;
+    logic [31:0] entry;
+    case_configuration();
+    model_configuration();
+    for (int f = 0; f < frames; f++) begin
+      base = frame_base(f);
+      for (int i = 0; i < N; i++) begin
+        frame_llr[i] = int'($signed(case_file[base + i / 32][6 * (i % 32) +: 6]));
+      end
+      model_frame();
+      for (int lane = 0; lane < LANES; lane++) begin
+        entry = case_file[base + 68 + lane][31:0];
+        if (lane_crc_ok[lane] != entry[16] || 16'(lane_metric[lane]) != entry[15:0]) begin
+          fail($sformatf("bench error: model lane %0d of case %s frame %0d gives crc_ok %b metric %0d, case %b %0d",
+                         lane, case_name, f, lane_crc_ok[lane], lane_metric[lane], entry[16], $signed(entry[15:0])));
+        end
+        for (int j = 0; j < (case_k + 31) / 32; j++) begin
+          if (lane_word[lane][j] != case_file[base + 76 + 32 * lane + j][31:0]) begin
+            fail($sformatf("bench error: model lane %0d of case %s frame %0d differs in word %0d", lane, case_name, f, j));
+          end
+        end
+      end
+      if (model_winner() != int'(case_file[base + 35])) begin
+        fail($sformatf("bench error: model winner %0d of case %s frame %0d, case %0d", model_winner(), case_name, f,
+                       case_file[base + 35]));
+      end
+    end
+  endtask
+
+  // OWN FRAMES
+  // A codeword frame carries a random message and its CRC, encoded with the configured mask, plus noise that
+  // is the sum of four uniform terms. A wide frame is uniform over the port range, -32 included. A narrow
+  // frame is uniform over -4 to 3, where a change of one LSB or the handling of 0 moves decisions.
+  typedef enum logic [1:0] {
+    CODEWORD,
+    WIDE,
+    NARROW
+  } frame_kind_t;
+
+  localparam int NOISE = 5;
+
+  task automatic draw_frame(input frame_kind_t kind);
+    logic [10:0] crc;
+    logic feedback;
+    int data_bits;
+    int count;
+    int noise;
+    if (kind == CODEWORD) begin
+      data_bits = -11;
+      for (int i = 0; i < N; i++) begin
+        data_bits = data_bits + int'(model_unfrozen[i]);
+      end
+      crc = '0;
+      count = 0;
+      for (int i = 0; i < N; i++) begin
+        model_bits[i] = 1'b0;
+        if (model_unfrozen[i]) begin
+          if (count < data_bits) begin
+            model_bits[i] = (random_below(2) == 1);
+            feedback = model_bits[i] ^ crc[10];
+            crc = {crc[9:0], 1'b0} ^ (feedback ? 11'h621 : 11'h000);
+          end else begin
+            model_bits[i] = crc[10 - (count - data_bits)];
+          end
+          count = count + 1;
+        end
+      end
+      transform();
+      for (int i = 0; i < N; i++) begin
+        noise = 0;
+        for (int term = 0; term < 4; term++) begin
+          noise = noise + random_below(2 * NOISE + 1) - NOISE;
+        end
+        frame_llr[i] = (model_bits[i] ? -8 : 8) + noise;
+        frame_llr[i] = (frame_llr[i] > 31) ? 31 : (frame_llr[i] < -32) ? -32 : frame_llr[i];
+      end
+    end else if (kind == WIDE) begin
+      for (int i = 0; i < N; i++) begin
+        frame_llr[i] = random_below(64) - 32;
+      end
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        frame_llr[i] = random_below(8) - 4;
+      end
+    end
+  endtask
+
+  // Frames are drawn until the target lane wins alone, so that every lane's candidate is seen on dec_.
+  task automatic send_own_frame(input int target, input frame_kind_t kind);
+    int own;
+    int winner;
+    int attempts;
+    attempts = 0;
+    do begin
+      draw_frame(kind);
+      model_frame();
+      winner = model_winner();
+      attempts = attempts + 1;
+    end while (!(winner == target && winner_alone(winner)) && attempts < 64);
+    if (own_count >= OWN_FRAMES) begin
+      fail("bench error: too many own frames");
+      return;
+    end
+    own = own_count;
+    own_count = own_count + 1;
+    for (int b = 0; b < 32; b++) begin
+      for (int k = 0; k < 32; k++) begin
+        own_beat[own][b][6 * k +: 6] = 6'(frame_llr[32 * b + k]);
+      end
+    end
+    own_crc_ok[own] = lane_crc_ok[winner];
+    own_metric[own] = 16'(lane_metric[winner]);
+    for (int j = 0; j < 32; j++) begin
+      own_word[own][j] = lane_word[winner][j];
+    end
+    $display("own frame %0d: lane %0d wins%s with crc_ok %b, metric %0d, after %0d draws", own, winner,
+             winner_alone(winner) ? " alone" : "", lane_crc_ok[winner], lane_metric[winner], attempts);
+    send_frame(int'(OWN_BASE) + own);
+  endtask
+
+  // A lane takes a random invertible map, or one of the case's automorphisms.
+  function automatic logic invertible(input logic [31:0] matrix);
+    logic [4:0] row [5];
+    logic [4:0] swap;
+    int pivot;
+    for (int r = 0; r < 5; r++) begin
+      row[r] = matrix[5 * r +: 5];
+    end
+    for (int column = 0; column < 5; column++) begin
+      pivot = -1;
+      for (int r = 4; r >= column; r--) begin
+        if (row[r][column]) begin
+          pivot = r;
+        end
+      end
+      if (pivot < 0) begin
+        return 1'b0;
+      end
+      swap = row[pivot];
+      row[pivot] = row[column];
+      row[column] = swap;
+      for (int r = 0; r < 5; r++) begin
+        if (r != column && row[r][column]) begin
+          row[r] = row[r] ^ row[column];
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] random_matrix();
+    logic [31:0] matrix;
+    do begin
+      matrix = random_word() & MATRIX_BITS;
+    end while (!invertible(matrix));
+    return matrix;
+  endfunction
+
+  task automatic random_configuration(input int decoding_lane);
+    int source;
+    for (int m = 0; m < 32; m++) begin
+      config_mask[m] = case_mask(m);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == decoding_lane) begin
+        source = random_below(LANES);
+        for (int r = 0; r < 4; r++) begin
+          config_lane[lane][r] = case_lane(source, r);
+        end
+      end else begin
+        config_lane[lane][0] = random_matrix();
+        config_lane[lane][1] = random_word() & OFFSET_BITS;
+        config_lane[lane][2] = random_matrix();
+        config_lane[lane][3] = random_word() & OFFSET_BITS;
+      end
+    end
+    model_configuration();
+  endtask
+
+  // LANE REGISTER WALK
+  // Every lane register is written in descending address order and read back. A write that also lands on a
+  // register of higher address is seen here, one that lands on a lower address when the configuration is
+  // written afterwards in ascending order and read back.
+  task automatic walk_lane_registers();
+    logic [31:0] pattern;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      for (int r = 3; r >= 0; r--) begin
+        pattern = random_word();
+        reg_write(LANE + 16'(16 * lane + 4 * r), pattern);
+        shadow_lane[lane][r] = pattern & ((r % 2 == 0) ? MATRIX_BITS : OFFSET_BITS);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int r = 0; r < 4; r++) begin
+        reg_expect(LANE + 16'(16 * lane + 4 * r), shadow_lane[lane][r], ALL, "lane register walk");
+      end
+    end
   endtask
 
   // RUN: WORKLOAD
@@ -1031,13 +1494,16 @@ module aesc_tb;
     wait_idle("K = 12 after refusals");
 
     // K = 1,024 and K = 100
+    // a 32-word result fills the output FIFO while dec_ stalls
     load_case("k1024");
     configure();
     set_enable();
+    dec_stall_pct = 60;
     for (int f = 0; f < 3; f++) begin
       send_frame(f);
     end
     wait_results(14000, "K = 1024");
+    dec_stall_pct = 0;
     clear_enable();
     wait_idle("K = 1024");
     load_case("k0100");
@@ -1087,8 +1553,10 @@ module aesc_tb;
 
   // RUN: LANE REGISTER READ-BACK DURING TRAFFIC
   task automatic run_cfgread();
-    logic [31:0] data;
+    logic [15:0] mapped [8] = '{CTRL, STATUS, K_COUNT, FRAMES_IN, FRAMES_OUT, FRAMES_DROPPED, MASK + 16'd124,
+                                LANE + 16'h10};
     int sweeps;
+    walk_lane_registers();
     configure();
     set_enable();
     dec_stall_pct = 75;
@@ -1134,6 +1602,11 @@ module aesc_tb;
     wait_results(10000, "read-back");
     wait_idle("read-back");
     check_counters("read-back");
+
+    // the mapped registers, now holding counts and configuration, are absent from every other page
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(mapped[i] | (16'h0400 << (i % 6)), '0, ALL, "register seen on another page");
+    end
   endtask
 
   // RUN: RANDOM STALLS
@@ -1146,18 +1619,33 @@ module aesc_tb;
     end
   end
 
-  task automatic run_stalls();
+  // Four configurations, each with one decoding lane on an automorphism of the code and the other lanes on
+  // random maps. The codeword frame of a configuration is won by the decoding lane, and the uniform frames by
+  // lanes 0 to 7 in turn. Between them the two seeds make every lane a decoding lane once and give it one wide
+  // and one narrow frame.
+  task automatic run_stalls(input int seed);
+    int decoding;
+    int target;
+    check_model(4);
     stalls_running = 1'b1;
-    configure();
-    set_enable();
-    for (int f = 0; f < 8; f++) begin
-      send_frame(random_below(case_frames));
+    target = 0;
+    for (int c = 0; c < 4; c++) begin
+      decoding = (seed + 1 + 2 * c) % LANES;
+      random_configuration(decoding);
+      write_configuration();
+      set_enable();
+      send_own_frame(decoding, CODEWORD);
+      for (int f = 0; f < 2; f++) begin
+        send_own_frame(target, ((target + seed) % 2 == 0) ? WIDE : NARROW);
+        target = target + 1;
+      end
+      wait_results(3 * 5000 + 20000, "random stalls");
+      clear_enable();
+      wait_idle("random stalls");
     end
-    wait_results(8 * 5000 + 20000, "random stalls");
     stalls_running = 1'b0;
     llr_idle_pct = 0;
     dec_stall_pct = 0;
-    wait_idle("random stalls");
     check_counters("random stalls");
   endtask
 
@@ -1192,7 +1680,7 @@ module aesc_tb;
       "krange": run_krange();
       "decstall": run_decstall();
       "cfgread": run_cfgread();
-      "stalls": run_stalls();
+      "stalls": run_stalls(seed);
       default: fail({"unknown test ", test});
     endcase
     if (result_q.size() != 0 || beat_q.size() != 0) begin

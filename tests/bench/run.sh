@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Usage: tests/bench/run.sh [NAME ...]   (NAME = test name, e.g. workload; default every run of designs/aesc_top.json)
+# BENCH_OBJ sets the build folder (default build/tb/obj) and BENCH_JOBS the compile jobs (default 8).
 set -u
 cd "$(dirname "$0")/../.."
-build=build/tb/obj
+build=${BENCH_OBJ:-build/tb/obj}
 mkdir -p "$build"
 
 # FILE LIST
@@ -28,7 +29,7 @@ if [ -x "$build/sim" ] && [ -z "$(find "${files[@]}" tb/aesc_tb.sv designs/aesc_
   stale=0
 fi
 if [ $stale = 1 ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY --timescale 1ns/1ps \
-    --top-module aesc_tb -Mdir "$build" -o sim -j 8 "${files[@]}" tb/aesc_tb.sv > "$build/build.log" 2>&1; then
+    --top-module aesc_tb -Mdir "$build" -o sim -j ${BENCH_JOBS:-8} "${files[@]}" tb/aesc_tb.sv > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
   exit 1
