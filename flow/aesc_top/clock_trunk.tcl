@@ -100,7 +100,8 @@ set root_net [trunk_segment clk_trunk_north $spine_x $trunk_y $spine_x $root_y $
 set pitch [expr {[lindex $row_y 2] - [lindex $row_y 1]}]
 foreach {half members} {lower {0 1} upper {2 3}} {
   set branch_y [expr {([lindex $row_y [lindex $members 0]] + [lindex $row_y [lindex $members 1]]) / 2.0}]
-  set net [trunk_buffer clk_h_${half}_mid $spine_x [expr {($root_y + $branch_y) / 2.0}] $root_net]
+  # The branch repeaters fall at the heights of rows 1 and 2, so they stand 2 um west of the row taps.
+  set net [trunk_buffer clk_h_${half}_mid [expr {$spine_x - 2.0}] [expr {($root_y + $branch_y) / 2.0}] $root_net]
   set branch_net [trunk_buffer clk_h_$half $spine_x $branch_y $net]
   foreach row $members {
     set tap_net [trunk_buffer clk_tap_$row $spine_x [lindex $row_y $row] $branch_net]
