@@ -26,7 +26,8 @@ openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
 .PHONY: cts-aesc_lane grt-aesc_lane route-aesc_lane final-aesc_lane cts-aesc_top grt-aesc_top route-aesc_top final-aesc_top
 
-# The top reads the lane's abstract and timing views.
+# The top reads the lane's abstract and timing views. M6 over the lane's strip next to the spine is the top's.
+TOP_M6_STRIP = 35.0
 LANE_VIEW_FILES = $(addprefix $(BUILD_ROOT)/aesc_lane/views/,aesc_lane.lef aesc_lane_ss.lib aesc_lane_ff.lib aesc_lane_tt.lib)
 BLOCK_VIEWS_aesc_top = $(LANE_VIEW_FILES)
 
@@ -157,6 +158,7 @@ views-aesc_lane: $(LANE_VIEW_FILES)
 $(LANE_VIEW_FILES) &: $(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb $(call stamp,flow/common/write_views.tcl constraints/aesc_lane.sdc)
 	for corner in ss ff tt; do \
 	  VIEW_CORNER=$$corner ODB=$(BUILD_ROOT)/aesc_lane/$(LANE_VIEWS_STAGE).odb SPEF=$(LANE_VIEWS_SPEF) PROPAGATED=$(LANE_VIEWS_PROPAGATED) \
+	    TOP_M6_STRIP=$(TOP_M6_STRIP) \
 	    VIEWS=$(BUILD_ROOT)/aesc_lane/views AESC_SDC=constraints/aesc_lane.sdc \
 	    $(openroad) flow/common/write_views.tcl > $(BUILD_ROOT)/aesc_lane/views_$$corner.log 2>&1 || \
 	    { tail -20 $(BUILD_ROOT)/aesc_lane/views_$$corner.log; exit 1; }; \

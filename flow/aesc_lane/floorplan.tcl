@@ -54,9 +54,7 @@ if {[llength $bank_a] != 3 || [llength $bank_b] != 3} {
 }
 set bank_width 6.08
 set bank_height 16.8
-# 150 pins a macro and their hold buffers in a 6 um channel left the detailed router with 15,000
-# violations after three rounds, so the channels are 12 um.
-set bank_channel 12.0
+set bank_channel 6.0
 set bank_east [expr {$channel_x - 6.0}]
 foreach inst $banks {
   set name [$inst getName]

@@ -13,6 +13,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
-# Lane signals stop at M5 and M6 carries only the supply straps, so the top can cross the lanes on M6 and
-# reach the M7 tracks over them. Placement estimated congestion with M6 included.
-export MAX_ROUTING_LAYER = M5
+# Lane signals use M6 except over the 35 um next to the spine, which the abstract leaves open to the top's
+# crossings (doc/plan.rst, "Spine tracks"). With M6 closed everywhere, the lane's detailed route stalled at
+# 15,000 violations.
+export MAX_ROUTING_LAYER = M6
+export TOP_M6_STRIP = 35.0

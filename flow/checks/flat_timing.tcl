@@ -155,6 +155,57 @@ proc annotation {{listing 0}} {
   return [list $unannotated $partial $text]
 }
 
+# Leaf pins and top ports on a net, followed through lane pins both ways. A lane's port net bears the
+# name of the lane pin that continues it outside.
+proc net_pins {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set name [get_full_name $net]
+    if {$name in $seen} {
+      continue
+    }
+    lappend seen $name
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend pending {*}[get_nets -quiet [get_full_name $pin]]
+      } else {
+        lappend found $pin
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend found $port
+    }
+    foreach pin [get_pins -quiet $name] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend pending {*}[get_nets -quiet -of_objects $pin]
+      }
+    }
+  }
+  return $found
+}
+
+# Loads of a driver that the annotation report names, escaped or not; one if it can't be found
+proc load_count {name} {
+  foreach form [list $name [string map {\\ ""} $name]] {
+    set net ""
+    if {[llength [get_pins -quiet $form]] == 1} {
+      set net [get_nets -quiet -of_objects [get_pins $form]]
+    } elseif {[llength [get_ports -quiet $form]] == 1} {
+      set net [get_nets -quiet $form]
+    } else {
+      continue
+    }
+    if {$net eq "NULL" || ![llength $net]} {
+      return 0
+    }
+    return [expr {[llength [net_pins $net]] - 1}]
+  }
+  return 1
+}
+
 # Drivers newly annotated by one SPEF
 proc read_parasitics {file path} {
   global label
@@ -209,25 +260,7 @@ if {$no_spef} {
       lappend missed $name
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
-      if {[llength $pin]} {
-        set pin [sta::get_port_pin $pin]
-      }
-    }
-    set loads 1
-    if {[llength $pin] == 1} {
-      set loads 0
-      set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-      while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-          incr loads
-        }
-      }
-      $edges finish
-    }
-    if {$loads} {
+    if {[load_count $name]} {
       dict lappend loaded [partition [string map {\\ ""} $name]] $name
     } else {
       incr unloaded
@@ -258,7 +291,6 @@ set ends [dict create]
 foreach pin [all_registers -clock_pins] {
   dict lappend starts [partition [get_full_name $pin]] $pin
 }
-# Startpoints and endpoints by partition
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk reg_clk}} {
     dict lappend starts top $port
@@ -301,8 +333,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # left unclocked and untimed. The gates' SE pins are taken as unknown instead, which passes the clock as
 # the open gate does.
 if {$mode eq "shift"} {
-  set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
+
 # Here the mean arrival that port budgets count from takes in the lanes' registers, which the top's own
 # sign-off does not see. With the top's sinks within 15 ps of the mean lane sink, the two differ by less.
 set ::clock_tree_built 1
@@ -400,6 +434,7 @@ foreach {check delay} {setup max hold min} {
         [tcl::mathop::+ 0.0 {*}$slacks] [llength $slacks]]
     }
   }
+
   # Paths outside the groups
   set others {}
   foreach name [sta::path_group_names] {
@@ -429,6 +464,16 @@ foreach {check delay} {setup max hold min} {
   }
   if {abs($least - $wns) > 0.0005} {
     fail [format "%s worst slack %.3f lies outside the groups, whose worst is %.3f" $check $wns $least]
+  }
+
+  # Setup at SS, hold at both corners
+  if {$check eq "hold" || $corner eq "ss"} {
+    set verdict [expr {$wns >= 0 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+    puts [format "%s %s %s_slack derated all %.3f limit 0.000 (%s closed at %s)" $verdict $label $check $wns $check \
+      [expr {$check eq "hold" ? "SS and FF" : "SS"}]]
   }
 
   # Worst paths
@@ -473,57 +518,52 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 # pin, with the lane's short wire from the pin to them.
 set tree [dict create]
 set entries [dict create]
+set entry_pins [dict create]
 set strays {}
-proc walk {pin edge} {
-  global tree sinks entries strays
-  set driver [get_full_name $pin]
-  set wires [[lindex [$pin vertices] 0] out_edge_iterator]
-  while {[$wires has_next]} {
-    set wire [$wires next]
-    if {[$wire role] ne "wire"} {
+proc walk {driver net edge} {
+  global tree sinks entries entry_pins strays
+  foreach load [net_pins $net] {
+    set name [get_full_name $load]
+    if {$name eq $driver} {
       continue
     }
-    set load [$wire to_pin]
-    set name [get_full_name $load]
     set lane [partition $name]
     if {$lane ne "top" && [partition $driver] ne $lane} {
       dict lappend entries $lane [list $load $edge]
+      dict set entry_pins $name 1
     }
     if {[dict exists $sinks $name]} {
-      dict lappend tree $driver [list sink $load $edge]
+      dict lappend tree $driver [list sink $load $edge $name]
       continue
     }
-    set onward 0
-    set arcs [[lindex [$load vertices] 0] out_edge_iterator]
-    while {[$arcs has_next]} {
-      set arc [$arcs next]
-      set out [$arc to_pin]
-      if {[get_property $out direction] ne "output"} {
-        continue
-      }
-      set next ""
-      foreach timing_arc [$arc timing_arcs] {
-        if {[$timing_arc from_edge_name] eq $edge} {
-          set next [$timing_arc to_edge_name]
-        }
-      }
-      if {$next ne ""} {
-        dict lappend tree $driver [list node $out $next]
-        walk $out $next
-        set onward 1
-      }
-    }
-    $arcs finish
-    if {!$onward} {
+    if {[string first / $name] < 0} {
       lappend strays $name
+      continue
+    }
+    set cell [get_cells -of_objects $load]
+    set master [get_lib_cells -of_objects $cell]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter] &&
+        ![string match ICG* [get_property $cell ref_name]]} {
+      lappend strays $name
+      continue
+    }
+    if {[get_property $master is_inverter]} {
+      set next [dict get {rise fall fall rise} $edge]
+    } else {
+      set next $edge
+    }
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      dict lappend tree $driver [list node $out $next $name]
+      set net [get_nets -quiet -of_objects $out]
+      if {$net ne "NULL"} {
+        walk [get_full_name $out] $net $next
+      }
     }
   }
-  $wires finish
 }
 
 # Walk from the clock port
-set root [sta::get_port_pin [get_ports clk]]
-walk $root rise
+walk clk [get_nets clk] rise
 set reached 0
 dict for {driver children} $tree {
   foreach child $children {
@@ -551,19 +591,26 @@ proc arrival {pin side edge} {
   return [expr {$value * $to_ns}]
 }
 
-# Latest late and earliest early arrival under a driver, and the widest skew between two sinks less the
-# derate on their common path, which timing credits back.
+# Latest late and earliest early arrival under a driver, and the widest skew between two of its leaves less
+# the difference on their common path, which timing credits back. The leaves are the sinks of one lane,
+# of all, or the lanes' clock pins.
 proc spread {driver group} {
-  global tree sinks late early
+  global tree late early entry_pins
   set results {}
   foreach child [dict get $tree $driver] {
-    lassign $child kind pin edge
+    lassign $child kind pin edge load
     set name [get_full_name $pin]
-    if {$kind eq "sink"} {
+    if {$group eq "pins"} {
+      if {[dict exists $entry_pins $load]} {
+        lappend results [list [dict get $late $load] [dict get $early $load] -1.0]
+        continue
+      }
+    } elseif {$kind eq "sink"} {
       if {$group eq "all" || [partition $name] eq $group} {
         lappend results [list [dict get $late $name] [dict get $early $name] -1.0]
       }
-    } elseif {[dict exists $tree $name]} {
+    }
+    if {$kind eq "node" && [dict exists $tree $name]} {
       set result [spread $name $group]
       if {[llength $result]} {
         lappend results $result
@@ -581,7 +628,8 @@ proc spread {driver group} {
     if {[lindex $by_late 0] ne [lindex $by_early 0]} {
       set pair [expr {[lindex $by_late 0 0] - [lindex $by_early 0 1]}]
     } else {
-      set pair [expr {max([lindex $by_late 0 0] - [lindex $by_early 1 1], [lindex $by_late 1 0] - [lindex $by_early 0 1])}]
+      set pair [expr {max([lindex $by_late 0 0] - [lindex $by_early 1 1],
+        [lindex $by_late 1 0] - [lindex $by_early 0 1])}]
     }
     set skew [expr {max($skew, $pair - $credit)}]
   }
@@ -598,12 +646,19 @@ proc statistics {names} {
 }
 
 proc measure {derate} {
-  global tree sinks entries lanes late early figures label root
-  set late [dict create [get_full_name $root] 0.0]
-  set early [dict create [get_full_name $root] 0.0]
+  global tree sinks entries entry_pins lanes late early figures label
+  set late [dict create clk 0.0]
+  set early [dict create clk 0.0]
   dict for {driver children} $tree {
     foreach child $children {
       lassign $child kind pin edge
+      dict set late [get_full_name $pin] [arrival $pin max $edge]
+      dict set early [get_full_name $pin] [arrival $pin min $edge]
+    }
+  }
+  dict for {k pins} $entries {
+    foreach entry $pins {
+      lassign $entry pin edge
       dict set late [get_full_name $pin] [arrival $pin max $edge]
       dict set early [get_full_name $pin] [arrival $pin min $edge]
     }
@@ -621,39 +676,35 @@ proc measure {derate} {
   }
 
   # Each lane
-  set pins {}
   foreach k $lanes {
     set lane "g_lane\[$k\]"
     if {![dict exists $entries $k] || ![dict exists $members $k]} {
       fail "clock: clk does not reach $lane"
       continue
     }
-    set pin_late 0.0
-    set pin_early 1e9
-    foreach entry [dict get $entries $k] {
-      lassign $entry pin edge
-      set pin_late [expr {max($pin_late, [arrival $pin max $edge])}]
-      set pin_early [expr {min($pin_early, [arrival $pin min $edge])}]
-    }
-    lappend pins $pin_late $pin_early
+    set pin_late [tcl::mathfunc::max {*}[lmap entry [dict get $entries $k] {
+      dict get $late [get_full_name [lindex $entry 0]]
+    }]]
     set line [format "arrival %s %s %s pin %.3f" $label $derate $lane $pin_late]
     foreach kind {flops srams} {
       if {[dict exists $members $k,$kind]} {
-        append line [format " %s min %.3f mean %.3f max %.3f count %d" $kind {*}[statistics [dict get $members $k,$kind]] \
-          [llength [dict get $members $k,$kind]]]
+        set names [dict get $members $k,$kind]
+        append line [format " %s min %.3f mean %.3f max %.3f count %d" $kind {*}[statistics $names] [llength $names]]
       } else {
         fail "clock: $lane has no $kind on clk"
       }
     }
-    set skew [expr {max(0.0, [lindex [spread [get_full_name $root] $k] 2])}]
+    set skew [expr {max(0.0, [lindex [spread clk $k] 2])}]
     puts [format "%s skew %.3f" $line $skew]
     lassign [statistics [dict get $members $k]] minimum mean maximum
     dict set figures lane_pin $derate $lane $pin_late
     dict set figures lane_insertion $derate $lane [expr {$maximum - $pin_late}]
     dict set figures lane_skew $derate $lane $skew
   }
-  if {[llength $pins]} {
-    dict set figures pin_spread $derate all [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+  if {[dict size $entry_pins] > 1} {
+    set skew [expr {max(0.0, [lindex [spread clk pins] 2])}]
+    puts [format "arrival %s %s pins spread %.3f count %d" $label $derate $skew [dict size $entry_pins]]
+    dict set figures pin_spread $derate all $skew
   }
 
   # Top sinks against the lanes
@@ -670,7 +721,7 @@ proc measure {derate} {
   # Both levels
   set all [concat [dict get $members top] [dict get $members lanes]]
   lassign [statistics $all] minimum mean maximum
-  set skew [lindex [spread [get_full_name $root] all] 2]
+  set skew [lindex [spread clk all] 2]
   puts [format "arrival %s %s all min %.3f mean %.3f max %.3f skew %.3f count %d" $label $derate $minimum $mean \
     $maximum $skew [llength $all]]
   dict set figures insertion $derate all $maximum

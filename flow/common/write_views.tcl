@@ -48,8 +48,13 @@ if {$corner eq "tt"} {
   }
   set obs [regsub -all {RECT\s+[-0-9. ]+;} [string range $text $start end] $outline]
 
-  # M6 holds only the supply straps, which are pins, so the top may route over the lane there.
-  set obs [regsub {\n\s*LAYER M6 ;\n\s*RECT[^\n]*} $obs ""]
+  # M6 over the strip next to the spine holds only the supply straps, which are pins, so the top may route
+  # there.
+  if {[info exists ::env(TOP_M6_STRIP)]} {
+    set strip [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu + $::env(TOP_M6_STRIP)}] \
+      [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set obs [regsub {(\n\s*LAYER M6 ;\n\s*)RECT[^\n]*} $obs "\\1$strip"]
+  }
   set file [open $::env(VIEWS)/aesc_lane.lef w]
   puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obs"
   close $file
