@@ -7,3 +7,5 @@ route-1,aesc_lane,detailed route,not reached,,,0,stopped (DRT-0255),,55c1ef2,100
 place-3,aesc_top,placement on placed-lane views with M1 to M6 blocked over the lanes,17,0,not run,did not converge in 40 min,not run,3130,063863d,spine alone carries the vertical bundles; M7 over the lanes unreachable without a free horizontal layer
 place-4,aesc_top,placement on placed-lane views with M6 open over the lanes,10,0,not run,0,not run,3135,306988c,global route M7 6.3% and M6 2.4% used
 grt-2,aesc_lane,global route with lane signals to M5,no setup violation,0,hold met after 182 more buffers,0,not run,not run,306988c,M3 57.6% and M2 49.3% used
+route-2,aesc_lane,detailed route with lane signals to M5,no setup violation,0,,0 (global),15406 after 3 rounds (stopped),,306988c,M2 eolKeepOut and shorts and M4 eolKeepOut dominate; no convergence after 3 rounds of 15 to 20 min
+place-5,aesc_lane,placement with 12 um bank channels,,,,187 at global route (M2 116),not run,5550,3935ef4,M3 65.6% and M2 54.5% used against 57.6% and 49.3% with 6 um channels; dropped
