@@ -137,7 +137,10 @@ M7     vertical   0.064        187                         long bundles, also ov
 =====  =========  ===========  ==========================  =============================================
 
 About 1,000 vertical signals cross the foot of the spine (broadcast 240, returns 400, configuration 40,
-scan 280). The spine alone has 770 tracks, so the long bundles run on M7 over the lanes, which stop at M6.
+scan 280). The spine alone has 770 tracks, so the long bundles run on M7 over the lanes. M7 is vertical, and
+the top needs a horizontal layer over the lanes to reach those tracks, so each lane leaves M6 over the 35 um
+next to the spine to the top and routes its own signals on M6 only beyond it. Without that strip the top's
+global route did not converge.
 
 Clocking
 --------
