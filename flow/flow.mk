@@ -218,3 +218,28 @@ clock-report-bad:
 	  status=$$?; grep -E "^(fault|skew ss nominal all|FAIL|CLOCK)" $(CHECKS)/clock_bad.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL skew ss nominal all" $(CHECKS)/clock_bad.log; then \
 	    echo "clock report did not refuse the loaded leaf"; exit 1; fi
+
+# FLAT TIMING
+# Both levels' netlists in one session, each lane instance annotated with its own copy of the lane's
+# extraction, one corner and mode at a time.
+FLAT_INPUTS = LANE_NETLIST=$(BUILD_ROOT)/aesc_lane/final.v LANE_SPEF=$(BUILD_ROOT)/aesc_lane/final.spef \
+  TOP_NETLIST=$(BUILD_ROOT)/aesc_top/final.v TOP_SPEF=$(BUILD_ROOT)/aesc_top/final.spef FLOW_HOME=$(FLOW_HOME)
+flat_timing = $(FLAT_INPUTS) sta -no_splash -threads 4 -exit flow/checks/flat_timing.tcl
+.PHONY: flat-timing flat-timing-bad
+
+flat-timing:
+	mkdir -p $(CHECKS)
+	status=0; for corner in ss ff; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode $(flat_timing) > $(CHECKS)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(parasitics|constraints|clock|arrival|setup|hold|PASS|FAIL|FLAT)" $(CHECKS)/flat_$${corner}_$$mode.log | grep -v -e " path " -e " | "; \
+	  grep -q "^FLAT PASS" $(CHECKS)/flat_$${corner}_$$mode.log || status=1; \
+	done; done; exit $$status
+
+# Lane 5 left without its SPEF must fail the annotation check, and for that reason.
+flat-timing-bad:
+	mkdir -p $(CHECKS)
+	CORNER=ss MODE=func BAD=no_lane_spef $(flat_timing) > $(CHECKS)/flat_bad.log 2>&1; \
+	  status=$$?; grep -E "^(parasitics|FAIL|FLAT)" $(CHECKS)/flat_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^parasitics ss func unannotated g_lane\[5\]\.u_lane loaded [1-9]" $(CHECKS)/flat_bad.log || \
+	    ! grep -q "^FAIL ss func parasitics: " $(CHECKS)/flat_bad.log; then \
+	    echo "flat timing did not refuse the lane left without parasitics"; exit 1; fi

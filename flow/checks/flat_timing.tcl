@@ -69,7 +69,7 @@ puts "flat $label netlists $lane_netlist $top_netlist"
 # LIBRARIES
 # The families and date stamps are the platform's. A wider glob would also read the placeholder flop views
 # and, through a link, a second copy of one SIMPLE library.
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set nldm [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set tag [dict get {ss SS ff FF} $corner]
 foreach {family stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
@@ -364,11 +364,20 @@ proc category {path_end} {
   return [list in_lane "in_lane\[$to\]"]
 }
 
-proc tool_figure {command pattern} {
+# A report's text, each line under the corner and mode
+proc tool_text {prefix command} {
   sta::redirect_string_begin
   {*}$command
   set text [sta::redirect_string_end]
-  puts -nonewline $text
+  foreach line [split [string trimright $text] "\n"] {
+    puts "$prefix | $line"
+  }
+  return $text
+}
+
+proc tool_figure {command pattern} {
+  global label
+  set text [tool_text "report $label" $command]
   if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
     fail "could not read '$command': [string trim $text]"
     return 0.0
@@ -492,8 +501,8 @@ foreach {check delay} {setup max hold min} {
       puts [format "%s %s %s path %.3f from %s to %s" $check $label $name [slack_of $path_end] \
         [get_full_name [get_property $path_end startpoint]] $endpoint]
     }
-    report_checks -path_group [dict get $worst_group $name] -path_delay $delay -group_path_count 3 \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    tool_text "$check $label $name" [list report_checks -path_group [dict get $worst_group $name] -path_delay $delay \
+      -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3]
   }
 }
 
@@ -647,8 +656,9 @@ proc statistics {names} {
 
 proc measure {derate} {
   global tree sinks entries entry_pins lanes late early figures label
-  set late [dict create clk 0.0]
-  set early [dict create clk 0.0]
+  set root [sta::get_port_pin [get_ports clk]]
+  set late [dict create clk [arrival $root max rise]]
+  set early [dict create clk [arrival $root min rise]]
   dict for {driver children} $tree {
     foreach child $children {
       lassign $child kind pin edge
