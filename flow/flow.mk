@@ -107,7 +107,7 @@ $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
 	cp $(call results,$(1))/5_route.odb $$@
 
 $(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/routed.odb
-	$(call orfs,$(1)) clean_finish do-finish
+	$(call orfs,$(1)) clean_finish do-finish do-gds
 	cp $(call results,$(1))/6_final.gds $(BUILD_ROOT)/$(1)/final.gds
 	cp $(call results,$(1))/6_final.v $(BUILD_ROOT)/$(1)/final.v
 	cp $(call results,$(1))/6_final.spef $(BUILD_ROOT)/$(1)/final.spef
