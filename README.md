@@ -19,12 +19,15 @@ place-2, commit 306988c).
 | --- | --- | --- | --- | --- |
 | sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff bench, run test=workload | 61b9cf3 |
 | frame period, schedule model | 2,380 cycles | 2,309 (0 bank bubbles, R2 gap 4 edges) | `make model` | 6a404d4 |
-| bench runs | all pass | 10 of 10 | signoff bench, both levels | 61b9cf3 |
+| bench runs | all pass | 10 of 10 | signoff bench, both levels | 71cf4c0 |
+| mutants caught, top / lane | 26 of 30 and 14 of 20 | 28/30 and 20/20 / 27/30 and 18/20 | signoff mutants | 71cf4c0 |
+| coverage, lines and branches | 90% | 99.6% and 99.0% (top) | signoff coverage | 71cf4c0 |
 | cells, lane | 26,000 planned (first plan) | 42,167 at synthesis, 40,812 placed | place-2 | bc662c1 |
 | cells, top | 14,000 planned (first plan) | 24,439 at synthesis, 23,220 placed | place-4 | 306988c |
 | placed WNS at SS, lane / top | -50 ps or better | +98 ps / +10 ps, TNS 0 (ideal clocks, scan stitched) | place-2 / place-4 | bc662c1 / 306988c |
 | lane utilization | 54% | 54.3% on 114.048 x 113.940 um | place-2 | bc662c1 |
-| global-route overflow, lane / top | 0 | 0 / 0 | grt-2 / place-4 | 306988c |
+| global-route overflow, lane / top | 0 | 0 / 0 | route-3 / place-4 | b5e32de / 306988c |
+| detailed-route markers, lane | 0 | 8,470 after two rounds (stopped) | route-3 | b5e32de |
 | insertion, lane pin to lane sinks at SS | 220 ps | 170 ps (flops and SRAM clock pins, estimated wires) | cts-2 | 306988c |
 | skew inside a lane at SS | 30 ps | 36 ps (open) | cts-2 | 306988c |
 | hold buffers | under 10% of cell area | lane 2,416 after the tree (2.5% of area) | cts-2 | 306988c |
@@ -39,8 +42,8 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench` on both levels, a four-state Icarus run, the lane through placement with the flow's constraint check and the floorplan check, a scan shift through every lane chain, and `signoff run --early` on both levels; each own check is also run once on a bad input and must refuse it |
-| `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level, and the own checks (scan, clock insertion and skew, four-state run) |
+| `make test` | the CI test (about 55 minutes): the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels, a four-state Icarus run, the lane through placement with the flow's constraint check and the floorplan check, a scan shift through every lane chain, and `signoff run --early` on both levels; each own check is also run once on a bad input and must refuse it |
+| `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level, and the own checks (scan, clock insertion and skew, flat timing across both levels, four-state run) |
 | `make model` | the reference model's self-test and the cycle-level count of the schedule |
 | `make bench` | the top-level bench, every run, with a summary |
 | `make final-aesc_lane`, `make final-aesc_top` | one level to GDS; `synth-`, `floorplan-`, `place-`, `cts-`, `grt-` and `route-` stop earlier |
@@ -58,18 +61,23 @@ not committed.
 ## Status
 
 Closed: the specification, the review table, the bit-exact model with its cases and schedule count, the full
-RTL of both levels at full size (PES = 16, 9 macros a lane, 8 lanes), a bench whose ten runs pass, both levels
-placed within 5% of the period at SS with no global-route overflow, and CI through the lane's placement and
-`signoff run --early` on both levels (commit 063863d passed `.ci/run` in a clean clone in 30 minutes).
+RTL of both levels at full size (PES = 16, 9 macros a lane, 8 lanes), a bench whose ten runs pass with
+coverage of 99.6% of lines and 99.0% of branches and mutants caught 28 of 30 and 20 of 20 at the top (27 of
+30 and 18 of 20 in the lane), both levels placed within 5% of the period at SS with no global-route overflow,
+and CI through all of that (commit b5e32de passed `.ci/run` in a clean clone; later commits change
+documents, run records and scripts that CI does not run).
 
 Open:
-- The lane is routing, and the top's clock trunk and tree have not run on a routed lane. No GDS and no full
-  `signoff run` exist yet, so every layout, timing and power check of `signoff` is still to run.
-- Skew inside the lane is 36 ps at SS with estimated wires, over its 30 ps budget.
-- The top's trunk from the southwest corner reaches the lane pins in about 300 ps at SS in a trial on the
-  placed top, over the 280 ps budget, because the path is about 560 um long; the budgets in the plan are to be
-  re-derived from the routed run.
-- Mutants: the lane passes, the top fails on survivors that the bench is being improved for. Mutants and
-  coverage are not in CI yet.
+- The lane is routed dirty: the detailed router was stopped after two rounds with 8,470 markers, 7,000 of
+  them in the permute stage's corner (run route-3). Its GDS, extraction and netlist exist; its full
+  `signoff run` was started on them and its verdict is not recorded here.
+- The top is in detailed routing on views of the lane's tree (837 markers after its fifth round). It has no
+  GDS and no `signoff run` yet. It must be routed again on the routed lane's views.
+- Skew inside the lane was 36 ps at SS with estimated wires (budget 30 ps). The top's trunk reaches the lane
+  pins in about 300 to 330 ps at SS (budget 280 ps), because the path from the southwest corner is about
+  560 um long, and in a flat trial on estimated wires the top's registers sat 48 ps from the lane sinks
+  (budget 15 ps). The clock budgets in the plan are to be re-derived from a routed run.
+- Flat timing, the clock report and the scan shift at the top have not run on routed databases.
+- `aesc_core_sched` keeps a start-while-running path (`waiting`) that the sequencer never uses.
 - The test automorphisms are lower-triangular block-diagonal maps, which SC decoding cannot tell apart, so the
   lanes differ only through clipping and saturation. The decoder applies whatever maps the host configures.
