@@ -33,7 +33,9 @@ place-2, commit 306988c).
 | hold buffers | under 10% of cell area | lane 2,416 after the tree (2.5% of area) | cts-2 | 306988c |
 | SLVT cells | at most 32% | lane 22.0%, top 14.3% | place-2 / place-4 | 306988c |
 | scan chains | at most 500 flops each | lane 16 chains of 340 to 345, shifted end to end | `make scan-check-aesc_lane` | 306988c |
-| static IR drop, lane / top | 0.5% / 2.5% | no grid analysis yet | | |
+| static IR drop, lane / top | 0.5% / 2.5% | lane 0.38% / top not run | signoff-lane-1 | b5e32de |
+| power, lane (typical, bench workload) | | 31.0 mW (macros 16.8, clock 5.8, leakage 1.3) | signoff-lane-1 | b5e32de |
+| setup and hold slack, lane (routed, dirty) | 0 | -10.7 ps / +1.2 ps | signoff-lane-1 | b5e32de |
 
 ## Using it
 
@@ -69,8 +71,12 @@ documents, run records and scripts that CI does not run).
 
 Open:
 - The lane is routed dirty: the detailed router was stopped after two rounds with 8,470 markers, 7,000 of
-  them in the permute stage's corner (run route-3). Its GDS, extraction and netlist exist; its full
-  `signoff run` was started on them and its verdict is not recorded here.
+  them in the permute stage's corner (run route-3). Its full `signoff run` (run signoff-lane-1) passes 20
+  checks, including power (31.0 mW), IR (0.38% against 0.5%), clocks, equiv, crossings and mutants, and fails
+  gatesim, rtl, routing, drc, lvs, slack (-10.7 ps on one endpoint), electrical and record, each listed in
+  `signoff/pending`.
+- Gate-level runs from an all-ones start show a design fault: `reg_ack` is gated by the synchronized
+  register reset, not by the `reg_rst_n` port, so it is high during reset until the synchronizer clears.
 - The top is in detailed routing on views of the lane's tree (837 markers after its fifth round). It has no
   GDS and no `signoff run` yet. It must be routed again on the routed lane's views.
 - Skew inside the lane was 36 ps at SS with estimated wires (budget 30 ps). The top's trunk reaches the lane
