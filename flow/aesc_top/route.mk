@@ -10,3 +10,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AESC_ROOT)/flow/aesc_top/clock.tcl
 export AESC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+export PRE_FINAL_REPORT_TCL = $(AESC_ROOT)/flow/common/pre_final_report.tcl
+
+# GDS
+# The lanes' layout is the routed lane's, merged into the top.
+export ADDITIONAL_GDS = $(LANE_VIEWS)/../final.gds
+export GDS_ALLOW_EMPTY = fake.*
