@@ -28,8 +28,8 @@ place-2, commit 306988c).
 | lane utilization | 54% | 54.3% on 114.048 x 113.940 um | place-2 | bc662c1 |
 | global-route overflow, lane / top | 0 | 0 / 0 | route-3 / place-4 | b5e32de / 306988c |
 | detailed-route markers, lane | 0 | 8,470 after two rounds (stopped) | route-3 | b5e32de |
-| insertion, lane pin to lane sinks at SS | 220 ps | 170 ps (flops and SRAM clock pins, estimated wires) | cts-2 | 306988c |
-| skew inside a lane at SS | 30 ps | 36 ps (open) | cts-2 | 306988c |
+| insertion, lane pin to lane sinks at SS | 220 ps | 161 ps routed (flops and SRAM clock pins; 169 ps derated) | route-3, `make clock-report-aesc_lane` | b5e32de |
+| skew inside a lane, SS / FF | 30 ps | 32 ps (open) / 27 ps routed | route-3, `make clock-report-aesc_lane` | b5e32de |
 | hold buffers | under 10% of cell area | lane 2,416 after the tree (2.5% of area) | cts-2 | 306988c |
 | SLVT cells | at most 32% | lane 22.0%, top 14.3% | place-2 / place-4 | 306988c |
 | scan chains | at most 500 flops each | lane 16 chains of 340 to 345, shifted end to end | `make scan-check-aesc_lane` | 306988c |
@@ -79,7 +79,7 @@ Open:
   register reset, not by the `reg_rst_n` port, so it is high during reset until the synchronizer clears.
 - The top is in detailed routing on views of the lane's tree (837 markers after its fifth round). It has no
   GDS and no `signoff run` yet. It must be routed again on the routed lane's views.
-- Skew inside the lane was 36 ps at SS with estimated wires (budget 30 ps). The top's trunk reaches the lane
+- Skew inside the routed lane is 32 ps at SS (budget 30 ps) and 27 ps at FF. The top's trunk reaches the lane
   pins in about 300 to 330 ps at SS (budget 280 ps), because the path from the southwest corner is about
   560 um long, and in a flat trial on estimated wires the top's registers sat 48 ps from the lane sinks
   (budget 15 ps). The clock budgets in the plan are to be re-derived from a routed run.
