@@ -11,3 +11,4 @@ route-2,aesc_lane,detailed route with lane signals to M5,no setup violation,0,,0
 place-5,aesc_lane,placement with 12 um bank channels,,,,187 at global route (M2 116),not run,5550,3935ef4,M3 65.6% and M2 54.5% used against 57.6% and 49.3% with 6 um channels; dropped
 route-3,aesc_lane,detailed route with M6 beyond the top's strip (two rounds),see signoff,,,0 (global),8470 after 2 rounds (capped),,b5e32de,7000 of the markers in the permute stage's corner (x 20 to 60 um and y 80 to 110 um); GDS written dirty
 signoff-lane-1,aesc_lane,signoff run on the dirty route,-10.7,,+1.2,,8470,5793,b5e32de,SIGNOFF FAIL: 20 passed; gatesim rtl routing drc lvs slack electrical record failed
+signoff-top-1,aesc_top,signoff run on the top routed on the lane's tree views,-49,,-49 (FF),0 (router),0,,0841fef,structure equiv gatesim clocks slack electrical crossings macros failed; drc lvs power ir not ended
