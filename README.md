@@ -77,13 +77,18 @@ Open:
   `signoff/pending`.
 - Gate-level runs from an all-ones start show a design fault: `reg_ack` is gated by the synchronized
   register reset, not by the `reg_rst_n` port, so it is high during reset until the synchronizer clears.
-- The top is in detailed routing on views of the lane's tree (837 markers after its fifth round). It has no
-  GDS and no `signoff run` yet. It must be routed again on the routed lane's views.
+- The top is routed with no router violations, on views of the lane's tree, and has a GDS (run
+  signoff-top-1). Its `signoff run` fails structure (its own scan chains were stitched onto lane 0's scan
+  ports), equiv and gatesim (14 register-file registers differ from synthesis in the final netlist, which
+  then reads K wrong), clocks (no tree on reg_clk), slack (-49 ps setup at SS, -49 ps hold at FF),
+  electrical, crossings and macros. Its checks after routing had not ended at this commit.
+- Flat timing on the routed levels stopped at its own annotation check: 10 of the top's port nets are only
+  partly annotated in the top's extraction.
 - Skew inside the routed lane is 32 ps at SS (budget 30 ps) and 27 ps at FF. The top's trunk reaches the lane
   pins in about 300 to 330 ps at SS (budget 280 ps), because the path from the southwest corner is about
   560 um long, and in a flat trial on estimated wires the top's registers sat 48 ps from the lane sinks
   (budget 15 ps). The clock budgets in the plan are to be re-derived from a routed run.
-- Flat timing, the clock report and the scan shift at the top have not run on routed databases.
+- The clock report and the scan shift at the top have not run on routed databases.
 - `aesc_core_sched` keeps a start-while-running path (`waiting`) that the sequencer never uses.
 - The test automorphisms are lower-triangular block-diagonal maps, which SC decoding cannot tell apart, so the
   lanes differ only through clipping and saturation. The decoder applies whatever maps the host configures.
