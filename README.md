@@ -79,8 +79,8 @@ Open:
   register reset, not by the `reg_rst_n` port, so it is high during reset until the synchronizer clears.
 - The top is routed with no router violations, on views of the lane's tree, and has a GDS (run
   signoff-top-1). Its `signoff run` fails structure (its own scan chains were stitched onto lane 0's scan
-  ports), equiv and gatesim (14 register-file registers differ from synthesis in the final netlist, which
-  then reads K wrong), clocks (no tree on reg_clk), slack (-49 ps setup at SS, -49 ps hold at FF),
+  ports), equiv and gatesim (14 registers differ from synthesis from timing-driven global placement on, and
+  the final netlist then reads K wrong), clocks (no tree on reg_clk), slack (-49 ps setup at SS, -49 ps hold at FF),
   electrical, crossings and macros. Its checks after routing had not ended at this commit.
 - Flat timing on the routed levels stopped at its own annotation check: 10 of the top's port nets are only
   partly annotated in the top's extraction.
