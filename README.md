@@ -66,8 +66,8 @@ Closed: the specification, the review table, the bit-exact model with its cases 
 RTL of both levels at full size (PES = 16, 9 macros a lane, 8 lanes), a bench whose ten runs pass with
 coverage of 99.6% of lines and 99.0% of branches and mutants caught 28 of 30 and 20 of 20 at the top (27 of
 30 and 18 of 20 in the lane), both levels placed within 5% of the period at SS with no global-route overflow,
-and CI through all of that (commit b5e32de passed `.ci/run` in a clean clone; later commits change
-documents, run records and scripts that CI does not run).
+and CI through all of that (commits b5e32de and 2e0f7d5 passed `.ci/run` in clean clones, in about 55
+minutes; later commits change documents, run records, the pending list and scripts that CI does not run).
 
 Open:
 - The lane is routed dirty: the detailed router was stopped after two rounds with 8,470 markers, 7,000 of
@@ -81,7 +81,8 @@ Open:
   signoff-top-1). Its `signoff run` fails structure (its own scan chains were stitched onto lane 0's scan
   ports), equiv and gatesim (14 registers differ from synthesis from timing-driven global placement on, and
   the final netlist then reads K wrong), clocks (no tree on reg_clk), slack (-49 ps setup at SS, -49 ps hold at FF),
-  electrical, crossings and macros. Its checks after routing had not ended at this commit.
+  electrical, crossings, macros, lvs (one short in the merged GDS) and rtl. Its drc, power and ir had not
+  ended at this commit.
 - Flat timing on the routed levels stopped at its own annotation check: 10 of the top's port nets are only
   partly annotated in the top's extraction.
 - Skew inside the routed lane is 32 ps at SS (budget 30 ps) and 27 ps at FF. The top's trunk reaches the lane
