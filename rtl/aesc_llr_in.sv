@@ -88,16 +88,26 @@ module aesc_llr_in
     end
   end
 
-  // Port data registers have no reset, their valid bits qualify them.
+  // Port data registers have no reset, their valid bits qualify them. Their loads do not wait for
+  // llr_valid, whose input budget leaves too little time to fan out to every data bit: while ready_q
+  // is high the skid register is empty and takes the port whether a beat is offered or not, and the
+  // main register takes it whenever it could take an accepted beat. A beat that was not offered
+  // leaves both valid bits low.
+  logic main_open_port;
+  logic skid_open_port;
+
+  assign main_open_port = ready_q & !skid_valid & (!main_valid | take);
+  assign skid_open_port = ready_q & !main_open_port;
+
   always_ff @(posedge clk) begin
     if (main_load_skid) begin
       main_data <= skid_data;
       main_last <= skid_last;
-    end else if (main_load_port) begin
+    end else if (main_open_port) begin
       main_data <= llr_data;
       main_last <= llr_last;
     end
-    if (accept && !main_load_port) begin
+    if (skid_open_port) begin
       skid_data <= llr_data;
       skid_last <= llr_last;
     end

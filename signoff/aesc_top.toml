@@ -46,3 +46,26 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regport.core_ack", "u_regport.core_ready"]
+reason = "four-phase handshake: the request into the core domain, the acknowledge and the core's ready into the reg_clk domain, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.reg_we_q", "u_regport.reg_addr_q", "u_regport.reg_wdata_q"]
+to = ["u_regport.access_write", "u_regport.access_addr", "u_regport.access_wdata"]
+reason = "bundled request data, held from the start of a transfer and loaded on the core side only when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.core_rdata"]
+to = ["u_regport.reg_rdata"]
+reason = "bundled read data, held until the request falls and loaded on the reg_clk side only when the synchronized acknowledge arrives"

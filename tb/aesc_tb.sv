@@ -454,13 +454,18 @@ module aesc_tb;
   end
 
   // REGISTER PORT CHECKS
+  // As for the core, the first reg_clk edges of the run come before the reset has acted on a random start.
   int reg_edges_after_reset = 0;
+  int reg_edges = 0;
   logic reg_req_before = 1'b0;
   logic reg_ack_before = 1'b0;
 
   always @(posedge reg_clk) begin
+    if (reg_edges < 4) begin
+      reg_edges <= reg_edges + 1;
+    end
     if (!reg_rst_n) begin
-      if (reg_edges_after_reset == 0 && reg_ack) begin
+      if (reg_edges >= 2 && reg_edges_after_reset == 0 && reg_ack) begin
         fail("reg_ack high while reg_rst_n is low");
       end
       reg_edges_after_reset <= 0;

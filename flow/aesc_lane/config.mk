@@ -48,6 +48,10 @@ export POST_GLOBAL_PLACE_TCL = $(AESC_ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(AESC_ROOT)/flow/common/post_detail_place.tcl
 export HOLD_ROOM_WIDTH = 4.0
 export HOLD_ROOM_DENSITY = 40
+# The permute stage's crossbar has several times the wiring of other logic per cell. Placed at the common
+# density in the lane's northwest corner, it left 7,000 of the 8,470 router markers there (doc/plan.rst,
+# "Lane routing"), so global placement holds that corner at half density.
+export ROUTE_ROOMS = 2.0 66.0 66.0 112.8 50
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

@@ -18,3 +18,6 @@ export SETUP_SLACK_MARGIN = 0
 # 15,000 violations.
 export MAX_ROUTING_LAYER = M6
 export TOP_M6_STRIP = 35.0
+# The placed lane's global route used half of M2 and M3 and a quarter or less of M4 to M6 at the flow's flat
+# 0.25 (run place-6); the pin-access layers keep more of their tracks for the detailed router.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.15

@@ -64,6 +64,8 @@ export POST_DETAIL_PLACE_TCL = $(AESC_ROOT)/flow/common/post_detail_place.tcl
 export HOLD_ROOM_WIDTH = 0.0
 export HOLD_ROOM_DENSITY = 100
 export SCAN_CHAINS = 10
+# scan_in and scan_out 0 to 127 belong to the lanes, sixteen each.
+export SCAN_FIRST_PORT = 128
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

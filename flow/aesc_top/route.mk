@@ -1,8 +1,8 @@
 # CLOCK TREE
-# The trunk, the H-tree and the row taps are built by script. The tree builder only makes the tree of the
-# top's own registers, below clk_top.
+# The trunk, the H-tree and the row taps are built by script. The tree builder only makes the trees of the
+# top's own registers: those on clk, below clk_top, and those on reg_clk.
 export PRE_CTS_TCL = $(AESC_ROOT)/flow/aesc_top/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -repair_clock_nets -clk_nets clk_top \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -repair_clock_nets -clk_nets {clk_top reg_clk} \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 export LANE_TIMING_VIEW = $(LANE_VIEWS)/aesc_lane_ss.lib
 export PRE_GLOBAL_ROUTE_TCL = $(AESC_ROOT)/flow/common/pre_grt.tcl

@@ -21,3 +21,14 @@ foreach inst [$block getInsts] {
   set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
   $blockage setMaxDensity $::env(HOLD_ROOM_DENSITY)
 }
+
+# ROUTE ROOM
+# ROUTE_ROOMS lists boxes (x1 y1 x2 y2 in um, and a density in percent) where a unit of dense crossing nets
+# sits, so that global placement spreads it to the density that its wiring needs.
+if {[info exists ::env(ROUTE_ROOMS)]} {
+  foreach {x1 y1 x2 y2 density} $::env(ROUTE_ROOMS) {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    $blockage setMaxDensity $density
+    puts "route room: $x1 $y1 $x2 $y2 at $density%"
+  }
+}

@@ -5,6 +5,15 @@ set_wire_rc -clock -layer M5
 # may route lower than placement assumed.
 source $::env(FASTROUTE_TCL)
 
+# LAYER ADJUSTMENTS
+# GRT_LAYER_ADJUSTMENTS (layer and fraction pairs) takes more of the pin-access layers' tracks out of the
+# global router's hands, so that it lifts long wires to the upper layers and leaves room to reach pins.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # TOP'S M6 STRIP
 # M6 over the strip of the lane next to the spine belongs to the top.
 if {[info exists ::env(TOP_M6_STRIP)]} {

@@ -1,11 +1,15 @@
 # Stitches the SDFH flops into SCAN_CHAINS chains by location: flops are sorted into horizontal bands,
-# walked in alternating directions, and cut into chains of equal length. Chain k runs from scan_in[k]
-# to scan_out[k]. SDFH has only QN, so every chain inverts at each flop.
+# walked in alternating directions, and cut into chains of equal length. Chain k runs from scan_in[k + first]
+# to scan_out[k + first], where first is SCAN_FIRST_PORT (0 by default). SDFH has only QN, so every chain
+# inverts at each flop.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set chain_limit 450
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -37,6 +41,28 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 
 }
 
 # CHAINS
+# A net that drives no load loses its driver, and a buffer's input net is then looked at in turn.
+proc remove_tie_cone {net} {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] == 0 && [llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+    set driver [[lindex $iterms 0] getInst]
+    set cell [[$driver getMaster] getName]
+    if {[string match TIE* $cell] || [string match BUF* $cell]} {
+      set input_net "NULL"
+      if {[string match BUF* $cell]} {
+        set input_net [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+      if {$input_net ne "NULL"} {
+        remove_tie_cone $input_net
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc scan_port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -51,10 +77,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {![llength $members]} {
     error "scan_stitch: chain $chain is empty"
   }
-  set input [scan_port_net $block "scan_in\[$chain\]"]
+  set port [expr {$chain + $first_port}]
+  set input [scan_port_net $block "scan_in\[$port\]"]
   set previous_net [$input getNet]
   if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set previous_net [odb::dbNet_create $block "scan_in\[$port\]"]
     $input connect $previous_net
   }
   foreach inst $members {
@@ -70,21 +97,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The RTL ties scan_out low: its tie cell goes, and the port joins the last flop's output net.
-  set output [scan_port_net $block "scan_out\[$chain\]"]
+  # The RTL ties scan_out low. The tie, and the port buffer that it may drive, go, and a buffer of the
+  # chain's own drives the port from the last flop's output, so that the port never shares a net with
+  # the function.
+  set output [scan_port_net $block "scan_out\[$port\]"]
   set old_net [$output getNet]
   if {$old_net ne "NULL"} {
     $output disconnect
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_tie_cone $old_net
   }
-  $output connect $previous_net
-  puts "scan_stitch: chain $chain has [llength $members] flops"
+  set port_net [odb::dbNet_create $block "scan_out_port_$port"]
+  $output connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  set pin [$output getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan_stitch: chain $chain (scan_in\[$port\] to scan_out\[$port\]) has [llength $members] flops"
 }
+global_connect
