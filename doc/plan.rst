@@ -142,6 +142,24 @@ the top needs a horizontal layer over the lanes to reach those tracks, so each l
 next to the spine to the top and routes its own signals on M6 only beyond it. Without that strip the top's
 global route did not converge.
 
+Lane routing
+~~~~~~~~~~~~
+
+The permute stage is a crossbar: two GF(2) maps over 16 LLRs a cycle, whose nets run across the whole stage.
+At the common placement density it sat in about 1,430 um2 of the lane's northwest corner at 63% cell
+density, and the detailed router left 7,000 of its 8,470 markers there after two rounds (run route-3). Two
+changes, both judged at placement and global route before routing again:
+
+- Global placement holds the corner from x = 2 to 66 um and y = 66 to 112.8 um at half density, through a
+  partial blockage that is removed after it. The stage then spread over about 3,200 um2 (x = 10 to 87 um,
+  y = 67 to 109 um for 90% of its cells), and the placed WNS at SS went from +98 to +73 ps (run place-6).
+- Global route takes 50% of M2's tracks and 40% of M3's out of its own hands (the flow's default is 25% on
+  every layer), 20% of M4's and 15% of M5's and M6's. Demand moved up: M2 112,000 and M3 190,000 gcell
+  tracks (from 152,000 and 225,000), M4 to M6 240,000 (from 139,000), with no overflow (run grt-3).
+
+The detailed router then began with 14,687 violations (from 22,742) and ended clean after 14 rounds in 40
+minutes on 12 threads (run route-4).
+
 Clocking
 --------
 

@@ -20,11 +20,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   DESIGN_CONFIG=$(AESC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD_ROOT)/$(1)) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
+logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
+ECO_ROUNDS ?= 0
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
-.PHONY: cts-aesc_lane grt-aesc_lane route-aesc_lane final-aesc_lane cts-aesc_top grt-aesc_top route-aesc_top final-aesc_top
+.PHONY: cts-aesc_lane grt-aesc_lane route-aesc_lane eco-aesc_lane final-aesc_lane
+.PHONY: cts-aesc_top grt-aesc_top route-aesc_top eco-aesc_top final-aesc_top
 
 # The top reads the lane's abstract and timing views. M6 over the lane's strip next to the spine is the top's.
 TOP_M6_STRIP = 35.0
@@ -92,6 +95,7 @@ define late_rules
 cts-$(1): $(BUILD_ROOT)/$(1)/cts.odb
 grt-$(1): $(BUILD_ROOT)/$(1)/grt.odb
 route-$(1): $(BUILD_ROOT)/$(1)/routed.odb
+eco-$(1): $(BUILD_ROOT)/$(1)/eco.odb
 final-$(1): $(BUILD_ROOT)/$(1)/final.odb
 
 $(BUILD_ROOT)/$(1)/cts.odb: $(BUILD_ROOT)/$(1)/placed.odb $(call stamp,$(wildcard flow/$(1)/clock*.tcl) flow/common/pre_cts.tcl flow/common/macro_gates.tcl flow/$(1)/route.mk)
@@ -106,7 +110,17 @@ $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
 	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$(1))/5_route.odb $$@
 
-$(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/routed.odb
+# ECO on the routed database (flow/common/eco.tcl): its result replaces the router's for the final stage.
+$(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl)
+	cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS)
+	grep "^eco " $(call logs,$(1))/5_4_eco.log
+	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco.sdc
+	cp $(call results,$(1))/5_route_eco.odb $$@
+
+$(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/eco.odb
+	cp $(BUILD_ROOT)/$(1)/eco.odb $(call results,$(1))/5_route.odb
+	cp $(BUILD_ROOT)/$(1)/eco.sdc $(call results,$(1))/5_route.sdc
 	$(call orfs,$(1)) clean_finish do-finish do-gds
 	cp $(call results,$(1))/6_final.gds $(BUILD_ROOT)/$(1)/final.gds
 	cp $(call results,$(1))/6_final.v $(BUILD_ROOT)/$(1)/final.v
@@ -243,3 +257,15 @@ flat-timing-bad:
 	  if [ $$status -eq 0 ] || ! grep -q "^parasitics ss func unannotated g_lane\[5\]\.u_lane loaded [1-9]" $(CHECKS)/flat_bad.log || \
 	    ! grep -q "^FAIL ss func parasitics: " $(CHECKS)/flat_bad.log; then \
 	    echo "flat timing did not refuse the lane left without parasitics"; exit 1; fi
+
+# PICTURES
+# The README's pictures: each level's placed cells coloured by unit (flow/picture.tcl and flow/picture.py),
+# and the flow's own picture of each routed level, which its final stage draws.
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD_ROOT)/pictures doc/images
+	for level in aesc_lane aesc_top; do \
+	  ODB=$(BUILD_ROOT)/$$level/placed.odb RECTS=$(BUILD_ROOT)/pictures/$$level.rects $(openroad) flow/picture.tcl > /dev/null && \
+	  python3 flow/picture.py $(BUILD_ROOT)/pictures/$$level.rects doc/images/$${level}_placed.png 400 && \
+	  cp $(BUILD_ROOT)/$$level/reports/asap7/$$level/base/final_routing.webp.png doc/images/$${level}_routed.png || exit 1; \
+	done

@@ -1,5 +1,6 @@
 # LANE SINK ALIGNMENT
-# The top's registers are delayed until their mean arrival is within 8 ps of the lanes' mean sink arrival:
+# The top's registers are delayed until their mean arrival is within 16 ps of the lanes' mean sink arrival,
+# half of one pad buffer's delay (about 31 ps at SS), so that the pad count with the smaller gap stands:
 # the arrival at the lane pins plus the mean of the lane view's clock tree paths. Times are in ps, the
 # unit of the SDC and of the lane's view.
 set ::clock_tree_built 1
@@ -39,7 +40,7 @@ for {set pad 0} {$pad < 24} {incr pad} {
   set target [expr {[mean_arrival $lane_pins] + $lane_insertion}]
   set gap [expr {$target - [mean_arrival $top_pins]}]
   puts [format "clock: pad %d, lane sinks %.1f ps, top sinks %.1f ps" $pad $target [expr {$target - $gap}]]
-  if {$gap < 8.0} {
+  if {$gap < 16.0} {
     break
   }
   set pad_net [odb::dbNet_create $block clk_top_pad_$pad]

@@ -1,0 +1,125 @@
+# ECO on the routed database. The routed level is extracted and timed at both corners with its built
+# tree; repair then mends slew, capacitance, setup and hold misses; only new and resized cells are
+# legalized, and only the nets whose pins changed are routed again. The result replaces 5_route.odb
+# for the final stage. ECO_ROUNDS rounds at most, stopping when nothing is left to repair.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(AESC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+# Extraction read for both corners, as sign-off reads its own.
+proc extract {tag} {
+  set spef $::env(RESULTS_DIR)/eco_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {tag} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set slews [regexp -all -line {\(VIOLATED\)} $text]
+  puts [format "eco %s: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and capacitance violators" \
+    $tag $setup $hold $slews]
+  return [list $setup $hold $slews]
+}
+
+define_process_corner -ext_model_index 0 X
+
+# Cells as they stand, so that the round can tell new, resized and untouched ones apart.
+proc snapshot {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract round$round
+  lassign [report_state "round $round start"] setup hold slews
+  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+    puts "eco round $round: nothing to repair"
+    break
+  }
+
+  remove_fillers
+  set before [snapshot $block]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and resized cells move.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Nets on changed cells lose their wires and are routed again.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # Nets whose loads went with a removed buffer
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr changed
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_round${round}_drc.rpt -verbose 1
+  if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+}
+
+extract final
+report_state "end"
+write_db $::env(RESULTS_DIR)/5_route_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route_eco.sdc
