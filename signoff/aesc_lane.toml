@@ -37,3 +37,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Yosys lays the eight 8-bit sums of quad out as two 32-bit words, quad[0][0..31] and quad[1][0..31], whose
+# bit names collide with the RTL's quad[0][0..7] and quad[1][0..7]: the names pair the wrong bits.
+[[retimed]]
+registers = ["u_cand.u_metric.quad*"]
+reason = "synthesis renames the candidate metric's quad sums into two 32-bit words whose bit names collide with the RTL's; equivalence with the synthesized netlist is proved by name, and what they feed rests on the random runs"

@@ -15,11 +15,21 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
-# Extraction read for both corners, as sign-off reads its own.
+# Extraction read for both corners, as sign-off reads its own. extract_parasitics drops the router's patches
+# from the database that it runs on, so it runs in a session of its own on a copy.
 proc extract {tag} {
+  set copy $::env(RESULTS_DIR)/eco_$tag.odb
   set spef $::env(RESULTS_DIR)/eco_$tag.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/eco_extract.tcl
+  write_db $copy
+  set file [open $script w]
+  puts $file "read_db $copy"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  file delete $copy
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -36,8 +46,6 @@ proc report_state {tag} {
     $tag $setup $hold $slews]
   return [list $setup $hold $slews]
 }
-
-define_process_corner -ext_model_index 0 X
 
 # Cells as they stand, so that the round can tell new, resized and untouched ones apart.
 proc snapshot {block} {
@@ -119,7 +127,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
 }
 
-extract final
-report_state "end"
 write_db $::env(RESULTS_DIR)/5_route_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route_eco.sdc
+extract final
+report_state "end"
