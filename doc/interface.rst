@@ -193,4 +193,7 @@ Modes
 In shift mode ``scan_en`` is 1 and ``clk`` runs at 100 MHz. ``reg_clk`` still runs with its functional
 budgets. The register-port flops and every synchronizer stage are not on a chain. Each of the 138 chains
 runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 127 lie in the lanes (16 a lane, lane l holding
-chains 16l to 16l+15) and chains 128 to 137 in the top.
+chains 16l to 16l+15) and chains 128 to 137 in the top. The tester drives ``scan_en`` and ``scan_in``
+and samples ``scan_out`` with 40% of the shift period each way, counted from the mean clock arrival at the
+port registers. In functional mode the scan pins carry nothing; they are timed with 10% of the core period
+outside.

@@ -21,7 +21,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
-ECO_ROUNDS ?= 0
+# ECO rounds on the routed database, per level. The top's are not yet tried.
+ECO_ROUNDS_aesc_lane ?= 1
+ECO_ROUNDS_aesc_top ?= 0
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -113,7 +115,7 @@ $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
 # ECO on the routed database (flow/common/eco.tcl): its result replaces the router's for the final stage.
 $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl)
 	cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb
-	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS_$(1))
 	grep "^eco " $(call logs,$(1))/5_4_eco.log
 	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco.sdc
 	cp $(call results,$(1))/5_route_eco.odb $$@

@@ -6,12 +6,19 @@ synth = "build/aesc_top/synth.v"
 odb = "build/aesc_top/final.odb"
 gds = "build/aesc_top/final.gds"
 
-# The tester drives scan_in and scan_en and samples scan_out with 40% of the core clock period each way.
+# In shift mode the tester drives scan_in and scan_en and samples scan_out with 40% of the shift period each
+# way. In function it neither drives nor samples them: 10% of the core period outside keeps them timed.
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 [[mode]]
 name = "func"
