@@ -169,17 +169,26 @@ lanes over mirrored routes and a local tree for the top's registers of that row.
 registers hang from a branch balanced to the taps. Trunk buffers are SLVT, routed on M6 and M7 at double
 width and spacing.
 
-===========================================  ==================  ==================
-budget at SS                                 nominal             with 5% derate
-===========================================  ==================  ==================
-clock port to each lane pin                  280 ps or less      294 ps
-spread between the eight lane pins           10 ps
-lane pin to lane sinks                       220 ps or less      231 ps
-skew inside a lane                           30 ps
-top sinks against the mean lane sink         within 15 ps
-insertion, port to any sink                  540 ps              570 ps (limit 600)
-skew across both levels                      55 ps               about 90 ps (limit 100)
-===========================================  ==================  ==================
+===========================================  ==============  ==============  ==========================
+budget at SS                                 nominal         with 5% derate  routed (runs route-4, 5)
+===========================================  ==============  ==============  ==========================
+clock port to each lane pin                  280 ps or less  294 ps          338 to 357 ps (375 derated)
+spread between the eight lane pins           10 ps                           19 ps (15 ps at FF)
+lane pin to lane sinks                       220 ps or less  231 ps          171 ps (180 derated)
+skew inside a lane                           30 ps                           41 ps (31 ps at FF)
+top sinks against the mean lane sink         within 15 ps                    7.6 ps late (means, placed)
+insertion, port to any sink                  540 ps          570 ps (limit   528 ps (357 + 171)
+                                                             600)
+skew across both levels                      55 ps           about 90 ps     see the flat timing report
+                                                             (limit 100)
+===========================================  ==============  ==============  ==========================
+
+The routed levels miss three of the first budgets. The trunk from the southwest corner to the H-tree
+root is about 560 um of wire with BUFx16f repeaters, and takes 340 to 360 ps at SS against 280; the
+lane's own tree takes 171 ps against 220, so the insertion from the port to any sink, 528 ps, stays inside
+540. The budgets are re-derived from these runs as 360 ps to the lane pins and 180 ps inside the lane. The
+pin spread (19 ps) comes from the four row taps, whose branches are equal in length but not in load, and
+the lane's skew (41 ps) from the clock gates of the register files, hung two stages above the leaves.
 
 The derate adds about 10% of the unshared clock path (about 340 ps) to skew and 5% to insertion. SRAM clock
 pins behind their gates are balanced with the flops, never on a separate macro tree.

@@ -21,9 +21,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
-# ECO rounds on the routed database, per level. The top's are not yet tried.
+# ECO rounds on the routed database, per level.
 ECO_ROUNDS_aesc_lane ?= 1
-ECO_ROUNDS_aesc_top ?= 0
+ECO_ROUNDS_aesc_top ?= 1
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane

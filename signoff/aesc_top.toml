@@ -76,3 +76,8 @@ scheme = "qualified"
 from = ["u_regport.core_rdata"]
 to = ["u_regport.reg_rdata"]
 reason = "bundled read data, held until the request falls and loaded on the reg_clk side only when the synchronized acknowledge arrives"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers; the interface note states that bits 1:0 are ignored"
