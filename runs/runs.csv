@@ -12,3 +12,19 @@ place-5,aesc_lane,placement with 12 um bank channels,,,,187 at global route (M2 
 route-3,aesc_lane,detailed route with M6 beyond the top's strip (two rounds),see signoff,,,0 (global),8470 after 2 rounds (capped),,b5e32de,7000 of the markers in the permute stage's corner (x 20 to 60 um and y 80 to 110 um); GDS written dirty
 signoff-lane-1,aesc_lane,signoff run on the dirty route,-10.7,,+1.2,,8470,5793,b5e32de,SIGNOFF FAIL: 20 passed; gatesim rtl routing drc lvs slack electrical record failed
 signoff-top-1,aesc_top,signoff run on the top routed on the lane's tree views,-49,,-49 (FF),0 (router),0,,0841fef,structure equiv gatesim clocks slack electrical crossings macros failed; drc lvs power ir not ended
+place-6,aesc_lane,placement with the permute stage's corner at half density,72.7,0,not run,0,not run,5487,bf18426,permute stage spread from about 1430 to 3200 um2; scan outputs buffered; equivalent to synthesis
+place-7,aesc_top,placement with the top's chains on scan ports 128 to 137 (LLR input before its change),-45.8,-190.9,not run,0,not run,3133,bf18426,ideal clocks on views of the lane's tree; worst path lane to scan_out; equivalent to synthesis
+cts-3,aesc_top,clock tree with reg_clk given to the tree builder,no setup violation,0,hold met after 3049 buffers,not run,not run,,bf18426,reg_clk tree of 90 sinks; lane pins 0.301 to 0.311 ns at SS (estimated wires)
+grt-3,aesc_lane,global route with M2 and M3 kept for pin access,4.7,0,hold met after 196 more buffers,0,not run,,bf18426,M2 58.8% M3 62.1% M4 35.5% M5 29.9% M6 16.3% of the adjusted resource
+route-4,aesc_lane,detailed route (uncapped),3.2 (extracted),0,9.6 (FF),0,0 after 14 rounds,5836,803a254,40 minutes on 12 threads; 38 slew misses on two result-buffer nets
+place-8,aesc_top,placement with the LLR input's data loads freed from llr_valid,-47.1,-157.7,not run,0,not run,3156,bf18426,ideal clocks; worst path lane to scan_out
+cts-4,aesc_top,clock tree on place-8 (views of the lane's tree),0.4,,hold met after 3719 buffers,not run,not run,,bf18426,11.9 ps early with no pad and 19.6 ps late with one; the loop then stopped only within 8 ps and kept the pad
+grt-4,aesc_top,global route on cts-4,0.9,,hold met after 1346 more buffers,0,not run,,bf18426,M3 37.5% M7 19.2%; not routed further
+eco-1,aesc_lane,ECO round on the routed lane (extraction in session),3.2,,9.6,,crashed,,803a254,the router broke 215 untouched nets and crashed: the in-session extraction had dropped the router's patches
+signoff-lane-2,aesc_lane,signoff run on the clean route,3.2,,9.9 (FF),0,0,5836,609edeb,SIGNOFF FAIL: 21 passed; ir 0.576%; electrical 34 to 37 pins of two result-buffer nets; the rest were stale pending rows
+place-9,aesc_top,placement on the routed lane's views,-47.1,,not run,0,not run,3156,803a254,ideal clocks; views from the lane of route-4
+cts-5,aesc_top,clock tree on the routed lane's views,-11.0,,hold met after 2988 buffers,not run,not run,,803a254,one clock pad: top sinks 7.6 ps after the lane sinks (means)
+route-5,aesc_top,global and detailed route on the routed lane's views,see signoff,,,0,0 after detailed route,,803a254,global route setup -59.9 ps on lane to scan_out paths before the 10% function budget
+eco-2,aesc_lane,ECO round on the routed lane (extraction in its own session),13.6,,9.5,,0,,924836d,6 buffers and 2 upsized cells; 0 slew and capacitance misses; 45 minutes of incremental detailed route on 4 threads
+eco-3,aesc_top,ECO round on the routed top,-139.5 (flow SDC),,-7.1,,not reached,,8595c6c,killed for lack of memory 2 minutes into the incremental route; nothing reached the final database
+signoff-lane-3,aesc_lane,signoff run after the lane's ECO round,13.6,,9.8 (FF),0,0,5837,924836d,SIGNOFF FAIL: 25 passed; electrical (scan_in[13] unbuffered); open ir 0.576% and record
