@@ -28,3 +28,4 @@ route-5,aesc_top,global and detailed route on the routed lane's views,see signof
 eco-2,aesc_lane,ECO round on the routed lane (extraction in its own session),13.6,,9.5,,0,,924836d,6 buffers and 2 upsized cells; 0 slew and capacitance misses; 45 minutes of incremental detailed route on 4 threads
 eco-3,aesc_top,ECO round on the routed top,-139.5 (flow SDC),,-7.1,,not reached,,8595c6c,killed for lack of memory 2 minutes into the incremental route; nothing reached the final database
 signoff-lane-3,aesc_lane,signoff run after the lane's ECO round,13.6,,9.8 (FF),0,0,5837,924836d,SIGNOFF FAIL: 25 passed; electrical (scan_in[13] unbuffered); open ir 0.576% and record
+signoff-top-2,aesc_top,signoff run on the top routed on the routed lane's views,-3.1,,-7.1 (FF),0,0,3519,924836d,SIGNOFF FAIL: 18 passed; stale rows for gatesim equiv rtl macros lvs; open slack clocks electrical; ir VSS 6.6%; power 262 mW

@@ -40,6 +40,9 @@ draws them. Below, both levels placed, cells coloured by unit (runs place-9 and 
 | scan chains | at most 500 flops each | lane 16 chains of 340 to 345, top 10 of 384 to 388 on ports 128 to 137, each shifted end to end | `make scan-check-aesc_top` (placed) | 609edeb |
 | static IR drop, lane | 0.5% | 0.576% (open) | signoff-lane-2 | 609edeb |
 | power, lane (typical, bench workload) | | 31.1 mW (macros 16.8, clock 6.0, leakage 1.3) | signoff-lane-2 | 609edeb |
+| power, whole design (typical, bench workload) | | 262.2 mW (eight lanes at 31.1 mW) | signoff-top-2 | 924836d |
+| setup and hold slack, top (routed, extracted) | 0 | -3.1 ps at SS (one path) / -7.1 ps at FF (29 scan inputs) | signoff-top-2 | 924836d |
+| top sign-off | SIGNOFF PASS | 18 checks pass, and five more whose rows were stale; failed: ir, levels, record; open: slack, clocks, electrical | signoff-top-2 | 924836d |
 
 ## Using it
 
@@ -86,7 +89,7 @@ Closed:
   stage's corner is placed at half density and global route keeps M2 and M3 for pin access (plan, "Lane
   routing").
 - The top routes clean on the routed lane's views and merges the lane's GDS. Its sign-off passes routing,
-  LVS, equiv, rtl, gatesim, crossings, macros, power and mutants (run signoff-top-2).
+  the deck, LVS, equiv, rtl, gatesim, crossings, macros, power (262 mW) and mutants (run signoff-top-2).
 - Scan: 138 chains, 16 in each lane and 10 in the top on ports 128 to 137, each shifted end to end by the
   own check; reg_clk has its own tree; the register port's crossings are listed and pass.
 - An ECO stage on the routed database (flow/common/eco.tcl): extraction in a session of its own, repair,
@@ -98,14 +101,15 @@ Open (each in `signoff/pending` where sign-off sees it):
 - Lane IR drop: 0.576% on VDD and 0.545% on VSS against 0.5%, in one 10 um bin of the northeast pocket
   between the banks and the channel memory; the rest of the lane reads 0.35% or less. Denser M5 straps
   there are the next step. A record (--record) is made once the lane passes.
+- Lane electrical: scan_in[13] meets its chain's first flop with no buffer (run signoff-lane-3); the scan
+  stitch is to buffer scan inputs as it buffers scan outputs. Every slew and capacitance item passes.
 - Top IR drop: VSS reads 6.6% against 2.5% over the west half of the south strip, uniformly (46 mV), while
   VDD passes; the strip's VSS grid there hangs on one weak link, not yet found.
-- Top slack: setup -3.1 ps at SS on one register-file read path, and hold -7.1 ps at FF on 29 scan inputs
-  into the lanes; top electrical: 38 slew misses at SS, the worst on a long repaired wire (0.49 ns), and
+- Top slack: setup -3.1 ps at SS on one register-file read path, and hold -7.1 ps at FF on 29 scan inputs into
+  the lanes; top electrical: 38 slew misses at SS, the worst on a long repaired wire (0.49 ns), and
   scan_in[136] meets its first flop with no buffer; one spine register's clock pin slew (155 ps at TT against
-  60) and one port register 76 ps from the mean (against 50). An ECO round on the top is running at this
-  commit; the flow's own SDC gives the scan pins 40% in function, so that round also works on paths that
-  sign-off gives 10%.
+  60) and one port register 76 ps from the mean (against 50). The first ECO round on the top was killed for
+  lack of memory while other runs shared the machine (run eco-3); it is to be run alone.
 - Clock budgets: the trunk reaches the lane pins in 338 to 357 ps at SS (first budget 280), the pins spread by
   19 ps (10), and a lane's skew is 41 ps at SS (30). Flat timing across both levels (`make flat-timing`) reads
   129 ps of skew over all sinks at SS, 157 ps derated, against the specification's 100 ps: some of the top's
