@@ -90,8 +90,9 @@ Closed:
   routing").
 - The top routes clean on the routed lane's views and merges the lane's GDS. Its sign-off passes routing,
   the deck, LVS, equiv, rtl, gatesim, crossings, macros, power (262 mW) and mutants (run signoff-top-2).
-- Scan: 138 chains, 16 in each lane and 10 in the top on ports 128 to 137, each shifted end to end by the
-  own check; reg_clk has its own tree; the register port's crossings are listed and pass.
+- Scan: 138 chains, 16 in each lane and 10 in the top on ports 128 to 137. The own check traces all 138 at
+  the top and shifts the lane's 16 and the top's 10 end to end (the lanes are shells at the top, placed
+  databases). reg_clk has its own tree; the register port's crossings are listed and pass.
 - An ECO stage on the routed database (flow/common/eco.tcl): extraction in a session of its own, repair,
   legalization of new and resized cells only, and an incremental route. On the lane it cleared all 38 slew
   misses in one round, with setup +13.6 ps and hold +9.5 ps after (run eco-2).
