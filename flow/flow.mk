@@ -70,7 +70,7 @@ $(BUILD_ROOT)/$(1)/synth.odb: $(call stamp,$(call design_files,$(1)) $(wildcard 
 
 $(BUILD_ROOT)/$(1)/synth.v: $(BUILD_ROOT)/$(1)/synth.odb
 
-$(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb $(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
+$(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/synth.odb $(call stamp,flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/trim_rows.tcl) \
   flow/common/floorplan_util.tcl flow/common/macro_keepouts.tcl flow/$(1)/config.mk $(BLOCK_VIEWS_$(1)))
 	$(call orfs,$(1)) clean_floorplan do-floorplan
 	cp $(call results,$(1))/2_floorplan.odb $$@
@@ -113,7 +113,7 @@ $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
 	cp $(call results,$(1))/5_route.odb $$@
 
 # ECO on the routed database (flow/common/eco.tcl): its result replaces the router's for the final stage.
-$(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl)
+$(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl $(wildcard flow/$(1)/clock_align.tcl))
 	cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS_$(1))
 	grep "^eco " $(call logs,$(1))/5_4_eco.log

@@ -11,6 +11,10 @@ define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The regular strap west of the channel memory falls in the halo of the third bank macro, which left the rails
+# between them fed from the east only, 4.3 um long: that pocket read 0.58% of drop (0.5% allowed). One more
+# pair stands in the gap.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 99.42 -number_of_straps 1
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

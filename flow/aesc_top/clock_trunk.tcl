@@ -1,6 +1,8 @@
 # Clock wires as they will be routed (see pre_cts.tcl).
 set_wire_rc -clock -layer M5
 
+source $::env(AESC_ROOT)/flow/common/floorplan_util.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The flow sources this file inside a procedure, so the procedures below share these as globals.
@@ -104,6 +106,7 @@ foreach {half members} {lower {0 1} upper {2 3}} {
   set net [trunk_buffer clk_h_${half}_mid [expr {$spine_x - 2.0}] [expr {($root_y + $branch_y) / 2.0}] $root_net]
   set branch_net [trunk_buffer clk_h_$half $spine_x $branch_y $net]
   foreach row $members {
+    set ::row_branch($row) $branch_net
     set tap_net [trunk_buffer clk_tap_$row $spine_x [lindex $row_y $row] $branch_net]
     foreach pin [lindex $rows $row] {
       [lindex $pin 0] connect $tap_net
@@ -112,16 +115,41 @@ foreach {half members} {lower {0 1} upper {2 3}} {
 }
 
 # TOP REGISTERS
-# The top's own sinks hang from the foot of the spine on clk_top, the only net that the tree builder works
-# on. Their tree is faster than the path through the trunk and a lane, so their arrival is aligned to the
-# lane sinks after the tree (clock.tcl).
-set top_net [trunk_buffer clk_top_root $spine_x [expr {$trunk_y + 2.0}] $foot_net clk_top]
-set moved 0
-foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clk_trunk_port"} {
-    $iterm disconnect
-    $iterm connect $top_net
-    incr moved
-  }
+# The top's own sinks get trees of their own, each started beside the lane pins that it is to match: those
+# in the south strip hang from the foot of the spine on clk_top, and those in the spine and the row channels
+# from the H-tree branch of the nearest lane row, on clk_top_r0 to clk_top_r3. Only these nets and reg_clk
+# are given to the tree builder. One tree for all of them put its root at their centroid, halfway up the
+# spine, and ran its lower levels back down to the south strip: its sinks spread over 136 ps at SS. Each
+# tree is faster than the path through the trunk and a lane, so its arrival is aligned to the lane sinks
+# after the tree (clock.tcl).
+set lane_bottom [tcl::mathfunc::min {*}[lmap inst [macro_instances aesc_lane] {[$inst getBBox] yMin}]]
+set top_nets [dict create south [trunk_buffer clk_top_root $spine_x [expr {$trunk_y + 2.0}] $foot_net clk_top]]
+for {set row 0} {$row < 4} {incr row} {
+  # Two rows above the tap, which stands on the row of the lane pins.
+  dict set top_nets $row [trunk_buffer clk_top_r${row}_root $spine_x [expr {[lindex $row_y $row] + 0.54}] \
+    $::row_branch($row) clk_top_r$row]
 }
-puts "clock_trunk: [llength [$block getInsts]] instances, $moved top sinks on clk_top, root at $spine_x $root_y, row pitch $pitch"
+set moved [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clk_trunk_port"} {
+    continue
+  }
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $lane_bottom} {
+    set tree south
+  } else {
+    set y [expr {$y / double($dbu)}]
+    set tree 0
+    for {set row 1} {$row < 4} {incr row} {
+      if {abs($y - [lindex $row_y $row]) < abs($y - [lindex $row_y $tree])} {
+        set tree $row
+      }
+    }
+  }
+  $iterm disconnect
+  $iterm connect [dict get $top_nets $tree]
+  dict incr moved $tree
+}
+puts "clock_trunk: [llength [$block getInsts]] instances, top sinks per tree: $moved, root at $spine_x $root_y,\
+  row pitch $pitch"

@@ -49,6 +49,7 @@ export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PRE_TAPCELL_TCL = $(AESC_ROOT)/flow/common/macro_keepouts.tcl
+export POST_TAPCELL_TCL = $(AESC_ROOT)/flow/aesc_top/trim_rows.tcl
 export MACRO_KEEPOUT = 0.54
 export PDN_TCL = $(AESC_ROOT)/flow/aesc_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,5 @@
 # ECO on the routed database. The routed level is extracted and timed at both corners with its built
-# tree; repair then mends slew, capacitance, setup and hold misses; only new and resized cells are
+# tree; a level's clock trees may be aligned again; repair then mends slew, capacitance, setup and hold misses; only new and resized cells are
 # legalized, and only the nets whose pins changed are routed again. The result replaces 5_route.odb
 # for the final stage. ECO_ROUNDS rounds at most, stopping when nothing is left to repair.
 
@@ -59,7 +59,9 @@ proc snapshot {block} {
 for {set round 1} {$round <= $rounds} {incr round} {
   extract round$round
   lassign [report_state "round $round start"] setup hold slews
-  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+  # ECO_CLOCK_ALIGN_TCL names a level's clock alignment, run in the first round ahead of the repairs.
+  set align [expr {$round == 1 && [info exists ::env(ECO_CLOCK_ALIGN_TCL)] && $::env(ECO_CLOCK_ALIGN_TCL) ne ""}]
+  if {!$align && $setup >= 0 && $hold >= 0 && $slews == 0} {
     puts "eco round $round: nothing to repair"
     break
   }
@@ -67,6 +69,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [snapshot $block]
   global_route -start_incremental
+  if {$align} {
+    source $::env(ECO_CLOCK_ALIGN_TCL)
+    puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin

@@ -71,6 +71,18 @@ proc scan_port_net {block name} {
   return $bterm
 }
 
+# Joins a port buffer from net a to net y and sets it down at the port, inside the core.
+proc place_port_buffer {buffer a y port core} {
+  [$buffer findITerm A] connect $a
+  [$buffer findITerm Y] connect $y
+  set master [$buffer getMaster]
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set length [expr {($count + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
@@ -78,12 +90,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     error "scan_stitch: chain $chain is empty"
   }
   set port [expr {$chain + $first_port}]
+  # A buffer of the chain's own takes the port, so that no flop hangs on a port directly.
   set input [scan_port_net $block "scan_in\[$port\]"]
-  set previous_net [$input getNet]
-  if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block "scan_in\[$port\]"]
-    $input connect $previous_net
+  set input_net [$input getNet]
+  if {$input_net eq "NULL"} {
+    set input_net [odb::dbNet_create $block "scan_in\[$port\]"]
+    $input connect $input_net
   }
+  set previous_net [odb::dbNet_create $block "scan_in_chain_$port"]
+  place_port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"] $input_net $previous_net $input $core
   foreach inst $members {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
@@ -108,14 +123,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set port_net [odb::dbNet_create $block "scan_out_port_$port"]
   $output connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
-  [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $port_net
-  set pin [$output getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  place_port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"] $previous_net $port_net $output $core
   puts "scan_stitch: chain $chain (scan_in\[$port\] to scan_out\[$port\]) has [llength $members] flops"
 }
 global_connect

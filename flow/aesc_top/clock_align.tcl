@@ -1,0 +1,123 @@
+# TOP TREE ALIGNMENT
+# The top's own registers hang on five trees (clock_trunk.tcl): clk_top in the south strip and clk_top_r0 to
+# clk_top_r3 in the spine and channels. Each tree is delayed at its root, one pad buffer at a time, until
+# the mean arrival of its registers is within half a pad's delay (7.5 ps; a pad in the chain takes about
+# 14 ps at SS) of the lanes' mean sink arrival: the arrival at the lane clock pins plus the mean of the
+# lane view's clock tree paths. The tree stage aligns on estimated wires (clock.tcl); the ECO stage
+# aligns again on the extracted routed level (eco.tcl), where the trunk to the lanes came out slower.
+# Pads are only added: a tree that comes out late stays so. Times are in ps, the unit of the SDC and
+# of the lane's view.
+
+set ::top_trees {clk_top clk_top_r0 clk_top_r1 clk_top_r2 clk_top_r3}
+set ::top_tree_pad_master BUFx4f_ASAP7_75t_SL
+set ::top_tree_tolerance 7.5
+
+proc lane_view_insertion {} {
+  set file [open $::env(LANE_TIMING_VIEW)]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> low] ||
+      ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> high]} {
+    error "clock_align: no clock tree paths in $::env(LANE_TIMING_VIEW)"
+  }
+  return [expr {($low + $high) / 2.0}]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The tree net that a register's clock comes from, found up through the tree's buffers.
+proc tree_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 60} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    if {[$net getName] in $::top_trees} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  error "clock_align: [$inst getName] hangs from none of the top's trees"
+}
+
+# Adds pads until each tree is aligned. update is run after each pad, so that the next arrival is
+# timed on the new pad. Returns the number of pads added.
+proc align_top_trees {update} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::top_tree_pad_master]
+  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == aesc_lane"] -filter "name == clk"]
+  if {[llength $lane_pins] != 8} {
+    error "clock_align: expected 8 lane clock pins, found [llength $lane_pins]"
+  }
+  set insertion [lane_view_insertion]
+  set tree_pins [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne "aesc_lane"} {
+      dict lappend tree_pins [tree_of [sta::sta_to_db_inst $cell]] $pin
+    }
+  }
+  set added 0
+  foreach tree $::top_trees {
+    if {![dict exists $tree_pins $tree]} {
+      error "clock_align: the tree $tree has no registers"
+    }
+    set pins [dict get $tree_pins $tree]
+    set tree_net [$block findNet $tree]
+    for {set pad 0} {$pad < 40} {incr pad} {
+      set target [expr {[mean_arrival $lane_pins] + $insertion}]
+      set gap [expr {$target - [mean_arrival $pins]}]
+      puts [format "clock_align: %s, %d registers, lane sinks %.1f ps, its registers %.1f ps" $tree \
+        [llength $pins] $target [expr {$target - $gap}]]
+      if {$gap < $::top_tree_tolerance} {
+        break
+      }
+      # The new pad goes between the tree net and its present driver.
+      set driver ""
+      foreach iterm [$tree_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        error "clock_align: $tree has no driver"
+      }
+      set index 0
+      while {[$block findInst ${tree}_pad_${index}_buf] ne "NULL"} {
+        incr index
+      }
+      set pad_net [odb::dbNet_create $block ${tree}_pad_$index]
+      $pad_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master ${tree}_pad_${index}_buf]
+      $buffer setLocation {*}[[$driver getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      $driver disconnect
+      $driver connect $pad_net
+      [$buffer findITerm A] connect $pad_net
+      [$buffer findITerm Y] connect $tree_net
+      global_connect
+      incr added
+      eval $update
+    }
+  }
+  return $added
+}
