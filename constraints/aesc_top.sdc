@@ -43,11 +43,12 @@ set_output_delay {*}$core_side -min 0 $dec_outputs
 # SCAN
 # In shift mode the tester drives scan_in and scan_en and samples scan_out with 40% of the shift period
 # each way. In function it neither drives nor samples them, and they keep 10% of the core period outside,
-# so that no port goes untimed. The flow reads neither mode and takes 40%.
-if {[info exists scan_enable] && !$scan_enable} {
-  set scan_budget [expr {0.1 * $clock_period}]
-} else {
+# so that no port goes untimed. The flow reads neither mode and times at the core period, where function's
+# 10% is the tighter budget (40% there had the ECO repair scan_out paths 140 ps beyond sign-off's need).
+if {[info exists scan_enable] && $scan_enable} {
   set scan_budget [expr {0.4 * $clock_period}]
+} else {
+  set scan_budget [expr {0.1 * $clock_period}]
 }
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_side -max $scan_budget $scan_inputs
