@@ -29,3 +29,4 @@ eco-2,aesc_lane,ECO round on the routed lane (extraction in its own session),13.
 eco-3,aesc_top,ECO round on the routed top,-139.5 (flow SDC),,-7.1,,not reached,,8595c6c,killed for lack of memory 2 minutes into the incremental route; nothing reached the final database
 signoff-lane-3,aesc_lane,signoff run after the lane's ECO round,13.6,,9.8 (FF),0,0,5837,924836d,SIGNOFF FAIL: 25 passed; electrical (scan_in[13] unbuffered); open ir 0.576% and record
 signoff-top-2,aesc_top,signoff run on the top routed on the routed lane's views,-3.1,,-7.1 (FF),0,0,3519,924836d,SIGNOFF FAIL: 18 passed; stale rows for gatesim equiv rtl macros lvs; open slack clocks electrical; ir VSS 6.6%; power 262 mW
+cts-6,aesc_top,tree stage trial: five register trees padded to the lane sinks (scratch; place-9's placement),not routed,,not run,not run,not run,,77a9343,15 pads on clk_top and 3 to 6 on each row tree; spread in each tree 15 ps or less on estimated wires
