@@ -30,3 +30,6 @@ eco-3,aesc_top,ECO round on the routed top,-139.5 (flow SDC),,-7.1,,not reached,
 signoff-lane-3,aesc_lane,signoff run after the lane's ECO round,13.6,,9.8 (FF),0,0,5837,924836d,SIGNOFF FAIL: 25 passed; electrical (scan_in[13] unbuffered); open ir 0.576% and record
 signoff-top-2,aesc_top,signoff run on the top routed on the routed lane's views,-3.1,,-7.1 (FF),0,0,3519,924836d,SIGNOFF FAIL: 18 passed; stale rows for gatesim equiv rtl macros lvs; open slack clocks electrical; ir VSS 6.6%; power 262 mW
 cts-6,aesc_top,tree stage trial: five register trees padded to the lane sinks (scratch; place-9's placement),not routed,,not run,not run,not run,,77a9343,15 pads on clk_top and 3 to 6 on each row tree; spread in each tree 15 ps or less on estimated wires
+route-6,aesc_lane,floorplan to detailed route with the extra strap pair and buffered scan inputs,62.1 (extracted),0,4.4 (FF),0,0 after 6 rounds,5849,77a9343,42 minutes on 12 threads; placement as place-6 (+72.7 ps ideal)
+eco-4,aesc_lane,ECO round on route-6,62.0,,6.3,,0,,77a9343,10 slew and capacitance misses cleared; 6 cells
+signoff-lane-4,aesc_lane,signoff run on route-6 after eco-4,62.0,,6.3 (FF),0,0,5849,77a9343,SIGNOFF PASS: 27 passed; ir 0.491%; power 31.2 mW; recorded in runs/signoff.csv
