@@ -165,30 +165,42 @@ Clocking
 
 The clock enters at the southwest corner, runs east along the south strip to the spine and up to an H-tree
 root at mid-height. Branches of equal length reach the four row taps. Each tap drives the pins of its two
-lanes over mirrored routes and a local tree for the top's registers of that row. The south strip's
-registers hang from a branch balanced to the taps. Trunk buffers are SLVT, routed on M6 and M7 at double
-width and spacing.
+lanes over mirrored routes. Trunk buffers are SLVT, routed on M6 and M7 at double width and spacing.
+
+The top's own registers hang on five trees that the tree builder makes (flow/aesc_top/clock_trunk.tcl):
+clk_top for the south strip, from the foot of the spine, and clk_top_r0 to clk_top_r3 for the spine and
+the channels, each from the H-tree branch of the nearest lane row, beside its tap. Each tree is padded at
+its root with BUFx4f stages (about 14 ps each at SS) until the mean arrival of its registers is within
+7.5 ps of the lanes' mean sink (the lane pins plus the mean of the lane view's clock tree paths), first on
+estimated wires after the tree and again in the ECO stage on the extracted routed level
+(flow/aesc_top/clock_align.tcl). One tree for all the top's registers, as first built, put its root at
+their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (runs route-4, 5)
+budget at SS                                 nominal         with 5% derate  routed (runs route-6, 7)
 ===========================================  ==============  ==============  ==========================
-clock port to each lane pin                  280 ps or less  294 ps          338 to 357 ps (375 derated)
-spread between the eight lane pins           10 ps                           19 ps (15 ps at FF)
-lane pin to lane sinks                       220 ps or less  231 ps          171 ps (180 derated)
-skew inside a lane                           30 ps                           41 ps (31 ps at FF)
-top sinks against the mean lane sink         within 15 ps                    7.6 ps late (means, placed)
-insertion, port to any sink                  540 ps          570 ps (limit   528 ps (357 + 171)
+clock port to each lane pin                  280 ps or less  294 ps          368 to 381 ps
+spread between the eight lane pins           10 ps                           18 ps
+lane pin to lane sinks                       220 ps or less  231 ps          176 ps (185 derated)
+skew inside a lane                           30 ps                           44 to 45 ps (34 ps at FF)
+top sinks against the mean lane sink         within 15 ps                    74 ps (the ECO's alignment
+                                                                             not applied, run eco-5)
+insertion, port to any sink                  540 ps          570 ps (limit   554 ps (582 derated)
                                                              600)
-skew across both levels                      55 ps           about 90 ps     see the flat timing report
+skew across both levels                      55 ps           about 90 ps     100 ps (142 derated)
                                                              (limit 100)
 ===========================================  ==============  ==============  ==========================
 
-The routed levels miss three of the first budgets. The trunk from the southwest corner to the H-tree
-root is about 560 um of wire with BUFx16f repeaters, and takes 340 to 360 ps at SS against 280; the
-lane's own tree takes 171 ps against 220, so the insertion from the port to any sink, 528 ps, stays inside
-540. The budgets are re-derived from these runs as 360 ps to the lane pins and 180 ps inside the lane. The
-pin spread (19 ps) comes from the four row taps, whose branches are equal in length but not in load, and
-the lane's skew (41 ps) from the clock gates of the register files, hung two stages above the leaves.
+The routed column is read by the own checks on the final databases of route-6 and route-7
+(``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's SPEF).
+The routed levels miss several of the first budgets. The trunk from the southwest corner to the H-tree root
+is about 560 um of wire with BUFx16f repeaters, and takes 370 to 380 ps at SS against 280; the lane's own
+tree takes 176 ps against 220, so the insertion from the port to any sink, 554 ps, is 14 ps over 540 and
+inside the specification's 600 derated. The pin spread (18 ps) comes from the four row taps, whose branches
+are equal in length but not in load, and the lane's skew (45 ps) from the clock gates of the register files,
+hung two stages above the leaves. The skew across both levels fell from 129 ps (route-5, one register tree)
+to 100 ps with the five trees; the rest is the south strip's tree, which the routed trunk left 38 ps early
+and which the ECO round pads (run eco-5, whose route stopped), the lane's own skew and the pin spread.
 
 The derate adds about 10% of the unshared clock path (about 340 ps) to skew and 5% to insertion. SRAM clock
 pins behind their gates are balanced with the flops, never on a separate macro tree.
@@ -206,6 +218,16 @@ macro and 18.0 mA a lane.
 The static IR-drop limit of 3% per rail is shared out as 0.5% inside the lane, fed at its M6 pins, and 2.5%
 at the top, fed at the baseband's bumps. These are assumed to alternate VDD and VSS every 25 um along the M9
 straps (50 um per rail), each modelled as source points under a 16 um pad.
+
+Measured on the signed-off lane (run signoff-lane-4, typical corner, bench workload): 31.16 mW a lane, or
+2.40 W/mm2 over its 12,995 um2; each 64x64 macro (channel memory) 0.263 mW (0.38 mA at 0.7 V), each 32x46
+macro (banks) 0.569 mW (0.81 mA), 4.2 mW for the nine, of which 1.16 mW is their leakage. Sign-off's own
+macro power figure for the lane reads 16.8 mW; the difference from the nine instances' rows is not broken
+out here. The lane's drop is 0.491%
+(3.4 mV), after one more M5 strap pair between the third bank macro and the channel memory, where the regular
+strap fell in the macro's halo and left 4.3 um of rail fed from one side (0.576% before, run signoff-lane-3).
+At the top, the south strip's last row under the first lanes is removed: its ground rail met no M5 strap and
+read 6.6% (run signoff-top-2).
 
 Each macro's ``rclk`` and ``wclk`` are gated by its read and write enables. The Liberty views charge 1.345 pJ
 to every clock edge on both pins, 5.4 mW a macro ungated at 1 GHz. The channel memory is accessed on about

@@ -33,3 +33,9 @@ cts-6,aesc_top,tree stage trial: five register trees padded to the lane sinks (s
 route-6,aesc_lane,floorplan to detailed route with the extra strap pair and buffered scan inputs,62.1 (extracted),0,4.4 (FF),0,0 after 6 rounds,5849,77a9343,42 minutes on 12 threads; placement as place-6 (+72.7 ps ideal)
 eco-4,aesc_lane,ECO round on route-6,62.0,,6.3,,0,,77a9343,10 slew and capacitance misses cleared; 6 cells
 signoff-lane-4,aesc_lane,signoff run on route-6 after eco-4,62.0,,6.3 (FF),0,0,5849,77a9343,SIGNOFF PASS: 27 passed; ir 0.491%; power 31.2 mW; recorded in runs/signoff.csv
+place-10,aesc_top,placement with the flow's scan budget at 10% and the south strip's last row removed,143.7,0,not run,0,not run,3150,045c68e,ideal clocks; views of the lane before route-6 (same abstract)
+cts-7,aesc_top,five register trees padded to the lane sinks on the views of route-6,,,hold met after 2448 buffers,not run,not run,,045c68e,16 pads on clk_top and 4 to 7 on each row tree; all five within 7.5 ps of the lanes' mean sink on estimated wires
+route-7,aesc_top,global and detailed route,39.2 (extracted),,-19.1 (FF),0,0 after 7 rounds,,045c68e,910 more hold buffers at global route; 58 minutes of detailed route on 10 threads; 50 slew misses
+eco-5,aesc_top,ECO round on route-7,,,,,stopped (DRT-1231),,045c68e,3 pads on the south strip's tree (38 ps early routed) and 22 repair buffers; the incremental route stopped on an untouched pin beside the new pads; the final top keeps route-7
+eco-6,aesc_top,ECO trial on a copy of route-7 with the neighbours' nets rerouted,,,,,stopped (DRT-1231),,045c68e,same pin as eco-5 after 206 markers; the change was taken back
+signoff-top-3,aesc_top,signoff run on route-7 (ECO at zero rounds),21.8,,-19.1 (FF),0,0,3515,045c68e,SIGNOFF FAIL: 27 passed; failed slack (hold 17 endpoints) and electrical (45 slews); ir 1.22%; clocks and levels pass; power 260.5 mW
