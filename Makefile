@@ -4,24 +4,50 @@ THREADS ?= 8
 LEVELS := aesc_lane aesc_top
 
 -include flow/flow.mk
+-include flow/handoff.mk
+-include flow/checks.mk
 
-.PHONY: test model bench function early floorplan-check signoff signoff-runs own-checks
+.PHONY: test ci lane-ci lane-global-place top-early top-synthesis model bench function function-aesc_lane function-aesc_top
+.PHONY: early early-aesc_lane early-aesc_top floorplan-check signoff signoff-runs own-checks
 
 # CI
-# The model, the bench with coverage and mutants on both levels, the lane through placement with its floorplan and constraint checks
-# (each seen to refuse a bad input), and both levels' constraints before routing.
-test: model function xprop-check xprop-check-bad flow-ci floorplan-check-bad flow-check-bad \
-  scan-check-aesc_lane scan-check-bad early
+# The model, the bench with coverage and mutants on both levels, the lane through placement with its floorplan,
+# constraint and scan checks (each seen to refuse a bad input), and both levels' constraints before routing.
+# Each level's function checks and the lane's flow run side by side, with the job count and every tool's
+# threads fixed so that a run repeats.
+TEST_JOBS = 8
+FUNCTION_CORES_aesc_lane = 4
+FUNCTION_CORES_aesc_top = 8
+EARLY_CORES = 3
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target $(CI_SETTINGS) ci
 
-# The bench, its coverage and the mutants: about 25 minutes for both levels.
-function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
-	done
+ci: model function xprop-check xprop-check-bad lane-ci
 
-early: $(EARLY_aesc_lane) $(EARLY_aesc_top)
-	signoff run signoff/aesc_lane.toml --early $(EARLY_aesc_lane)
-	signoff run signoff/aesc_top.toml --early $(EARLY_aesc_top)
+# A stage hands its ORFS steps to one make as goals, which -j would start side by side. The stages are therefore
+# built by a make of their own with one job, and the checks wait for them.
+lane-ci: lane-global-place .WAIT scan-checks flow-ci floorplan-check-bad flow-check-bad early-aesc_lane top-early
+
+lane-global-place:
+	$(MAKE) --no-print-directory -j1 $(GLOBAL_PLACED_ODB)
+
+top-early: top-synthesis .WAIT early-aesc_top
+
+top-synthesis:
+	$(MAKE) --no-print-directory -j1 $(EARLY_aesc_top)
+
+function: function-aesc_lane function-aesc_top
+
+function-aesc_lane function-aesc_top: function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_$*) --out build/signoff/$*.function
+
+early: early-aesc_lane early-aesc_top
+
+early-aesc_lane: $(EARLY_aesc_lane)
+	signoff run signoff/aesc_lane.toml --early $(EARLY_aesc_lane) -j $(EARLY_CORES)
+
+early-aesc_top: $(EARLY_aesc_top)
+	signoff run signoff/aesc_top.toml --early $(EARLY_aesc_top) -j $(EARLY_CORES)
 
 # MODEL
 model:

@@ -14,10 +14,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift holds scan_en high and function holds it low. The flow reads this file without either, so that
-# the shift paths behind the clock gates are timed and repaired too.
-if {[info exists scan_enable]} {
-  set_case_analysis $scan_enable [get_ports scan_en]
+# Function holds scan_en low. Shift leaves it free, so that its paths to the scan flops and the lanes are
+# timed against the 10 ns shift clock, the period that the flow's multicycle on scan_en assumes.
+if {[info exists scan_enable] && !$scan_enable} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

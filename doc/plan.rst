@@ -122,7 +122,7 @@ logic sits in a south strip. ``clk`` and the ``reg_`` pins are at the southwest 
 ``dec_`` pins on the south edge at the foot of the spine.
 
 With lanes of 114.048 x 113.940 um, a 10.8 um spine, 4.32 um row channels, a 27 um south strip and a
-1.08 um margin, the die is 241.056 x 498.880 um.
+1.08 um margin, the die is 241.056 x 497.880 um.
 
 Spine tracks
 ~~~~~~~~~~~~
@@ -207,6 +207,123 @@ pins behind their gates are balanced with the flops, never on a separate macro t
 
 Port budgets count from the mean clock arrival at the port registers, which is where the sign-off timing
 check measures them. The integration notes publish that arrival so that the logic outside is clocked to it.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's constraints count every port budget from the mean clock arrival at its own registers: 250 ps
+max and 0 ps min each way, with the clock taken 280 ps after the top's clock port. In place, those registers
+are clocked from the lane's clock pin, and the top's registers across each crossing hang on the top's own
+trees. A lane that passes alone also passes in place when each of its budgets covers what the top actually
+takes of the cycle, counted from the same mean arrival. We derive these budgets from the flat timing of
+route-7 (ECO at zero rounds) with the signed-off lane of route-6, run views-1.
+
+Clock arrivals
+^^^^^^^^^^^^^^
+
+Arrivals are in ps from the ``clk`` port, without derate. The skew is the clock arrival at the top's port
+registers less the lane's mean sink, over the registers that drive the lane's inputs and capture its
+outputs. Scan pins are left out, since they run to the top's ports.
+
+=========  ===  =========  ==========  ===========  ===  =========  ==========  ===========
+lane       SS   SS mean    SS skew,    SS skew,     FF   FF mean    FF skew,    FF skew,
+           pin  sink       inputs      outputs      pin  sink       inputs      outputs
+=========  ===  =========  ==========  ===========  ===  =========  ==========  ===========
+0          381  531        -50 to 1    -20 to 0     287  384        -78 to -2   -20 to -3
+1          381  530        -50 to 2    -20 to 2     286  383        -77 to -2   -20 to -2
+2          376  526        -45 to 7    -16 to -8    282  379        -73 to 3    -16 to -9
+3          375  525        -44 to 8    -15 to -8    281  378        -72 to 3    -15 to -8
+4          374  523        -42 to 9    -13 to -1    281  378        -72 to 4    -14 to -6
+5          373  523        -42 to 10   -12 to -2    280  377        -71 to 4    -14 to -6
+6          368  518        -37 to 15   -5 to 4      276  373        -67 to 8    -9 to -1
+7          368  517        -36 to 16   -4 to 5      275  372        -66 to 9    -8 to 0
+=========  ===  =========  ==========  ===========  ===  =========  ==========  ===========
+
+The clock reaches the lane pins 368 to 381 ps after the port at SS and 275 to 287 ps at FF, so the lane's
+source latency should read 375 ps rather than 280. It cancels in the lane's own checks, which count from its
+own mean, but it is the figure that the integration notes give for each pin.
+
+The skews have two sources. Most port registers hang on the row trees ``clk_top_r0`` to ``clk_top_r3``,
+within 20 ps of the lanes' mean sink. The three registers ``u_spine/g_row[2].cand_addr_q[2]`` to ``[4]``
+hang on the south strip's tree ``clk_top``, which arrives 66 to 78 ps before the lanes' mean sink at FF and
+36 to 50 ps before it at SS. They drive the ``cand_addr`` pins of all eight lanes.
+
+Derivation
+^^^^^^^^^^
+
+Let L be the clock arrival at the lane pin, M the mean arrival at the lane's registers in place, and u the
+derate spread of the lane pin's branch below the point it shares with the top register, which clock
+reconvergence does not credit back. All are taken with the 5% derate, late or early as the check uses them.
+For an input pin p whose data reaches it at D(p), the top uses
+
+- I_max(p) = D_late(p) - M_late + u, at SS;
+- I_min(p) = D_early(p) - M_early - u, at SS and FF.
+
+For an output pin p on which the top's capture register puts the required time R(p) (setup) or H(p)
+(hold), the top leaves the lane
+
+- O_max(p) = L_late + (M_early - L_early) + 1000 - 30 - R(p), at SS;
+- O_min(p) = L_early + (M_late - L_late) + 8 - H(p), at SS and FF.
+
+Written with the skew s = (top register) - M, these are I_max = s + t_cq + t_wire + u for inputs and
+O_max = t_wire + t_setup - s + u for outputs, where t_wire runs between the top register and the lane pin.
+The lane alone is safe in place when its max budgets are at least the largest of these and its min budgets
+at most the smallest. The figures below are in ps, with the derate.
+
+======  ==========  ============================  ===========  ==============================
+lane    input max   input min (SS, FF)            output max   output min (SS, FF)
+======  ==========  ============================  ===========  ==============================
+0       267         30, -36 (``cand_addr[2]``)    230          -9, -6
+1       223         31, -36 (``cand_addr[2]``)    219          -14, -10 (``cand_metric[8]``)
+2       361         117, 52                       165          -1, 0
+3       362         67, 28                        176          -2, -1
+4       523         100, 42                       279          -10, -5
+5       524         73, 31                        211          -10, -4
+6       584         95, 41                        215          -7, -2
+7       585         110, 48                       214          -7, -2
+======  ==========  ============================  ===========  ==============================
+
+The input max is set by ``sch_core[16]`` in the far rows. The broadcast registers are one set near row 0
+(y = 60 to 130 um), because synthesis merged the row taps' equal registers into ``u_spine/g_row[2]``, so the
+``llr_``, ``sch_`` and ``cfg_`` nets climb the spine to rows 2 and 3. The output max is set by ``cand_valid``
+of lane 4, captured on row 1's tree.
+
+Two effects are not in the table. Transitions at the lane's input pins reach 833 ps at SS (1,028 of the
+2,296 pins are over 320 ps), while the lane alone is driven by a BUFx4 cell. The lane's first cell then takes
+up to about 100 ps more in place (``sch_core[16]`` of lane 7: 131.6 ps against 33.1 ps alone). The lane's own
+reference register also differs from the mean by up to 7 ps.
+
+Budgets
+^^^^^^^
+
+With the top as routed in route-7, a lane that passes alone passes in place with these budgets:
+
+=================  ===========  ========
+budget             now          needed
+=================  ===========  ========
+input, max         250 ps       700 ps
+input, min         0 ps         -45 ps
+output, max        250 ps       300 ps
+output, min        0 ps         -20 ps
+source latency     280 ps       375 ps
+=================  ===========  ========
+
+The input max of 700 ps includes 100 ps for the slow transitions. The lane alone keeps 503.6 ps of setup
+slack on its inputs at 250 ps (``llr_data[162]`` at SS), so it still closes at 700 ps with about 54 ps. The
+input min of -45 ps asks the lane for up to 27 ps more hold on its inputs, whose least hold slack alone is
+18.2 ps at FF (``sch_core[18]``). The output budgets leave the lane 493.7 ps of setup and 30.4 ps of hold
+slack alone.
+
+We prefer to fix the top instead and keep 250 ps and 0 ps. That needs three changes: the row-tap
+registers kept apart in each row, ``cand_addr_q[2]`` to ``[4]`` moved onto the row trees, and the spine's
+long nets rebuffered so that no lane pin sees more than 320 ps. The lane's views also need a transition
+limit on their pins, so that sign-off of the top can see the slow transitions.
+
+Cross-check against flat timing (run views-1): for ``cand_addr_q[2]`` of lane 0 at FF, the lane alone has
++27.4 ps of hold, and the derived -36.1 ps predicts -8.7 ps in place, against -2.5 ps read flat. The derived
+figure is 6 ps pessimistic because of the slower input transition in place. For ``sch_core_q[16]`` of lane 7
+at SS, the lane alone has +561.4 ps, and the derived 585 ps predicts +226 ps, or +126 ps once the 100 ps of
+the slow transition is added. Flat timing reads +126.0 ps.
 
 Power
 -----

@@ -24,6 +24,13 @@ logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
 # ECO rounds on the routed database, per level.
 ECO_ROUNDS_aesc_lane ?= 1
 ECO_ROUNDS_aesc_top ?= 1
+# Setup margin of the ECO's repair, in ps. The top's input budgets count from the mean clock arrival at its
+# own registers, which flat timing takes over the lanes' registers too; the margin covers what the two differ.
+ECO_SETUP_MARGIN_aesc_lane ?= 5
+ECO_SETUP_MARGIN_aesc_top ?= 10
+# Nets routed afresh in the ECO, each named by a stop of its route on DRT-1231. u_spine/_0336_ is the scan
+# input of u_spine/g_row[2].llr_data[76], whose access the incremental route lost (runs eco-5 to eco-7).
+ECO_REROUTE_NETS_aesc_top ?= u_spine/_0336_
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -115,7 +122,8 @@ $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
 # ECO on the routed database (flow/common/eco.tcl): its result replaces the router's for the final stage.
 $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl $(wildcard flow/$(1)/clock_align.tcl))
 	cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb
-	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS_$(1))
+	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS_$(1)) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_REROUTE_NETS='$(ECO_REROUTE_NETS_$(1))'
 	grep "^eco " $(call logs,$(1))/5_4_eco.log
 	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco.sdc
 	cp $(call results,$(1))/5_route_eco.odb $$@
@@ -133,31 +141,70 @@ $(eval $(call late_rules,aesc_lane))
 $(eval $(call late_rules,aesc_top))
 
 # CI
-EARLY_aesc_lane = $(BUILD_ROOT)/aesc_lane/placed.odb
+# CI places the lane in an ORFS work folder of its own, so that the stages' results stay as they are, and in two
+# steps. The chains are stitched right after global placement, so the scan checks and the views for the top's
+# synthesis start from there while the detailed placement goes on. The keep-outs of the floorplan check and the
+# early run's tap rule need every cell on a row, so they read the detailed placement, as does the flow check.
+CI_PLACE_WORK = $(BUILD_ROOT)/aesc_lane/ci_place
+CI_PLACE_RESULTS = $(CI_PLACE_WORK)/results/asap7/aesc_lane/base
+GLOBAL_PLACED_ODB = $(BUILD_ROOT)/aesc_lane/global_placed.odb
+CI_PLACED_ODB = $(CI_PLACE_RESULTS)/3_place.odb
+FLOORPLAN_ODB_aesc_lane ?= $(CI_PLACED_ODB)
+EARLY_aesc_lane = $(CI_PLACED_ODB)
 EARLY_aesc_top = $(BUILD_ROOT)/aesc_top/synth.v
 
-flow-ci: place-aesc_lane floorplan-check
+# A fresh checkout takes the top's lane views from the globally placed lane. A tree that already has views keeps
+# them, since the top's stages start again whenever the views change.
+CI_SETTINGS = SCAN_ODB_aesc_lane=$(GLOBAL_PLACED_ODB) \
+  $(if $(wildcard $(LANE_VIEW_FILES)),,LANE_VIEWS_STAGE=global_placed LANE_VIEWS_PROPAGATED=0)
 
-floorplan-check:
-	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb $(openroad) flow/check_floorplan.tcl
+.PHONY: flow-check scan-checks
+
+flow-ci: flow-check floorplan-check
+
+$(GLOBAL_PLACED_ODB): $(BUILD_ROOT)/aesc_lane/floorplan.odb $(call stamp,flow/common/scan_swap.tcl flow/common/scan_stitch.tcl \
+  flow/common/hold_room.tcl flow/common/post_global_place.tcl flow/aesc_lane/config.mk)
+	rm -rf $(CI_PLACE_WORK)
+	mkdir -p $(CI_PLACE_RESULTS)
+	cp $(BUILD_ROOT)/aesc_lane/floorplan.odb $(CI_PLACE_RESULTS)/2_floorplan.odb
+	cp $(call results,aesc_lane)/2_floorplan.sdc $(CI_PLACE_RESULTS)/2_floorplan.sdc
+	$(call orfs,aesc_lane) -j1 WORK_HOME=$(abspath $(CI_PLACE_WORK)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(CI_PLACE_RESULTS)/3_3_place_gp.odb $@
+
+$(CI_PLACED_ODB): $(GLOBAL_PLACED_ODB) $(call stamp,flow/common/post_detail_place.tcl)
+	$(call orfs,aesc_lane) -j1 WORK_HOME=$(abspath $(CI_PLACE_WORK)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing, figures and congestion of the placed lane, and the flow's constraint check.
+flow-check: $(CI_PLACED_ODB)
+	LEVEL=aesc_lane RESULTS=$(abspath $(CI_PLACE_RESULTS)) AESC_SDC=$(FLOW_SDC_aesc_lane) EXTRA_LIBS= \
+	  $(openroad) flow/common/report_place.tcl > $(CI_PLACE_WORK)/report_place.log 2>&1; \
+	  status=$$?; grep -E "^(setup_|cells|flops|cell_area|macros|utilization|slvt|FLOW CHECK)" $(CI_PLACE_WORK)/report_place.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FLOW CHECK PASS" $(CI_PLACE_WORK)/report_place.log; then \
+	    tail -40 $(CI_PLACE_WORK)/report_place.log; exit 1; fi
+
+floorplan-check: $(FLOORPLAN_ODB_aesc_lane)
+	LEVEL=aesc_lane ODB=$(FLOORPLAN_ODB_aesc_lane) $(openroad) flow/check_floorplan.tcl
 
 floorplan-check-top:
 	LEVEL=aesc_top ODB=$(BUILD_ROOT)/aesc_top/placed.odb $(openroad) flow/check_floorplan.tcl
 
+# Both runs of the scan check build its cell models into one file when it is missing.
+scan-checks: scan-check-aesc_lane .WAIT scan-check-bad
+
 # A copy of the placed lane with one macro turned R90 must fail the check, and for that reason.
-floorplan-check-bad:
-	LEVEL=aesc_lane ODB=$(BUILD_ROOT)/aesc_lane/placed.odb BAD=rotate_macro $(openroad) flow/check_floorplan.tcl \
+floorplan-check-bad: $(FLOORPLAN_ODB_aesc_lane)
+	LEVEL=aesc_lane ODB=$(FLOORPLAN_ODB_aesc_lane) BAD=rotate_macro $(openroad) flow/check_floorplan.tcl \
 	  > $(BUILD_ROOT)/aesc_lane/check_floorplan_bad.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(BUILD_ROOT)/aesc_lane/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL macro .* is R90" $(BUILD_ROOT)/aesc_lane/check_floorplan_bad.log; then \
 	    echo "floorplan check did not refuse the rotated macro"; exit 1; fi
 
 # A copy of the lane's SDC with a port name that matches nothing must fail the flow's constraint check.
-flow-check-bad:
+flow-check-bad: $(CI_PLACED_ODB)
 	mkdir -p $(BUILD_ROOT)/aesc_lane/bad
 	cp constraints/aesc_lane.sdc $(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc
 	echo 'set_input_delay -clock clk 100 [get_ports llr_data_missing]' >> $(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc
-	LEVEL=aesc_lane RESULTS=$(abspath $(call results,aesc_lane)) AESC_SDC=$(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc EXTRA_LIBS= CONGESTION=0 \
+	LEVEL=aesc_lane RESULTS=$(abspath $(CI_PLACE_RESULTS)) AESC_SDC=$(BUILD_ROOT)/aesc_lane/bad/aesc_lane.sdc EXTRA_LIBS= CONGESTION=0 \
 	  $(openroad) flow/common/report_place.tcl > $(BUILD_ROOT)/aesc_lane/bad/report_place.log 2>&1; \
 	  status=$$?; grep -E "^(constraint matches nothing|FLOW CHECK)" $(BUILD_ROOT)/aesc_lane/bad/report_place.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^constraint matches nothing: get_ports llr_data_missing" $(BUILD_ROOT)/aesc_lane/bad/report_place.log; then \

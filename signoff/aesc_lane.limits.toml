@@ -24,3 +24,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz through the core clock port
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"        # outline at 54% utilization, fixed at RTL freeze: 114.048 x 113.940 um
+max = 13000

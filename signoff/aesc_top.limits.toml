@@ -54,3 +54,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_frame_cycles"  # sustained cycles per frame in the workload run
 max = 2400
+
+[[goal]]
+figure = "die_area_um2"        # die fixed at RTL freeze: 241.056 x 497.880 um, channels and spine 12 um or less
+max = 120100

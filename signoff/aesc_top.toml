@@ -51,13 +51,13 @@ lib = { slow = "build/aesc_lane/views/aesc_lane_ss.lib", fast = "build/aesc_lane
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "core reset, asserted asynchronously and released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "register port reset, asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]

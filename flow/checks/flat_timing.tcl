@@ -337,8 +337,9 @@ if {$mode eq "shift"} {
   set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 
-# Here the mean arrival that port budgets count from takes in the lanes' registers, which the top's own
-# sign-off does not see. With the top's sinks within 15 ps of the mean lane sink, the two differ by less.
+# Here the mean arrival that port budgets count from takes in the lanes' registers, since without a database
+# no lane is known as a block. The top's own sign-off takes the top's registers alone. The two differ by
+# the top trees' offset from the mean lane sink, which the tree alignment keeps within 7.5 ps (run views-1).
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -646,6 +647,20 @@ proc spread {driver group} {
     [tcl::mathfunc::min {*}[lmap result $results {lindex $result 1}]] $skew]
 }
 
+proc leaves {driver} {
+  global tree
+  set names {}
+  foreach child [dict get $tree $driver] {
+    lassign $child kind pin edge name
+    if {$kind eq "sink"} {
+      lappend names $name
+    } elseif {[dict exists $tree [get_full_name $pin]]} {
+      lappend names {*}[leaves [get_full_name $pin]]
+    }
+  }
+  return $names
+}
+
 proc statistics {names} {
   global late early
   set lates [lmap name $names {dict get $late $name}]
@@ -727,6 +742,18 @@ proc measure {derate} {
   puts [format "arrival %s %s top flops min %.3f mean %.3f max %.3f count %d, mean lane sink %.3f" $label $derate \
     $minimum $mean $maximum [llength [dict get $members top]] $lane_mean]
   dict set figures top_alignment $derate top [expr {max($maximum - $lane_mean, $lane_mean - $minimum)}]
+
+  # Each of the top's register trees, from the driver of its root net
+  foreach tree_net {clk_top clk_top_r0 clk_top_r1 clk_top_r2 clk_top_r3} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet $tree_net] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![dict exists $tree [get_full_name $driver]]} {
+      fail "clock: the top's tree $tree_net is not on clk"
+      continue
+    }
+    set names [leaves [get_full_name $driver]]
+    puts [format "arrival %s %s top tree %s min %.3f mean %.3f max %.3f count %d" $label $derate $tree_net \
+      {*}[statistics $names] [llength $names]]
+  }
 
   # Both levels
   set all [concat [dict get $members top] [dict get $members lanes]]

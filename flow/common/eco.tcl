@@ -77,17 +77,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
 
-  # Only new and resized cells move.
+  # Only new and resized cells move, with one site clear on each side so that they do not crowd the
+  # pins of the cells around them.
   set held {}
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      lappend moving $name
     }
   }
+  # Names with escaped brackets do not pass the timer's pattern match; those cells (resized ones only)
+  # keep no padding.
+  set padded {}
+  foreach name $moving {
+    set cell [get_cells -quiet $name]
+    if {$cell ne ""} {
+      lappend padded {*}$cell
+    }
+  }
+  puts "eco round $round: [llength $padded] of [llength $moving] moving cells padded by a site on each side"
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -122,6 +142,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+  }
+  # The incremental route stops on DRT-1231 (a pin without access point) when it rips up a net whose
+  # pin had its access dropped. Nets named in ECO_REROUTE_NETS, found from such a stop, lose their wires
+  # too, and are routed afresh with the changed ones.
+  if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: ECO_REROUTE_NETS names $name, which is not in the design"
+      }
+      dict set touched $name $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
   puts "eco round $round: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"

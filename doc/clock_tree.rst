@@ -1,0 +1,65 @@
+Clock tree of aesc_top
+======================
+
+One tree carries the core clock ``clk`` from the top's clock pin to every sink of both levels: the top's
+trunk and H-tree to the eight lane pins, each lane's own tree, and five trees for the top's registers.
+``reg_clk`` has a small tree of its own in the south strip for the register port and is not covered here.
+
+Structure
+---------
+
+- **Trunk.** From ``clk`` at the southwest corner east along the south strip to the foot of the spine, then
+  north up the middle of the spine to the H-tree root, halfway between rows 1 and 2. It is about 560 um of
+  wire with SLVT BUFx16f repeaters at most 80 um apart, routed on M6 and M7 at double width and spacing.
+- **H-tree.** From the root, branches of equal length (one and a half row pitches) reach the four row taps.
+- **Row taps.** Each tap drives the ``clk`` pins of its row's two lanes, 5.4 um to either side, over mirrored
+  routes. Each lane has its pin at the middle of its spine-facing edge, so the two lanes of a pair take their
+  clock at the same height.
+- **Lane trees.** Each lane builds its own tree from its pin to every flop and to both clock pins of its nine
+  register files. The register files' clock gates hang two stages above the leaves, so that the SRAM clock
+  pins are balanced with the flops and never sit on a separate macro tree.
+- **The top's register trees.** ``clk_top`` serves the south strip from the foot of the spine, and
+  ``clk_top_r0`` to ``clk_top_r3`` serve the spine and the channels of each lane row from the H-tree branch
+  of that row. Each tree is padded at its root with BUFx4f stages until the mean arrival of its registers is
+  within 7.5 ps of the lanes' mean sink, first on estimated wires after the tree and again in the ECO stage
+  on the extracted routed top.
+
+The lane is built with 280 ps of source latency at its ``clk`` pin (its constraints), and the top's tree is
+balanced against the lane's timing views. The routed arrivals at the lane pins are in the first table below.
+
+Arrivals
+--------
+
+The tables below are written by ``flow/checks/clock_table.py`` (``make clock-table``) from the logs of the
+flat timing check (``make flat-timing``), which reads both levels' netlists with each lane's extraction. The
+caption names the run that they come from. Figures at the SRAM clock pins rest on the register files'
+typical-only models and are estimates.
+
+.. include:: clock_arrivals.rst
+
+Against the specification
+-------------------------
+
+The specification allows 600 ps of insertion from the clock port to any flop or SRAM clock pin and 100 ps of
+skew across both levels, both with the 5% derate. The plan splits that into the budgets of the second table
+at SS without derate: 280 ps from the port to each lane pin, 220 ps inside a lane, 30 ps of skew inside a
+lane, 10 ps between the eight lane pins and 15 ps between the top's registers and the mean lane sink.
+Insertion is judged at SS, where it is largest, and skew at SS and FF, because at FF it decides hold.
+
+Known risks
+-----------
+
+- **The far pair and the near pair.** Row 3 lies about 500 um of route from the clock pin and row 0 beside
+  it. The H-tree gives all four rows branches of the same length, so the difference between the pairs comes
+  only from the branches' loads. The risks table gives the far pair's pins and mean flop arrivals minus the
+  near pair's.
+- **SRAM clock pins against flops.** In each lane the SRAM clock pins sit behind their gates, two stages
+  above the leaves. The risks table gives the SRAM pins' mean arrival minus the flops' mean, and how far the
+  SRAM pins' earliest and latest arrivals lie from the flops' in each lane.
+- **Mirrored instances.** The left lanes are placed MY and the right lanes R0, and each tap reaches its two
+  pins over mirrored routes of equal length. The risks table gives each row's MY pin minus its R0 partner.
+- **The broadcast's hold at FF.** The spine's row-tap registers stand within 30 um of the lane pins and hang
+  on the row trees, which are aligned to the mean lane sink. The shortest paths of the broadcast therefore
+  depend on that alignment. The risks table gives the worst hold slack at FF with the derate, from the spine
+  into the lanes and inside the top, where the broadcast pipeline runs from the foot of the spine to the row
+  taps.
