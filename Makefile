@@ -75,4 +75,5 @@ signoff-runs:
 	done; exit $$status
 
 own-checks: xprop-check xprop-check-bad scan-check-aesc_lane scan-check-aesc_top scan-check-bad \
-  clock-report-aesc_lane clock-report-aesc_top clock-report-bad flat-timing flat-timing-bad
+  clock-report-aesc_lane clock-report-aesc_top clock-report-bad flat-timing flat-timing-bad \
+  area-report area-report-bad

@@ -23,7 +23,7 @@ results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
 # ECO rounds on the routed database, per level.
 ECO_ROUNDS_aesc_lane ?= 1
-ECO_ROUNDS_aesc_top ?= 1
+ECO_ROUNDS_aesc_top ?= 2
 # Setup margin of the ECO's repair, in ps. The top's input budgets count from the mean clock arrival at its
 # own registers, which flat timing takes over the lanes' registers too; the margin covers what the two differ.
 ECO_SETUP_MARGIN_aesc_lane ?= 5

@@ -33,6 +33,7 @@ proc extract {tag} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  set ::eco_spef $spef
 }
 
 proc report_state {tag} {
@@ -73,7 +74,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
   }
+  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long
+  # wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
+  estimate_parasitics -global_routing
   repair_design -slew_margin 10 -cap_margin 10
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
 
@@ -169,7 +176,45 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
 }
 
+extract final
+lassign [report_state "end"] setup hold slews
+
+# SLEW RESIDUE
+# A slew that the routed round leaves is mended by the driver's SLVT flavour, which has the same footprint
+# and needs no routing.
+if {$slews > 0} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swapped 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] eq "input"} {
+      set net [get_nets -quiet -of_objects [expr {$pin eq "" ? [get_ports $name] : $pin}]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    } else {
+      set driver $pin
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    set faster [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+    set target [[ord::get_db] findMaster $faster]
+    if {$faster ne $master && $target ne "NULL"} {
+      puts "eco: [$inst getName] $master to $faster for the slew at $name"
+      $inst swapMaster $target
+      incr swapped
+    }
+  }
+  if {$swapped > 0} {
+    report_state "end, $swapped drivers swapped"
+  }
+}
+
 write_db $::env(RESULTS_DIR)/5_route_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route_eco.sdc
-extract final
-report_state "end"
