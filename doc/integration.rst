@@ -7,8 +7,8 @@ the south edge. Every signal pin is on the south edge on M5, and the supply come
 from the bumps above. The baseband carries two decoders, so these notes cover one placement and what changes
 for the second.
 
-The top is not signed off yet. Its last sign-off run (signoff-top-3) passed 27 checks and failed hold at FF
-by 19.1 ps on 17 endpoints and 45 slews at SS. The lane is signed off (signoff-lane-4).
+The top is not signed off yet. Its last sign-off run (signoff-top-4) passed 27 checks and left one slew of
+0.338 ns against 0.32 open at SS. The lane is signed off (signoff-lane-5).
 
 Hand-off views
 --------------

@@ -177,30 +177,31 @@ estimated wires after the tree and again in the ECO stage on the extracted route
 their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (runs route-6, 7)
+budget at SS                                 nominal         with 5% derate  routed (route-6, eco-10)
 ===========================================  ==============  ==============  ==========================
-clock port to each lane pin                  280 ps or less  294 ps          368 to 381 ps
-spread between the eight lane pins           10 ps                           18 ps
+clock port to each lane pin                  280 ps or less  294 ps          370 to 383 ps
+spread between the eight lane pins           10 ps                           18 ps (15 ps at FF)
 lane pin to lane sinks                       220 ps or less  231 ps          176 ps (185 derated)
-skew inside a lane                           30 ps                           44 to 45 ps (34 ps at FF)
-top sinks against the mean lane sink         within 15 ps                    74 ps (the ECO's alignment
-                                                                             not applied, run eco-5)
-insertion, port to any sink                  540 ps          570 ps (limit   554 ps (582 derated)
+skew inside a lane                           30 ps                           44 ps (34 ps at FF)
+top sinks against the mean lane sink         within 15 ps                    33 ps (62 ps at FF)
+insertion, port to any sink                  540 ps          570 ps (limit   557 ps (584 derated)
                                                              600)
-skew across both levels                      55 ps           about 90 ps     100 ps (142 derated)
-                                                             (limit 100)
+skew across both levels                      55 ps           about 90 ps     63 ps (103 derated); at FF
+                                                             (limit 100)     86 ps (117 derated)
 ===========================================  ==============  ==============  ==========================
 
-The routed column is read by the own checks on the final databases of route-6 and route-7
-(``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's SPEF).
-The routed levels miss several of the first budgets. The trunk from the southwest corner to the H-tree root
-is about 560 um of wire with BUFx16f repeaters, and takes 370 to 380 ps at SS against 280; the lane's own
-tree takes 176 ps against 220, so the insertion from the port to any sink, 554 ps, is 14 ps over 540 and
-inside the specification's 600 derated. The pin spread (18 ps) comes from the four row taps, whose branches
-are equal in length but not in load, and the lane's skew (45 ps) from the clock gates of the register files,
-hung two stages above the leaves. The skew across both levels fell from 129 ps (route-5, one register tree)
-to 100 ps with the five trees; the rest is the south strip's tree, which the routed trunk left 38 ps early
-and which the ECO round pads (run eco-5, whose route stopped), the lane's own skew and the pin spread.
+The routed column is read by the own checks on the final databases of the lane (route-6) and the top
+(eco-10): ``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's
+SPEF. Derated skew is taken between the latest late and the earliest early sink less the difference on their
+common path, which timing credits back. The trunk from the southwest corner to the H-tree root is about 560 um
+of wire with BUFx16f repeaters and takes 370 to 383 ps at SS against 280, and the lane's own tree takes 176
+ps against 220, so insertion from the port, 557 ps, is 17 ps over 540 and inside the specification's 600
+derated. The pin spread (18 ps) comes from the four row taps, whose branches are equal in length but not in
+load, and the lane's skew (44 ps) from the clock gates of the register files, hung two stages above the
+leaves. The ECO pads each of the top's trees to the lanes' mean sink on the extracted routed top, which
+brought the skew across both levels from 100 ps (route-7) to 63 ps at SS. The pads are gates while the trunk
+is mostly wire, so the alignment made at SS does not hold at FF: the south strip's tree arrives 45 ps before
+the lanes' mean sink there, which sets the 86 ps at FF.
 
 The derate adds about 10% of the unshared clock path (about 340 ps) to skew and 5% to insertion. SRAM clock
 pins behind their gates are balanced with the flops, never on a separate macro tree.

@@ -39,3 +39,14 @@ route-7,aesc_top,global and detailed route,39.2 (extracted),,-19.1 (FF),0,0 afte
 eco-5,aesc_top,ECO round on route-7,,,,,stopped (DRT-1231),,045c68e,3 pads on the south strip's tree (38 ps early routed) and 22 repair buffers; the incremental route stopped on an untouched pin beside the new pads; the final top keeps route-7
 eco-6,aesc_top,ECO trial on a copy of route-7 with the neighbours' nets rerouted,,,,,stopped (DRT-1231),,045c68e,same pin as eco-5 after 206 markers; the change was taken back
 signoff-top-3,aesc_top,signoff run on route-7 (ECO at zero rounds),21.8,,-19.1 (FF),0,0,3515,045c68e,SIGNOFF FAIL: 27 passed; failed slack (hold 17 endpoints) and electrical (45 slews); ir 1.22%; clocks and levels pass; power 260.5 mW
+eco-7,aesc_top,ECO round on route-7 with padded cells and a full-reroute fallback,1.4 (extracted),,4.6 (FF),,35 after 64 passes,,2dc1532,same DRT-1231 stop as eco-5; the full reroute did not converge (35 markers) and added 19 slews; not used
+eco-8,aesc_top,ECO round on route-7 with the stopped net routed afresh,0.8 (extracted),,4.3 (FF),,0 after 5 passes,,2dc1532,3 pads on the south strip's tree; hold met; 18 long-wire slews left (repair_design on wire load models)
+eco-9,aesc_top,second ECO round on eco-8 buffering on the global route's estimate,8.7 (extracted),,5.2 (FF),,0 after 4 passes,,6c87653,19 buffers in 15 nets; 2 slews left
+eco-10,aesc_top,ECO end step on eco-9: SLVT drivers for the slews left,8.7 (extracted),,5.2 (FF),,0 (no routing),,6c87653,2 drivers swapped; 1 slew left at wire4664/A; the final top of this record
+signoff-lane-5,aesc_lane,signoff run on route-6 and eco-4 with the die-area goal,62.0,,6.3 (FF),0,0,5849,2dc1532,SIGNOFF PASS: 29 passed; record within 2%
+views-1,aesc_top,the top on the lane's views against flat timing on route-7,21.8 / -11.4 (flat),,,,,,ceee58a,the only differing term is the input delay's reference register (33.2 ps); views carry no derate and ideal edges
+scan-en-1,aesc_top,scan_en timed in shift-mode sign-off on route-7,,,6.8 (FF scan_en),,,,2dc1532,3884 scan_en endpoints timed and passing; reset crossings listed for shift
+sched-waiting-1,aesc_top,netlist reading of aesc_core_sched's waiting register,,,,,,,ceee58a,2 registers and 13 cells survive synthesis and routing
+ci-8,both,.ci/run in a clean clone,,,,,,,2dc1532,rc 0 in 16 minutes with the parts side by side
+signoff-top-4,aesc_top,signoff run on eco-10 with --record,1.5,,12.0 (FF),0,0,3523,6c87653,27 passed; slack and record failed only on stale pending rows (removed); electrical open on 1 slew (wire4664/A 0.338 ns)
+flat-3,both,flat timing on the lane of route-6 and the top of eco-10,1 (SS derated),,6 (FF),,,,6c87653,setup and hold met in both modes at SS and FF; skew 63/103 ps at SS and 86/117 ps at FF (nominal/derated) against 100; insertion 584 ps derated
