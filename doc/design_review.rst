@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working
-concrete cases through it. A second reading of the plan added rows S1 to S4. Each row gives the failing case,
-its severity, the fix now in the plan, and the test or run that covers it.
+concrete cases through it. A second reading of the plan added rows S1 to S4, and row D1 is a finding on the
+RTL of the core schedule. Each row gives the failing case, its severity, the fix now in the plan (for D1, in
+the RTL), and the test or run that covers it.
 
 ================  ========  ==========================================  ==========================================  ==========================================
 row               severity  failing case                                fix                                         covered by
@@ -57,4 +58,9 @@ S4                medium    A write replayed after a core reset could   A write 
                             set EN on a cleared mask.                   saw the core reset end is acknowledged
                                                                         and discarded, on either side of the
                                                                         crossing.
+D1                low       The sequencer never starts the core         Path removed. A restart comes only from     run sched-waiting-2 (top bench with the
+                            schedule while it runs, so the              an idle schedule or in a frame's last       assertion, coverage, mutants; core unit
+                            ``waiting`` path of ``aesc_core_sched``     cycle, and a simulation assertion flags     bench)
+                            (2 registers, 13 cells in the routed top)   any other start.
+                            served no function.
 ================  ========  ==========================================  ==========================================  ==========================================

@@ -10,8 +10,7 @@ module aesc_core_sched
   input  logic [N-1:0]          mask,
   output logic [SCH_CORE_W-1:0] sch_core,
   output logic                  busy,
-  output logic                  last,
-  output logic                  waiting
+  output logic                  last
 );
 
   // Operations run in SC order. A leaf i starts with the g of stage ctz(i)
@@ -24,7 +23,6 @@ module aesc_core_sched
   logic [4:0] position;
   logic       g_function;
   logic       buffer;
-  logic       waiting_buffer;
 
   // NEXT OPERATION
   logic [4:0] position_last;
@@ -47,7 +45,7 @@ module aesc_core_sched
 
   assign operation_end = position == position_last;
   assign frame_end = running && operation_end && stage == 4'd0 && leaf == 10'd1023;
-  assign restart = (start || waiting) && (frame_end || !running);
+  assign restart = start && (frame_end || !running);
   assign leaf_next = leaf + 10'd1;
 
   always_comb begin
@@ -79,7 +77,7 @@ module aesc_core_sched
       stage_next = 4'd9;
       position_next = '0;
       g_function_next = 1'b0;
-      buffer_next = waiting ? waiting_buffer : start_buffer;
+      buffer_next = start_buffer;
     end else if (frame_end) begin
       running_next = 1'b0;
     end else if (running && !operation_end) begin
@@ -99,13 +97,11 @@ module aesc_core_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      waiting <= 1'b0;
       leaf <= '0;
       stage <= '0;
       position <= '0;
       g_function <= 1'b0;
       buffer <= 1'b0;
-      waiting_buffer <= 1'b0;
     end else begin
       running <= running_next;
       leaf <= leaf_after;
@@ -113,16 +109,19 @@ module aesc_core_sched
       position <= position_next;
       g_function <= g_function_next;
       buffer <= buffer_next;
-      if (restart) begin
-        waiting <= 1'b0;
-      end else if (start && running) begin
-        waiting <= 1'b1;
-      end
-      if (start && !waiting) begin
-        waiting_buffer <= start_buffer;
-      end
     end
   end
+
+`ifndef SYNTHESIS
+  // START CHECK
+  // A start while a frame runs, other than in its last cycle, is dropped. The sequencer waits for busy to fall.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && running && !frame_end))
+        else $error("aesc_core_sched: start while a frame is running, leaf %0d stage %0d", leaf, stage);
+    end
+  end
+`endif
 
   // CHUNK ORDER
   // Stage t < 9 takes its output pairs (c, c + H) in turn, the pair index

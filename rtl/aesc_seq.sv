@@ -187,8 +187,7 @@ module aesc_seq
     .mask         (mask),
     .sch_core     (core_word),
     .busy         (core_busy),
-    .last         (core_last),
-    .waiting      ()
+    .last         (core_last)
   );
 
   // The core stream takes one register more than the candidate stream, so that the hold seen by the

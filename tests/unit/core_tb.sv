@@ -6,6 +6,7 @@ module core_tb;
   localparam int FRAMES = 4;
   localparam int SPINE = 4;
   localparam int FRAME_LATENCY = 2 + CORE_FRAME_WORDS - 1 + SPINE + CORE_XHAT_DEPTH;
+  localparam int IDLE_PERIOD = CORE_FRAME_WORDS + 2;  // busy falls two cycles after the last word
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -25,7 +26,6 @@ module core_tb;
   logic [SCH_CORE_W-1:0] sch_core;
   logic                  busy;
   logic                  last;
-  logic                  waiting;
 
   aesc_core_sched u_sched (
     .clk          (clk),
@@ -35,8 +35,7 @@ module core_tb;
     .mask         (mask),
     .sch_core     (sch_core),
     .busy         (busy),
-    .last         (last),
-    .waiting      (waiting)
+    .last         (last)
   );
 
   logic [SCH_CORE_W-1:0] spine [SPINE];
@@ -174,14 +173,11 @@ module core_tb;
     load_frame(0, 1'b0);
     load_frame(1, 1'b1);
 
-    // Frames 0 and 1 back to back: the second start waits for the first frame.
+    // Frame 1 once busy has fallen after frame 0, as the sequencer waits for it.
     start_frame(1'b0, 0);
-    repeat (100) @(negedge clk);
+    wait (last);
+    wait (!busy);
     start_frame(1'b1, 0);
-    if (!waiting) begin
-      $display("ERROR: second start not held");
-      errors++;
-    end
 
     // Frame 2 from buffer 0 once frame 0 is done, after an idle gap.
     wait (done == 1);
@@ -199,8 +195,8 @@ module core_tb;
     wait (done == 4);
     repeat (20) @(negedge clk);
 
-    if (done_cycle[1] - done_cycle[0] != CORE_FRAME_WORDS) begin
-      $display("ERROR: back-to-back period %0d cycles", done_cycle[1] - done_cycle[0]);
+    if (done_cycle[1] - done_cycle[0] != IDLE_PERIOD) begin
+      $display("ERROR: frame period %0d cycles, expected %0d", done_cycle[1] - done_cycle[0], IDLE_PERIOD);
       errors++;
     end
     if (done_cycle[3] - start_cycle != FRAME_LATENCY) begin

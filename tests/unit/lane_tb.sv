@@ -27,7 +27,6 @@ module lane_tb;
   logic [SCH_CAND_W-1:0] sch_cand;
   logic                  core_busy;
   logic                  core_last;
-  logic                  core_waiting;
   logic                  cand_busy;
   logic                  cand_last;
   core_word_t            core_word;
@@ -42,8 +41,7 @@ module lane_tb;
     .mask         (mask),
     .sch_core     (sch_core),
     .busy         (core_busy),
-    .last         (core_last),
-    .waiting      (core_waiting)
+    .last         (core_last)
   );
 
   aesc_cand_sched u_cand_sched (

@@ -41,4 +41,5 @@ case "$simulator" in
     ;;
 esac
 
-tail -n 1 core_tb.log | grep -qx "BENCH PASS"
+# Both simulators print their own lines after the verdict, and an Icarus $error does not stop the run.
+grep -qx "BENCH PASS" core_tb.log && ! grep -qi "error" core_tb.log
