@@ -59,20 +59,28 @@ bench:
 	bash tests/bench/run.sh
 
 # SIGN-OFF
-# Both levels from the sources: the lane to GDS, its views from the routed lane, the top to GDS, then the
-# sign-off command on each level and the project's own checks. Every step runs; the target fails at the end
-# if any did.
+# Both levels from the sources: the lane to GDS, its views from the routed lane, then the lane's sign-off side
+# by side with the top's build, and the top's sign-off side by side with the project's own checks. Every step
+# runs; the target fails at the end if any did. SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_JOBS_aesc_lane = 4
+SIGNOFF_JOBS_aesc_top = 10
+SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) final-aesc_lane
-	$(MAKE) LANE_VIEWS_STAGE=final views-aesc_lane
-	$(MAKE) LANE_VIEWS_STAGE=final final-aesc_top
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) -j1 final-aesc_lane
+	$(MAKE) -j1 LANE_VIEWS_STAGE=final views-aesc_lane
+	$(MAKE) -j2 -k LANE_VIEWS_STAGE=final signoff-aesc_lane top-signoff
 
-signoff-runs:
-	status=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff_$$level.log 2>&1 || status=1; \
-	  tail -1 build/signoff_$$level.log; \
-	done; exit $$status
+top-signoff:
+	$(MAKE) -j1 final-aesc_top
+	$(MAKE) -j2 -k signoff-aesc_top own-checks
+
+signoff-runs: signoff-aesc_lane signoff-aesc_top
+
+.PHONY: signoff-aesc_lane signoff-aesc_top top-signoff
+signoff-aesc_lane signoff-aesc_top: signoff-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_ARGS) > build/signoff_$*.log 2>&1; \
+	  status=$$?; tail -1 build/signoff_$*.log; exit $$status
 
 own-checks: xprop-check xprop-check-bad scan-check-aesc_lane scan-check-aesc_top scan-check-bad \
   clock-report-aesc_lane clock-report-aesc_top clock-report-bad flat-timing flat-timing-bad \

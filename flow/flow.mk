@@ -3,6 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD_ROOT ?= build
 export BUILD_ROOT
 FLOW_THREADS := 8
+# Placement and routing repeat exactly only at the same thread count: the signed-off lane was built on 12.
+FLOW_THREADS_aesc_lane := 12
+FLOW_THREADS_aesc_top := 12
 
 # The platform overwrites DONT_USE_CELLS, so it goes on ORFS's command line. DFFHQx4 and DFFLQx4 have
 # no scan twin, so yosys must map flops to DFFHQN.
@@ -18,7 +21,7 @@ export AESC_ROOT
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(AESC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD_ROOT)/$(1)) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(FLOW_THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
 # ECO rounds on the routed database, per level.

@@ -57,35 +57,42 @@ proc snapshot {block} {
   return $state
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
-  extract round$round
-  lassign [report_state "round $round start"] setup hold slews
-  # ECO_CLOCK_ALIGN_TCL names a level's clock alignment, run in the first round ahead of the repairs.
-  set align [expr {$round == 1 && [info exists ::env(ECO_CLOCK_ALIGN_TCL)] && $::env(ECO_CLOCK_ALIGN_TCL) ne ""}]
-  if {!$align && $setup >= 0 && $hold >= 0 && $slews == 0} {
-    puts "eco round $round: nothing to repair"
-    break
+# The incremental route stops on DRT-1231 (a pin without access point) when it rips up a net whose pin had
+# its access dropped. That net then loses its wire too, and the route runs again.
+proc route_changed {block tag} {
+  set log $::env(RESULTS_DIR)/eco_route.log
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${tag}_drc.rpt -verbose 1}} message]} {
+      return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco $tag: detailed route stopped: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco $tag: detailed route stopped on $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    puts "eco $tag: route stopped on DRT-1231 at $pin; net [$net getName] is routed afresh"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  error "eco $tag: detailed route stopped on DRT-1231 three times"
+}
 
-  remove_fillers
-  set before [snapshot $block]
-  global_route -start_incremental
-  if {$align} {
-    source $::env(ECO_CLOCK_ALIGN_TCL)
-    puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
-  }
-  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long
-  # wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
-  }
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
-
-  # Only new and resized cells move, with one site clear on each side so that they do not crowd the
-  # pins of the cells around them.
+# Only new and resized cells move, with one site clear on each side so that they do not crowd the pins of the
+# cells around them. Nets on changed cells lose their wires and are routed again.
+proc legalize_and_route {block before tag} {
   set held {}
   set moving {}
   foreach inst [$block getInsts] {
@@ -107,7 +114,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend padded {*}$cell
     }
   }
-  puts "eco round $round: [llength $padded] of [llength $moving] moving cells padded by a site on each side"
+  puts "eco $tag: [llength $padded] of [llength $moving] moving cells padded by a site on each side"
   if {[llength $padded] > 0} {
     set_placement_padding -instances $padded -left 1 -right 1
   }
@@ -120,7 +127,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   global_connect
 
-  # Nets on changed cells lose their wires and are routed again.
+  # TOUCHED NETS
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -167,26 +174,57 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
-  puts "eco round $round: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
+  puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_round${round}_drc.rpt -verbose 1
+  route_changed $block $tag
   if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
     filler_placement $::env(FILL_CELLS)
   }
   global_connect
 }
 
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract round$round
+  lassign [report_state "round $round start"] setup hold slews
+  # ECO_CLOCK_ALIGN_TCL names a level's clock alignment, run in the first round ahead of the repairs.
+  set align [expr {$round == 1 && [info exists ::env(ECO_CLOCK_ALIGN_TCL)] && $::env(ECO_CLOCK_ALIGN_TCL) ne ""}]
+  if {!$align && $setup >= 0 && $hold >= 0 && $slews == 0} {
+    puts "eco round $round: nothing to repair"
+    break
+  }
+
+  remove_fillers
+  set before [snapshot $block]
+  global_route -start_incremental
+  if {$align} {
+    source $::env(ECO_CLOCK_ALIGN_TCL)
+    puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
+  }
+  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long
+  # wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+
+  legalize_and_route $block $before "round $round"
+}
+
 extract final
 lassign [report_state "end"] setup hold slews
 
 # SLEW RESIDUE
-# A slew that the routed round leaves is mended by the driver's SLVT flavour, which has the same footprint
-# and needs no routing.
-if {$slews > 0} {
+# A slew that the routed rounds leave is mended first by the driver's SLVT flavour, which keeps the footprint
+# and every wire. A driver that is still too weak for its wire is replaced by one of at least twice its
+# strength, which is legalized and routed as in a round.
+proc slew_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set swapped 0
+  set drivers [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
@@ -198,10 +236,40 @@ if {$slews > 0} {
     } else {
       set driver $pin
     }
-    if {$driver eq ""} {
-      continue
+    if {$driver ne ""} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] [list $inst $name]
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  }
+  return [dict values $drivers]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)(p\d+)?(f?)_ASAP7_75t_(R|L|SL)$} $master -> base strength fraction]} {
+    return ""
+  }
+  set current [expr {$strength + ($fraction eq "" ? 0 : 0.5)}]
+  set best ""
+  set best_strength 0
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach lib_master [$candidate getMasters] {
+      set name [$lib_master getName]
+      if {![regexp "^[string map {. \\.} $base]x(\\d+)f?_ASAP7_75t_SL\$" $name -> value]} {
+        continue
+      }
+      if {$value >= 2 * $current && ($best eq "" || $value < $best_strength)} {
+        set best $lib_master
+        set best_strength $value
+      }
+    }
+  }
+  return $best
+}
+
+if {$slews > 0} {
+  set swapped 0
+  foreach entry [slew_drivers] {
+    lassign $entry inst name
     set master [[$inst getMaster] getName]
     set faster [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
     set target [[ord::get_db] findMaster $faster]
@@ -212,7 +280,34 @@ if {$slews > 0} {
     }
   }
   if {$swapped > 0} {
-    report_state "end, $swapped drivers swapped"
+    lassign [report_state "end, $swapped drivers swapped"] setup hold slews
+  }
+}
+
+if {$slews > 0} {
+  remove_fillers
+  set before [snapshot $block]
+  global_route -start_incremental
+  set resized 0
+  foreach entry [slew_drivers] {
+    lassign $entry inst name
+    set master [[$inst getMaster] getName]
+    set target [stronger_master $master]
+    if {$target ne ""} {
+      puts "eco: [$inst getName] $master to [$target getName] for the slew at $name"
+      $inst swapMaster $target
+      incr resized
+    }
+  }
+  if {$resized > 0} {
+    legalize_and_route $block $before "resize"
+    extract resize
+    report_state "end, $resized drivers resized"
+  } else {
+    global_route -end_incremental
+    if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
+      filler_placement $::env(FILL_CELLS)
+    }
   }
 }
 

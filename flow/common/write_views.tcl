@@ -29,7 +29,24 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEWS)
-write_timing_model -library_name aesc_lane_$corner $::env(VIEWS)/aesc_lane_$corner.lib
+set view $::env(VIEWS)/aesc_lane_$corner.lib
+write_timing_model -library_name aesc_lane_$corner $view
+
+# The model carries no transition limit on its pins, so the top would leave slow edges on the lane's inputs.
+# The cells' own limit of 320 ps goes on every input and, as the library default, on the outputs.
+set file [open $view]
+set text [read $file]
+close $file
+if {![regexp {time_unit\s*:\s*"1ps"} $text] || ![regexp -indices {library \([^)]*\) \{\n} $text header]} {
+  error "write_views: $view has no library header in ps"
+}
+set text [string replace $text [lindex $header 1] [lindex $header 1] "\n  default_max_transition : 320;\n"]
+if {[regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : 320;\n" text] == 0} {
+  error "write_views: $view has no input pin"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/aesc_lane.lef
 
