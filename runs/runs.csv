@@ -50,3 +50,4 @@ sched-waiting-1,aesc_top,netlist reading of aesc_core_sched's waiting register,,
 ci-8,both,.ci/run in a clean clone,,,,,,,2dc1532,rc 0 in 16 minutes with the parts side by side
 signoff-top-4,aesc_top,signoff run on eco-10 with --record,1.5,,12.0 (FF),0,0,3523,6c87653,27 passed; slack and record failed only on stale pending rows (removed); electrical open on 1 slew (wire4664/A 0.338 ns)
 flat-3,both,flat timing on the lane of route-6 and the top of eco-10,1 (SS derated),,6 (FF),,,,6c87653,setup and hold met in both modes at SS and FF; skew 63/103 ps at SS and 86/117 ps at FF (nominal/derated) against 100; insertion 584 ps derated
+sched-waiting-2,aesc_top,waiting path removed from aesc_core_sched (RTL),,,,,,,dec0550,top bench passes with the new assertion; coverage 99.8% lines and 99.5% branches; mutants 28 of 30

@@ -3,8 +3,8 @@ sched-waiting-2: the waiting path removed from the core schedule
 
 Run sched-waiting-1 showed that the ``waiting`` register of ``aesc_core_sched`` and its buffer select
 ``waiting_buffer`` serve no function, because the sequencer raises ``core_start`` only after ``core_busy`` has
-been low, and 13 cells of them survive in the routed top. Row D1 of the design review asks for the path to go,
-and this run removes it from the RTL.
+been low, and 13 cells of them survive in the routed top. The path is removed from the RTL
+(row D1 of the review table).
 
 Both registers and the ``waiting`` port are gone. A restart is now ``start && (frame_end || !running)`` and
 takes its buffer from ``start_buffer``. Everything else in the module is unchanged. A start while a frame
@@ -52,7 +52,7 @@ generic cells, same synthesis                 2,456               2,426
 bench_frame_cycles                            2,305               2,305
 line coverage                                 99.6%               99.8% (983 of 985)
 branch coverage                               99.0%               99.5% (411 of 413)
-mutants caught                                93%                 28 of 30, control 20 of 20
+mutants caught                                28 of 30            28 of 30, control 20 of 20
 core unit bench frame period                  2,304               2,306
 ============================================  ==================  ==========================
 

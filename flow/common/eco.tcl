@@ -61,8 +61,9 @@ proc snapshot {block} {
 # its access dropped. That net then loses its wire too, and the route runs again.
 proc route_changed {block tag} {
   set log $::env(RESULTS_DIR)/eco_route.log
+  set markers $::env(REPORTS_DIR)/eco_[string map {" " _} $tag]_drc.rpt
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_${tag}_drc.rpt -verbose 1}} message]} {
+    if {![catch {tee -file $log [list detailed_route -output_drc $markers -verbose 1]} message]} {
       return
     }
     set file [open $log]
