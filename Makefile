@@ -61,7 +61,8 @@ bench:
 # SIGN-OFF
 # Both levels from the sources: the lane to GDS, its views from the routed lane, then the lane's sign-off side
 # by side with the top's build, and the top's sign-off side by side with the project's own checks. Every step
-# runs; the target fails at the end if any did. SIGNOFF_ARGS can add --record or --release.
+# runs; the target fails at the end if any did. SIGNOFF_ARGS=--record writes the runs' figures to the record, which a
+# release run, one level at a time after it, is compared with.
 SIGNOFF_JOBS_aesc_lane = 4
 SIGNOFF_JOBS_aesc_top = 10
 SIGNOFF_ARGS ?=
@@ -75,6 +76,14 @@ top-signoff:
 	$(MAKE) -j2 -k signoff-aesc_top own-checks
 
 signoff-runs: signoff-aesc_lane signoff-aesc_top
+
+.PHONY: release release-aesc_lane release-aesc_top
+release: release-aesc_lane .WAIT release-aesc_top
+
+release-aesc_lane release-aesc_top: release-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml --release --out build/signoff/$*.release -j $(SIGNOFF_JOBS_$*) > build/release_$*.log 2>&1; \
+	  status=$$?; tail -1 build/release_$*.log; exit $$status
 
 .PHONY: signoff-aesc_lane signoff-aesc_top top-signoff
 signoff-aesc_lane signoff-aesc_top: signoff-%:

@@ -115,8 +115,13 @@ module aesc_core_sched
 `ifndef SYNTHESIS
   // START CHECK
   // A start while a frame runs, other than in its last cycle, is dropped. The sequencer waits for busy to fall.
+  // The check is armed by the first reset, since the state and the synchronized reset are undefined before it.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(start && running && !frame_end))
         else $error("aesc_core_sched: start while a frame is running, leaf %0d stage %0d", leaf, stage);
     end
