@@ -51,3 +51,8 @@ ci-8,both,.ci/run in a clean clone,,,,,,,2dc1532,rc 0 in 16 minutes with the par
 signoff-top-4,aesc_top,signoff run on eco-10 with --record,1.5,,12.0 (FF),0,0,3523,6c87653,27 passed; slack and record failed only on stale pending rows (removed); electrical open on 1 slew (wire4664/A 0.338 ns)
 flat-3,both,flat timing on the lane of route-6 and the top of eco-10,1 (SS derated),,6 (FF),,,,6c87653,setup and hold met in both modes at SS and FF; skew 63/103 ps at SS and 86/117 ps at FF (nominal/derated) against 100; insertion 584 ps derated
 sched-waiting-2,aesc_top,waiting path removed from aesc_core_sched (RTL),,,,,,,dec0550,top bench passes with the new assertion; coverage 99.8% lines and 99.5% branches; mutants 28 of 30
+route-8,aesc_lane,synthesis to detailed route from an empty build folder,62.1 (extracted),0,4.4 (FF),0,0 after 6 rounds,5850,d6f3729,12 threads; detailed route as route-6 round for round (18 minutes)
+eco-11,aesc_lane,ECO round on route-8,62.0,,6.3 (FF),,0,,4b425f0,10 slew and capacitance misses cleared; 10 cells; first attempt stopped on ODB-0269 (marker file name)
+signoff-lane-6,aesc_lane,signoff run on route-8 and eco-11 with --record,62.0,,6.3 (FF),0,0,5850,4b425f0,SIGNOFF FAIL: gatesim; the new start check fired on power-up state before the first reset
+synth-check-1,aesc_top,synthesis of the top from the RTL with the start check armed by reset,,,,,,,3ae957e,netlist identical to the build's but for source line numbers in attributes
+signoff-lane-7,aesc_lane,signoff run on route-8 and eco-11 with --record,62.0,,6.3 (FF),0,0,5850,3ae957e,SIGNOFF PASS: 28 passed; the same 13 figures recorded as signoff-lane-5
