@@ -200,6 +200,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
+
+    # The pads' new nets have no global route yet, which the estimate below needs (EST-0005).
+    global_route -end_incremental
+    global_route -start_incremental
   }
   # Without estimated wires repair_design falls back to wire load models and leaves the slews of long
   # wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
