@@ -200,15 +200,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
-
-    # The pads' new nets have no global route yet, which the estimate below needs (EST-0005).
-    global_route -end_incremental
-    global_route -start_incremental
   }
   # Without estimated wires repair_design falls back to wire load models and leaves the slews of long
-  # wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  # wires (run eco-8), so it buffers on the global route's estimate. The clock pads' new nets have no global
+  # route (EST-0005), so a round that adds them estimates on placement, as does a round whose global routes
+  # miss a net's pins (RSZ-0074). Timing repair reads the extraction.
+  estimate_parasitics [expr {$align ? "-placement" : "-global_routing"}]
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "eco round $round: repair_design stopped on $message, so it estimates on placement"
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
   }
