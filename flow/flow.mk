@@ -301,7 +301,8 @@ flat-timing:
 	  grep -q "^FLAT PASS" $(CHECKS)/flat_$${corner}_$$mode.log || status=1; \
 	done; done; exit $$status
 
-# Lane 5 left without its SPEF must fail the annotation check, and for that reason.
+# Lane 5 left without its SPEF must fail the annotation check, and a 1 ps transition limit the transition
+# check, each for that reason.
 flat-timing-bad:
 	mkdir -p $(CHECKS)
 	CORNER=ss MODE=func BAD=no_lane_spef $(flat_timing) > $(CHECKS)/flat_bad.log 2>&1; \
@@ -309,6 +310,10 @@ flat-timing-bad:
 	  if [ $$status -eq 0 ] || ! grep -q "^parasitics ss func unannotated g_lane\[5\]\.u_lane loaded [1-9]" $(CHECKS)/flat_bad.log || \
 	    ! grep -q "^FAIL ss func parasitics: " $(CHECKS)/flat_bad.log; then \
 	    echo "flat timing did not refuse the lane left without parasitics"; exit 1; fi
+	CORNER=ss MODE=func BAD=slew_limit $(flat_timing) > $(CHECKS)/flat_bad_slew.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL ss func transition|FLAT)" $(CHECKS)/flat_bad_slew.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL ss func transition pins over their limit [1-9]" $(CHECKS)/flat_bad_slew.log; then \
+	    echo "flat timing did not refuse the 1 ps transition limit"; exit 1; fi
 
 # PICTURES
 # The README's pictures: each level's placed cells coloured by unit (flow/picture.tcl and flow/picture.py),

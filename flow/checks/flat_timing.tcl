@@ -507,6 +507,42 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# TRANSITIONS
+# Every leaf pin against its Liberty limit, flat. A lane's first cells see the top's wire and the lane's own
+# wire together, which neither level sees alone. BAD=slew_limit tightens every limit to 1 ps.
+if {[setting BAD ""] eq "slew_limit"} {
+  set_max_transition 1 [current_design]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_count 0
+set slew_in_lanes 0
+set slew_worst ""
+set slew_worst_value 0.0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin slew]} {
+    continue
+  }
+  incr slew_count
+  if {[partition $pin] ne "top"} {
+    incr slew_in_lanes
+  }
+  if {$slew > $slew_worst_value} {
+    set slew_worst $pin
+    set slew_worst_value $slew
+  }
+}
+if {$slew_count == 0 && [regexp {VIOLATED} $text]} {
+  fail "transition: the slew report's lines were not read"
+}
+set verdict [expr {$slew_count == 0 ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr failures
+}
+puts [format "%s %s transition pins over their limit %d, in lanes %d, worst %s %.3f ns" $verdict $label $slew_count \
+  $slew_in_lanes [expr {$slew_worst eq "" ? "none" : $slew_worst}] [expr {$slew_worst_value * $to_ns}]]
+
 # CLOCK TREE
 # Sinks of the core clock are the flops' clock pins and both clock pins of each SRAM, since STA lists only
 # rclk among register clock pins.
