@@ -196,18 +196,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   set before [snapshot $block]
-  global_route -start_incremental
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
   }
-  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long
-  # wires (run eco-8), so it buffers on the global route's estimate. The clock pads' new nets have no global
-  # route (EST-0005), so a round that adds them estimates on placement, as does a round whose global routes
-  # miss a net's pins (RSZ-0074). Timing repair reads the extraction.
-  estimate_parasitics [expr {$align ? "-placement" : "-global_routing"}]
+
+  # Global routes rebuilt from the database's guides miss the pins of some nets (RSZ-0074, GRT-0703), so the
+  # round routes globally afresh on the global route stage's settings, clock pads included, and then tracks its
+  # own changes. Without estimated wires repair_design falls back to wire load models and leaves the slews of
+  # long wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
+  source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
   if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    puts "eco round $round: repair_design stopped on $message, so it estimates on placement"
+    puts "eco round $round: repair_design stopped on $message with the global route's estimate, so it runs on placement's"
     estimate_parasitics -placement
     repair_design -slew_margin 10 -cap_margin 10
   }
