@@ -176,7 +176,18 @@ proc legalize_and_route {block before tag} {
     }
   }
   puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
-  global_route -end_incremental
+
+  # GLOBAL ROUTE
+  # The global router takes only the nets left without wires, on the global route stage's settings. It is not
+  # run incrementally, because the routes that it rebuilds from a routed database's guides miss the pins of
+  # some nets, which stopped repair (RSZ-0074, GRT-0703).
+  source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
   route_changed $block $tag
   if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
     filler_placement $::env(FILL_CELLS)
@@ -201,24 +212,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
   }
 
-  # Global routes rebuilt from the database's guides miss the pins of some nets (RSZ-0074, GRT-0703), so the
-  # round routes globally afresh on the global route stage's settings, clock pads included, and then tracks its
-  # own changes. Without estimated wires repair_design falls back to wire load models and leaves the slews of
-  # long wires (run eco-8), so it buffers on the global route's estimate. Timing repair reads the extraction.
-  source $::env(FASTROUTE_TCL)
-  if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
-    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-  }
-  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    puts "eco round $round: repair_design stopped on $message with the global route's estimate, so it runs on placement's"
-    estimate_parasitics -placement
-    repair_design -slew_margin 10 -cap_margin 10
-  }
+  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
+  # (run eco-8), so it buffers on placement's estimate. Timing repair reads the extraction.
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
   }
@@ -302,7 +299,6 @@ if {$slews > 0} {
 if {$slews > 0} {
   remove_fillers
   set before [snapshot $block]
-  global_route -start_incremental
   set resized 0
   foreach entry [slew_drivers] {
     lassign $entry inst name
@@ -319,7 +315,6 @@ if {$slews > 0} {
     extract resize
     report_state "end, $resized drivers resized"
   } else {
-    global_route -end_incremental
     if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
       filler_placement $::env(FILL_CELLS)
     }
