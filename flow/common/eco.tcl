@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set ::incremental [expr {[info exists ::env(ECO_INCREMENTAL_GRT)] && $::env(ECO_INCREMENTAL_GRT) eq "1"}]
+set ::scan_neighbours [expr {[info exists ::env(ECO_SCAN_NEIGHBOURS)] && $::env(ECO_SCAN_NEIGHBOURS) eq "1"}]
 
 # Extraction read for both corners, as sign-off reads its own. extract_parasitics drops the router's patches
 # from the database that it runs on, so it runs in a session of its own on a copy.
@@ -58,37 +60,32 @@ proc snapshot {block} {
 }
 
 # The incremental route stops on DRT-1231 (a pin without access point) when it rips up a net whose pin had
-# its access dropped. That net then loses its wire too, and the route runs again.
+# its access dropped. Routed again in the same session after such a stop, it broke a net's connectivity
+# (DRT-0206), so the session names the pin's net and stops, and the stage runs again in a new session with
+# that net in ECO_REROUTE_NETS.
 proc route_changed {block tag} {
   set log $::env(RESULTS_DIR)/eco_route.log
   set markers $::env(REPORTS_DIR)/eco_[string map {" " _} $tag]_drc.rpt
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {tee -file $log [list detailed_route -output_drc $markers -verbose 1]} message]} {
-      return
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      error "eco $tag: detailed route stopped: $message"
-    }
-    set split [string last / $pin]
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco $tag: detailed route stopped on $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    puts "eco $tag: route stopped on DRT-1231 at $pin; net [$net getName] is routed afresh"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {![catch {tee -file $log [list detailed_route -output_drc $markers -verbose 1]} message]} {
+    return
   }
-  error "eco $tag: detailed route stopped on DRT-1231 three times"
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error "eco $tag: detailed route stopped: $message"
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  }
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco $tag: detailed route stopped on $pin, which has no net"
+  }
+  puts "eco reroute net [[$iterm getNet] getName] (DRT-1231 at $pin)"
+  error "eco $tag: detailed route stopped on DRT-1231"
 }
 
 # Only new and resized cells move, with one site clear on each side so that they do not crowd the pins of the
@@ -159,14 +156,80 @@ proc legalize_and_route {block before tag} {
       odb::dbWire_destroy $wire
     }
   }
-  # The incremental route stops on DRT-1231 (a pin without access point) when it rips up a net whose
-  # pin had its access dropped. Nets named in ECO_REROUTE_NETS, found from such a stop, lose their wires
-  # too, and are routed afresh with the changed ones.
+  # NEIGHBOURS' SCAN PINS
+  # Every stop on DRT-1231 so far was on a scan input or scan enable of a flop beside a changed cell (runs
+  # eco-5 and eco-12). With ECO_SCAN_NEIGHBOURS those nets within 2 um of a changed cell are routed afresh too.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::scan_neighbours ? 2 * $dbu : -1}]
+  set bin [expr {10 * $dbu}]
+  set changed_boxes [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    dict lappend changed_boxes [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] \
+      [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbours 0
+  foreach inst [expr {$::scan_neighbours ? [$block getInsts] : {}}] {
+    set se [$inst findITerm SE]
+    set si [$inst findITerm SI]
+    if {$se eq "NULL" && $si eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $bin}]
+    set row [expr {[$box yMin] / $bin}]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+        if {![dict exists $changed_boxes $key]} {
+          continue
+        }
+        foreach area [dict get $changed_boxes $key] {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [list $se $si] {
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+      }
+      dict set touched [$net getName] $net
+      incr neighbours
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  if {$::scan_neighbours} {
+    puts "eco $tag: $neighbours scan nets of flops beside changed cells rerouted"
+  }
+
+  # Nets named in ECO_REROUTE_NETS, each from a stop on DRT-1231, lose their wires too.
   if {[info exists ::env(ECO_REROUTE_NETS)]} {
     foreach name $::env(ECO_REROUTE_NETS) {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
-        error "eco: ECO_REROUTE_NETS names $name, which is not in the design"
+        puts "eco $tag: ECO_REROUTE_NETS names $name, which is not in the design"
+        continue
       }
       dict set touched $name $net
       set wire [$net getWire]
@@ -178,16 +241,20 @@ proc legalize_and_route {block before tag} {
   puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
 
   # GLOBAL ROUTE
-  # The global router takes only the nets left without wires, on the global route stage's settings. It is not
-  # run incrementally, because the routes that it rebuilds from a routed database's guides miss the pins of
-  # some nets, which stopped repair (RSZ-0074, GRT-0703).
-  source $::env(FASTROUTE_TCL)
-  if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
-    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-      set_global_routing_layer_adjustment $layer $adjustment
+  # Without ECO_INCREMENTAL_GRT the global router takes only the nets left without wires, on the global route
+  # stage's settings, because the routes that it rebuilt from the top's routed guides missed the pins of some
+  # nets and stopped repair (RSZ-0074, GRT-0703).
+  if {$::incremental} {
+    global_route -end_incremental
+  } else {
+    source $::env(FASTROUTE_TCL)
+    if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+      foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
     }
+    global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
   }
-  global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
   route_changed $block $tag
   if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
     filler_placement $::env(FILL_CELLS)
@@ -207,14 +274,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   set before [snapshot $block]
+  if {$::incremental} {
+    global_route -start_incremental
+  }
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
   }
 
   # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
-  # (run eco-8), so it buffers on placement's estimate. Timing repair reads the extraction.
-  estimate_parasitics -placement
+  # (run eco-8), so it buffers on the global route's estimate, or on placement's where the global route is not
+  # tracked. Timing repair reads the extraction.
+  estimate_parasitics [expr {$::incremental ? "-global_routing" : "-placement"}]
   repair_design -slew_margin 10 -cap_margin 10
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
@@ -299,6 +370,9 @@ if {$slews > 0} {
 if {$slews > 0} {
   remove_fillers
   set before [snapshot $block]
+  if {$::incremental} {
+    global_route -start_incremental
+  }
   set resized 0
   foreach entry [slew_drivers] {
     lassign $entry inst name
@@ -315,6 +389,9 @@ if {$slews > 0} {
     extract resize
     report_state "end, $resized drivers resized"
   } else {
+    if {$::incremental} {
+      global_route -end_incremental
+    }
     if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
       filler_placement $::env(FILL_CELLS)
     }
