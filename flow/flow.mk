@@ -135,12 +135,12 @@ $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/comm
 	nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
 	  cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb; \
 	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_REROUTE_NETS="$$nets" \
+	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_REROUTE_NETS="$$$$nets" \
 	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)) ECO_SCAN_NEIGHBOURS=$(ECO_SCAN_NEIGHBOURS_$(1)); then break; fi; \
-	  net=$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
-	  if [ -z "$$net" ] || [ $$session = 5 ]; then exit 1; fi; \
-	  echo "eco: session $$session stopped on DRT-1231, so the next routes $$net afresh"; \
-	  nets="$$nets $$net"; \
+	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
+	  if [ -z "$$$$net" ] || [ $$$$session = 5 ]; then exit 1; fi; \
+	  echo "eco: session $$$$session stopped on DRT-1231, so the next routes $$$$net afresh"; \
+	  nets="$$$$nets $$$$net"; \
 	done
 	grep "^eco " $(call logs,$(1))/5_4_eco.log
 	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco.sdc
