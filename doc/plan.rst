@@ -317,8 +317,9 @@ slack alone.
 
 We prefer to fix the top instead and keep 250 ps and 0 ps. That needs three changes: the row-tap
 registers kept apart in each row, ``cand_addr_q[2]`` to ``[4]`` moved onto the row trees, and the spine's
-long nets rebuffered so that no lane pin sees more than 320 ps. The lane's views also need a transition
-limit on their pins, so that sign-off of the top can see the slow transitions.
+long nets rebuffered so that no lane pin sees more than 320 ps. The lane's views now carry the cells'
+320 ps transition limit on every pin, so that the top's repair and sign-off see the transitions at the lane's
+edge, and flat timing judges every leaf pin's transition across both levels.
 
 Cross-check against flat timing (run views-1): for ``cand_addr_q[2]`` of lane 0 at FF, the lane alone has
 +27.4 ps of hold, and the derived -36.1 ps predicts -8.7 ps in place, against -2.5 ps read flat. The derived

@@ -14,8 +14,7 @@ set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set ::incremental [expr {[info exists ::env(ECO_INCREMENTAL_GRT)] && $::env(ECO_INCREMENTAL_GRT) eq "1"}]
-set ::scan_neighbours [expr {[info exists ::env(ECO_SCAN_NEIGHBOURS)] && $::env(ECO_SCAN_NEIGHBOURS) eq "1"}]
+set estimate [expr {[info exists ::env(ECO_ESTIMATE)] ? $::env(ECO_ESTIMATE) : "global_routing"}]
 
 # Extraction read for both corners, as sign-off reads its own. extract_parasitics drops the router's patches
 # from the database that it runs on, so it runs in a session of its own on a copy.
@@ -156,73 +155,6 @@ proc legalize_and_route {block before tag} {
       odb::dbWire_destroy $wire
     }
   }
-  # NEIGHBOURS' SCAN PINS
-  # Every stop on DRT-1231 so far was on a scan input or scan enable of a flop beside a changed cell (runs
-  # eco-5 and eco-12). With ECO_SCAN_NEIGHBOURS those nets within 2 um of a changed cell are routed afresh too.
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {$::scan_neighbours ? 2 * $dbu : -1}]
-  set bin [expr {10 * $dbu}]
-  set changed_boxes [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-        continue
-      }
-    }
-    set box [$inst getBBox]
-    dict lappend changed_boxes [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] \
-      [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set neighbours 0
-  foreach inst [expr {$::scan_neighbours ? [$block getInsts] : {}}] {
-    set se [$inst findITerm SE]
-    set si [$inst findITerm SI]
-    if {$se eq "NULL" && $si eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set column [expr {[$box xMin] / $bin}]
-    set row [expr {[$box yMin] / $bin}]
-    set near 0
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-        if {![dict exists $changed_boxes $key]} {
-          continue
-        }
-        foreach area [dict get $changed_boxes $key] {
-          lassign $area x0 y0 x1 y1
-          if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-          }
-        }
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach iterm [list $se $si] {
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-        continue
-      }
-      dict set touched [$net getName] $net
-      incr neighbours
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  if {$::scan_neighbours} {
-    puts "eco $tag: $neighbours scan nets of flops beside changed cells rerouted"
-  }
-
   # Nets named in ECO_REROUTE_NETS, each from a stop on DRT-1231, lose their wires too.
   if {[info exists ::env(ECO_REROUTE_NETS)]} {
     foreach name $::env(ECO_REROUTE_NETS) {
@@ -240,21 +172,7 @@ proc legalize_and_route {block before tag} {
   }
   puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
 
-  # GLOBAL ROUTE
-  # Without ECO_INCREMENTAL_GRT the global router takes only the nets left without wires, on the global route
-  # stage's settings, because the routes that it rebuilt from the top's routed guides missed the pins of some
-  # nets and stopped repair (RSZ-0074, GRT-0703).
-  if {$::incremental} {
-    global_route -end_incremental
-  } else {
-    source $::env(FASTROUTE_TCL)
-    if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
-      foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-      }
-    }
-    global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
-  }
+  global_route -end_incremental
   route_changed $block $tag
   if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
     filler_placement $::env(FILL_CELLS)
@@ -274,18 +192,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   set before [snapshot $block]
-  if {$::incremental} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
   }
 
   # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
-  # (run eco-8), so it buffers on the global route's estimate, or on placement's where the global route is not
-  # tracked. Timing repair reads the extraction.
-  estimate_parasitics [expr {$::incremental ? "-global_routing" : "-placement"}]
+  # (run eco-8), so it buffers on the global route's estimate. On the top, whose global routes rebuilt from
+  # the routed guides miss the pins of some nets (RSZ-0074, GRT-0703, run eco-12), ECO_ESTIMATE takes
+  # placement's instead. Timing repair reads the extraction.
+  estimate_parasitics -$estimate
   repair_design -slew_margin 10 -cap_margin 10
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
@@ -370,9 +287,7 @@ if {$slews > 0} {
 if {$slews > 0} {
   remove_fillers
   set before [snapshot $block]
-  if {$::incremental} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   set resized 0
   foreach entry [slew_drivers] {
     lassign $entry inst name
@@ -389,9 +304,7 @@ if {$slews > 0} {
     extract resize
     report_state "end, $resized drivers resized"
   } else {
-    if {$::incremental} {
-      global_route -end_incremental
-    }
+    global_route -end_incremental
     if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
       filler_placement $::env(FILL_CELLS)
     }
