@@ -36,10 +36,11 @@ ECO_SETUP_MARGIN_aesc_top ?= 10
 # session that stops on DRT-1231 names the pin's net, and the stage runs again with it.
 # net7409 and u_select/_0071_ are the scan enable and a scan input of u_select's lane_key flops (run eco-12).
 ECO_REROUTE_NETS_aesc_top ?= u_spine/_0336_ net7409 u_select/_0071_
-# Wires that repair_design estimates, per level: the top's global routes rebuilt from its routed guides miss
-# the pins of some nets (RSZ-0074, GRT-0703, run eco-12).
-ECO_ESTIMATE_aesc_lane ?= global_routing
-ECO_ESTIMATE_aesc_top ?= placement
+# The lane's ECO tracks its changes in the global router, as signed off. The top's global routes rebuilt from
+# its routed guides miss the pins of some nets (RSZ-0074, GRT-0703, run eco-12), so its ECO routes globally
+# only the nets left without wires.
+ECO_INCREMENTAL_GRT_aesc_lane ?= 1
+ECO_INCREMENTAL_GRT_aesc_top ?= 0
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -134,7 +135,7 @@ $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/comm
 	  cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb; \
 	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_REROUTE_NETS="$$$$nets" \
-	    ECO_ESTIMATE=$(ECO_ESTIMATE_$(1)); then break; fi; \
+	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
 	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
 	  if [ -z "$$$$net" ] || [ $$$$session = 5 ]; then exit 1; fi; \
 	  echo "eco: session $$$$session stopped on DRT-1231, so the next routes $$$$net afresh"; \

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set estimate [expr {[info exists ::env(ECO_ESTIMATE)] ? $::env(ECO_ESTIMATE) : "global_routing"}]
+set ::incremental [expr {![info exists ::env(ECO_INCREMENTAL_GRT)] || $::env(ECO_INCREMENTAL_GRT) eq "1"}]
 
 # Extraction read for both corners, as sign-off reads its own. extract_parasitics drops the router's patches
 # from the database that it runs on, so it runs in a session of its own on a copy.
@@ -172,7 +172,21 @@ proc legalize_and_route {block before tag} {
   }
   puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
 
-  global_route -end_incremental
+  # GLOBAL ROUTE
+  # Without ECO_INCREMENTAL_GRT the global router takes only the nets left without wires, after pin access as
+  # in the global route stage, on that stage's settings.
+  if {$::incremental} {
+    global_route -end_incremental
+  } else {
+    pin_access
+    source $::env(FASTROUTE_TCL)
+    if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+      foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+    }
+    global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30"}]
+  }
   route_changed $block $tag
   if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
     filler_placement $::env(FILL_CELLS)
@@ -192,17 +206,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   remove_fillers
   set before [snapshot $block]
-  global_route -start_incremental
+  if {$::incremental} {
+    global_route -start_incremental
+  }
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
   }
 
   # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
-  # (run eco-8), so it buffers on the global route's estimate. On the top, whose global routes rebuilt from
-  # the routed guides miss the pins of some nets (RSZ-0074, GRT-0703, run eco-12), ECO_ESTIMATE takes
-  # placement's instead. Timing repair reads the extraction.
-  estimate_parasitics -$estimate
+  # (run eco-8), so it buffers on the global route's estimate. The top's global routes rebuilt from its routed
+  # guides miss the pins of some nets, and any repair that touches one stops (RSZ-0074, GRT-0703, run eco-12),
+  # so without ECO_INCREMENTAL_GRT the global route is not tracked and the estimate is placement's. Timing
+  # repair reads the extraction.
+  estimate_parasitics [expr {$::incremental ? "-global_routing" : "-placement"}]
   repair_design -slew_margin 10 -cap_margin 10
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
@@ -287,7 +304,9 @@ if {$slews > 0} {
 if {$slews > 0} {
   remove_fillers
   set before [snapshot $block]
-  global_route -start_incremental
+  if {$::incremental} {
+    global_route -start_incremental
+  }
   set resized 0
   foreach entry [slew_drivers] {
     lassign $entry inst name
@@ -304,7 +323,9 @@ if {$slews > 0} {
     extract resize
     report_state "end, $resized drivers resized"
   } else {
-    global_route -end_incremental
+    if {$::incremental} {
+      global_route -end_incremental
+    }
     if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
       filler_placement $::env(FILL_CELLS)
     }
