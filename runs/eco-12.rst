@@ -1,5 +1,5 @@
-eco-12: the rebuilt top's ECO, stopped seven times
-==================================================
+eco-12: the rebuilt top's ECO, stopped ten times
+================================================
 
 The top rebuilt from an empty build folder (run route-9) routed clean, and the ECO stage found on the extracted
 top::
@@ -7,8 +7,8 @@ top::
     eco round 1 start: setup -20.7 ps at SS, hold -37.4 ps at FF, 20 slew and capacitance violators
 
 The trunk to the lanes came out slower than estimated (the lanes' mean sink at 554.3 ps against 495.1 ps when
-the tree was built), so the round first adds 7 pads to the top's register trees. The stage then stopped seven
-times before its route finished, each time on a different cause. Each was read from the log and mended in
+the tree was built), so the round first adds 7 pads to the top's register trees. The stage then stopped ten
+times before its route finished (the first stop was the lane's). Each stop was read from the log and mended in
 flow/common/eco.tcl or flow/flow.mk before the next session:
 
 =======  ======================================================  ==================================================
@@ -26,18 +26,31 @@ session  stop                                                    mend
 5        DRT-1231 twice (``u_select/lane_key[56]`` SE,           the route retried in the session with the pin's
          ``lane_key[110]`` SI), then DRT-0206: connectivity      net rerouted
          broken on hold buffers' nets
-6, 7     the same DRT-1231 stops in new sessions (the stage      the stage runs again with the pin's net in
-         now restarts itself), then DRT-0206 again on 10 and     ECO_REROUTE_NETS; scan nets of flops within 2 um
-         more input buffers' nets that the ECO never touched     of a changed cell rerouted too (458 nets), which
+6 to 8   the same DRT-1231 stops in new sessions (the stage      the stage runs again with the pin's net in
+         now restarts itself), then DRT-0206 again on 51         ECO_REROUTE_NETS; scan nets of flops within 2 um
+         nets, the outputs of input buffers                      of a changed cell rerouted too (458 nets), which
                                                                  missed both stopping pins
+9        GRT-0703 again, in repair_timing's first setup move     repair with the global route untracked, and the
+         (an unbuffering), with the incremental global route     changed nets routed globally after pin access
+         and placement's estimate                                (ECO_INCREMENTAL_GRT = 0 for the top)
+10       DRT-0206 after the route converged (940, 130 and 117    open
+         markers): 51 nets, input buffers' outputs such as
+         ``net31`` of ``input32``, each with pieces left
+         unvisited
 =======  ======================================================  ==================================================
 
-The DRT-0206 stops came with the full global route of the unrouted nets: it writes guides only for the nets
-it routes, so the detailed router had no guides to reroute the untouched nets it ripped up. The stage now keeps
-the incremental global route, as eco-8 did on route-7, repairs design on placement's estimate so that the
-resizer never rebuilds a global route from the routed guides, and names the two stopping nets in
-ECO_REROUTE_NETS. The rerouting of scan neighbours is removed, since it covered neither stop. The top now
-takes one round; its last slews are left to the end step (SLVT flavour, then a driver of twice the strength).
+The DRT-0206 stops came every time the changed nets were routed globally in full rather than incrementally
+(sessions 5, 8 and 10), on hold buffers' nets in session 5 and on the outputs of input buffers in 8 and 10.
+Whether the repair had resized those input buffers was not read. A test on the routed top showed that the full global route keeps the guides
+of the nets that it does not route, so missing guides are not the cause. The incremental global route, which
+eco-8 used on the previous top, cannot be used here, because OpenROAD's global routes rebuilt from this top's
+routed guides miss the pins of some nets and the repair stops on the first move that touches one (sessions 3,
+4 and 9). The ECO stage of the top is therefore open: the next step is to find why the detailed router leaves
+rerouted nets unconnected after a full global route (pin access on resized cells is the first suspect), or to rebuild the global routes of the nets whose rebuilt routes miss pins before the repair.
+
+The cause of the ECO's size lies upstream: the top's trees are aligned at the tree stage on estimated wires,
+and the routed trunk reaches the lanes' mean sink 59 ps later than estimated. With the trees aligned on
+parasitics that predict the trunk's route, the repair after the route would be a residue.
 
 The stopped sessions wrote no database. Their logs were overwritten by the next session, and the lines above
 are from the session logs as they were read.
