@@ -7,8 +7,9 @@ the south edge. Every signal pin is on the south edge on M5, and the supply come
 from the bumps above. The baseband carries two decoders, so these notes cover one placement and what changes
 for the second.
 
-The top is not signed off yet. Its last sign-off run (signoff-top-4) passed 27 checks and left one slew of
-0.338 ns against 0.32 open at SS. The lane is signed off (signoff-lane-5).
+The top is not signed off yet. Its last sign-off run (signoff-top-4, previous build) passed 27 checks and
+left one slew of 0.338 ns against 0.32 open at SS. The top of the current build has no final database yet
+(run eco-12). The lane is signed off and released (signoff-lane-7, release-1-lane).
 
 Hand-off views
 --------------

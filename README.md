@@ -8,8 +8,9 @@ and the top returns the CRC-passing candidate with the best correlation metric. 
 **Sign-off:** the lane is signed off and released: SIGNOFF PASS in its sign-off run (signoff-lane-7) and in
 its release run (release-1-lane), both on the lane rebuilt from an empty build folder at commit 3ae957e, which
 repeats the lane signed off before figure for figure. The top is not signed off: the rebuilt top routed clean
-(route-9), but its ECO stage stopped on router and global-router errors in seven sessions (eco-12), each mended
-in the ECO script, and TOP_STATUS_PLACEHOLDER
+(route-9), but its ECO stage stopped on router and global-router errors in ten sessions (eco-12). The last
+two causes are open, so the top of this build has no final database and no sign-off run. The top's figures
+below are those of the previous build (commit 6c87653), whose last run (signoff-top-4) left one slew open.
 
 <img src="doc/images/aesc_top_routed.png" width="220" alt="routed top">
 
@@ -66,7 +67,9 @@ not committed.
 
 ## Open
 
-- Top: not signed off in this build. TOP_OPEN_PLACEHOLDER
+- Top: not signed off in this build. The routed top (route-9) reads setup -20.7 ps at SS, hold -37.4 ps at FF
+  and 20 slew and capacitance misses, and its ECO stage is open (eco-12). Top release 1.0 is not made, and
+  `make handoff` was not run on this build.
 - The top's ECO (eco-12): the global routes that OpenROAD rebuilds from the routed top's guides miss the pins
   of some nets, so any repair that touches one stops (RSZ-0074, GRT-0703). The top's ECO therefore repairs with
   the global route untracked and routes its changed nets globally after pin access. Two scan nets in
@@ -74,8 +77,8 @@ not committed.
 - The root cause of the ECO's size: the top's trees are aligned at the tree stage on estimated wires, and the
   routed trunk reaches the lanes' mean sink at 554 ps against 495 ps estimated (route-9). Aligning on
   parasitics that predict the trunk's route would leave the ECO only a residue.
-- `make signoff` from an empty build folder ran the lane through release; the top's stages after the route were
-  run again by hand with the earlier stages held (route-9), after the fixes of eco-12.
+- `make signoff` from an empty build folder ran the lane to SIGNOFF PASS and the top to its route; the top's ECO
+  stage was then run again with the earlier stages held (`make -o`), after each fix of eco-12.
 - Skew across both levels (previous build, flat-3): 103 ps derated at SS and 117 ps at FF against 100. The
   top's trees are padded with gates at SS, while the trunk is mostly wire, so the south strip's tree arrives
   45 ps early at FF. The lane's own skew (44 ps) and the pin spread (18 ps) add to it. First budgets missed:
