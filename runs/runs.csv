@@ -59,3 +59,4 @@ signoff-lane-7,aesc_lane,signoff run on route-8 and eco-11 with --record,62.0,,6
 route-9,aesc_top,synthesis to detailed route on the lane of route-8,-20.7 (extracted),,-37.4 (FF),0,0 after 5 rounds,,3ae957e,12 threads; detailed route 23 minutes (9954 to 0 markers); lanes' mean sink 554 ps routed against 495 ps estimated
 eco-12,aesc_top,ECO stage on route-9: ten stopped sessions,,,,,,,6796cb6,ODB-0269; EST-0005; RSZ-0074; GRT-0703 twice; DRT-1231 then DRT-0206; DRT-0206 on 51 rerouted nets after a full global route of the changed nets (open)
 release-1-lane,aesc_lane,signoff run --release on route-8 and eco-11,62.0,,6.3 (FF),0,0,5850,3ae957e,SIGNOFF PASS: 29 passed; record compared within 2%
+scan-1,both,make scan-check-aesc_top on the placed top of route-9 and the placed lane of route-8,,,,,,,3ae957e,SCAN PASS: 16 lane chains (340 to 345) and the top's 10 chains (382 to 388) shifted; 138 chains in all
