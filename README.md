@@ -84,8 +84,9 @@ not committed.
   45 ps early at FF. The lane's own skew (44 ps) and the pin spread (18 ps) add to it. First budgets missed:
   lane pins 370 to 383 ps (280), insertion 557 ps (540, spec met), top alignment 33 ps SS and 62 ps FF (15).
 - The lane's timing views carry no derate and ideal edges. They now carry the cells' 320 ps transition limit
-  on every pin, and flat timing now judges every leaf pin's transition across both levels; in the previous
-  build 1,028 lane input pins saw more than 320 ps at SS in place (run views-1).
+  on every pin, and flat timing now judges every leaf pin's transition across both levels (written, with its
+  must-fail case, but not yet run, since this build's top has no final database). In the previous build 1,028
+  lane input pins saw more than 320 ps at SS in place (run views-1).
 - Synthesis merged the spine's row-tap registers into one set under `u_spine/g_row[2]`, so the broadcast climbs
   the spine unregistered (run views-1), against the plan's one register stage at each row tap.
 - Partition budgets are derived in the plan but the lane's constraints still take 250 ps and 0 ps.
