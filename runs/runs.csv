@@ -60,3 +60,6 @@ route-9,aesc_top,synthesis to detailed route on the lane of route-8,-20.7 (extra
 eco-12,aesc_top,ECO stage on route-9: ten stopped sessions,,,,,,,6796cb6,ODB-0269; EST-0005; RSZ-0074; GRT-0703 twice; DRT-1231 then DRT-0206; DRT-0206 on 51 rerouted nets after a full global route of the changed nets (open)
 release-1-lane,aesc_lane,signoff run --release on route-8 and eco-11,62.0,,6.3 (FF),0,0,5850,3ae957e,SIGNOFF PASS: 29 passed; record compared within 2%
 scan-1,both,make scan-check-aesc_top on the placed top of route-9 and the placed lane of route-8,,,,,,,3ae957e,SCAN PASS: 16 lane chains (340 to 345) and the top's 10 chains (382 to 388) shifted; 138 chains in all
+ci-9,both,.ci/run in a clean clone at low priority beside the lane's flow,,,,,,,d6f3729,rc 0 in 19 minutes
+ci-10,both,.ci/run in a clean clone at low priority beside the top's ECO,,,,,,,4b35d6e,rc 0 in 25 minutes
+ci-11,both,.ci/run in a clean clone,,,,,,,af27825,rc 0 in 11 minutes

@@ -36,7 +36,7 @@ beside the spine, M7 over the spine, the rest of the top in the south strip. Mor
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` | 6c87653 |
 | static IR drop, lane / top | 0.5% / 3% per rail | 0.491% / passes | signoff-lane-5 / signoff-top-4 | 2dc1532 / 6c87653 |
 | power, whole design (typical, bench workload) | | 260.5 mW | signoff-top-4 | 6c87653 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 16 minutes alone; 19 and 25 minutes at low priority beside the flow | ci-8, ci-9, ci-10 | 2dc1532, d6f3729, 4b35d6e |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes (19 and 25 at low priority beside the flow) | ci-11 (ci-9, ci-10) | af27825 (d6f3729, 4b35d6e) |
 
 Rows with commit 6c87653 come from the previous build of the top (route-7, eco-8 to eco-10) and are not yet
 measured on the top of this build.
@@ -48,7 +48,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 2dc1532 ran `.ci/run` in 16 minutes (run ci-8) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit af27825 ran `.ci/run` in 11 minutes (run ci-11) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
 | `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back |
