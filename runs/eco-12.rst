@@ -48,6 +48,13 @@ routed guides miss the pins of some nets and the repair stops on the first move 
 4 and 9). The ECO stage of the top is therefore open: the next step is to find why the detailed router leaves
 rerouted nets unconnected after a full global route (pin access on resized cells is the first suspect), or to rebuild the global routes of the nets whose rebuilt routes miss pins before the repair.
 
+A detailed route of the unchanged routed top, in a session of its own with 4 threads (run drt-check-1), stopped
+on the same pin as session 5 after its first pass, with no ECO change at all::
+
+    [ERROR DRT-1231] Pin u_select/lane_key\[56\]$_DFFE_PP_/SE does not have access point
+
+So the DRT-1231 stops come from route-9's database as the router reads it again, not from the ECO's edits.
+
 The cause of the ECO's size lies upstream: the top's trees are aligned at the tree stage on estimated wires,
 and the routed trunk reaches the lanes' mean sink 59 ps later than estimated. With the trees aligned on
 parasitics that predict the trunk's route, the repair after the route would be a residue.

@@ -63,3 +63,4 @@ scan-1,both,make scan-check-aesc_top on the placed top of route-9 and the placed
 ci-9,both,.ci/run in a clean clone at low priority beside the lane's flow,,,,,,,d6f3729,rc 0 in 19 minutes
 ci-10,both,.ci/run in a clean clone at low priority beside the top's ECO,,,,,,,4b35d6e,rc 0 in 25 minutes
 ci-11,both,.ci/run in a clean clone,,,,,,,af27825,rc 0 in 11 minutes
+drt-check-1,aesc_top,detailed_route on the unchanged routed top of route-9 (4 threads),,,,,,,a59297b,stopped on DRT-1231 at u_select/lane_key[56] SE after its first pass; the ECO's DRT-1231 stops come from the routed database
