@@ -41,6 +41,13 @@ ECO_REROUTE_NETS_aesc_top ?= u_spine/_0336_ net7409 u_select/_0071_
 # only the nets left without wires.
 ECO_INCREMENTAL_GRT_aesc_lane ?= 1
 ECO_INCREMENTAL_GRT_aesc_top ?= 0
+# The top's ECO routes every signal net again after its repairs: a detailed route of the unchanged routed top
+# stops on DRT-1231 (drt-check-1), and one of only the changed nets ends on DRT-0206 (eco-12).
+ECO_REROUTE_ALL_aesc_lane ?= 0
+ECO_REROUTE_ALL_aesc_top ?= 1
+# Hold margin of the ECO's repair, in ps: the top's full route after the repair moves wires that it timed.
+ECO_HOLD_MARGIN_aesc_lane ?= 5
+ECO_HOLD_MARGIN_aesc_top ?= 10
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -134,7 +141,8 @@ $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/comm
 	nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
 	  cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb; \
 	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_REROUTE_NETS="$$$$nets" \
+	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
+	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL_$(1)) ECO_REROUTE_NETS="$$$$nets" \
 	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
 	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
 	  if [ -z "$$$$net" ] || [ $$$$session = 5 ]; then exit 1; fi; \

@@ -15,6 +15,13 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set ::incremental [expr {![info exists ::env(ECO_INCREMENTAL_GRT)] || $::env(ECO_INCREMENTAL_GRT) eq "1"}]
+# With ECO_REROUTE_ALL every signal net loses its wires after the repairs and the level is routed again from
+# a fresh global route, as in the route stage, so that no route rebuilt from the routed guides and no old
+# wire next to a new one is left to the detailed router (runs eco-12, drt-check-1).
+set ::reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"}]
+if {$::reroute_all && $::incremental} {
+  error "eco: ECO_REROUTE_ALL needs ECO_INCREMENTAL_GRT 0"
+}
 
 # Extraction read for both corners, as sign-off reads its own. extract_parasitics drops the router's patches
 # from the database that it runs on, so it runs in a session of its own on a copy.
@@ -65,7 +72,12 @@ proc snapshot {block} {
 proc route_changed {block tag} {
   set log $::env(RESULTS_DIR)/eco_route.log
   set markers $::env(REPORTS_DIR)/eco_[string map {" " _} $tag]_drc.rpt
-  if {![catch {tee -file $log [list detailed_route -output_drc $markers -verbose 1]} message]} {
+  set arguments [list -output_drc $markers -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  if {![catch {tee -file $log [list detailed_route {*}$arguments]} message]} {
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_[string map {" " _} $tag]_antennas.log
     return
   }
   set file [open $log]
@@ -170,6 +182,18 @@ proc legalize_and_route {block before tag} {
       }
     }
   }
+  if {$::reroute_all} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      dict set touched [$net getName] $net
+    }
+  }
   puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
 
   # GLOBAL ROUTE
@@ -194,49 +218,6 @@ proc legalize_and_route {block before tag} {
   global_connect
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
-  extract round$round
-  lassign [report_state "round $round start"] setup hold slews
-  # ECO_CLOCK_ALIGN_TCL names a level's clock alignment, run in the first round ahead of the repairs.
-  set align [expr {$round == 1 && [info exists ::env(ECO_CLOCK_ALIGN_TCL)] && $::env(ECO_CLOCK_ALIGN_TCL) ne ""}]
-  if {!$align && $setup >= 0 && $hold >= 0 && $slews == 0} {
-    puts "eco round $round: nothing to repair"
-    break
-  }
-
-  remove_fillers
-  set before [snapshot $block]
-  if {$::incremental} {
-    global_route -start_incremental
-  }
-  if {$align} {
-    source $::env(ECO_CLOCK_ALIGN_TCL)
-    puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
-  }
-
-  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
-  # (run eco-8), so it buffers on the global route's estimate. The top's global routes rebuilt from its routed
-  # guides miss the pins of some nets, and any repair that touches one stops (RSZ-0074, GRT-0703, run eco-12),
-  # so without ECO_INCREMENTAL_GRT the global route is not tracked and the estimate is placement's. Timing
-  # repair reads the extraction.
-  estimate_parasitics [expr {$::incremental ? "-global_routing" : "-placement"}]
-  repair_design -slew_margin 10 -cap_margin 10
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
-  }
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
-
-  legalize_and_route $block $before "round $round"
-}
-
-extract final
-lassign [report_state "end"] setup hold slews
-
-# SLEW RESIDUE
-# A slew that the routed rounds leave is mended first by the driver's SLVT flavour, which keeps the footprint
-# and every wire. A driver that is still too weak for its wire is replaced by one of at least twice its
-# strength, which is legalized and routed as in a round.
 proc slew_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -246,16 +227,24 @@ proc slew_drivers {} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] eq "input"} {
-      set net [get_nets -quiet -of_objects [expr {$pin eq "" ? [get_ports $name] : $pin}]]
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    } else {
-      set driver $pin
-    }
-    if {$driver ne ""} {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      dict set drivers [$inst getName] [list $inst $name]
+    # A pin that cannot be traced to a driving cell is named and left for sign-off to report (run eco-13
+    # stopped here once on an error that its log did not trace).
+    if {[catch {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] eq "input"} {
+        set net [get_nets -quiet -of_objects [expr {$pin eq "" ? [get_ports $name] : $pin}]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      } else {
+        set driver $pin
+      }
+      if {$driver ne ""} {
+        set inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $driver] 0]]
+        dict set drivers [$inst getName] [list $inst $name]
+      } else {
+        puts "eco: the slew at $name has no driving cell"
+      }
+    } message]} {
+      puts "eco: the slew at $name was not traced: $message\n$::errorInfo"
     }
   }
   return [dict values $drivers]
@@ -283,19 +272,113 @@ proc stronger_master {master} {
   return $best
 }
 
-if {$slews > 0} {
+# The slew drivers' SLVT flavour keeps the footprint and every wire.
+proc swap_slew_drivers {} {
   set swapped 0
   foreach entry [slew_drivers] {
     lassign $entry inst name
-    set master [[$inst getMaster] getName]
-    set faster [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
-    set target [[ord::get_db] findMaster $faster]
-    if {$faster ne $master && $target ne "NULL"} {
-      puts "eco: [$inst getName] $master to $faster for the slew at $name"
-      $inst swapMaster $target
-      incr swapped
+    if {[catch {
+      set master [[$inst getMaster] getName]
+      set faster [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+      set target [[ord::get_db] findMaster $faster]
+      if {$faster ne $master && $target ne "NULL"} {
+        puts "eco: [$inst getName] $master to $faster for the slew at $name"
+        $inst swapMaster $target
+        incr swapped
+      }
+    } message]} {
+      puts "eco: the driver of the slew at $name was not swapped: $message\n$::errorInfo"
     }
   }
+  return $swapped
+}
+
+# A driver still too weak for its wire takes a master of at least twice its strength; it is legalized and its
+# nets routed again with the round's.
+proc resize_slew_drivers {} {
+  set resized 0
+  foreach entry [slew_drivers] {
+    lassign $entry inst name
+    if {[catch {
+      set master [[$inst getMaster] getName]
+      set target [stronger_master $master]
+      if {$target ne ""} {
+        puts "eco: [$inst getName] $master to [$target getName] for the slew at $name"
+        $inst swapMaster $target
+        incr resized
+      }
+    } message]} {
+      puts "eco: the driver of the slew at $name was not resized: $message\n$::errorInfo"
+    }
+  }
+  return $resized
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract round$round
+  lassign [report_state "round $round start"] setup hold slews
+  # ECO_CLOCK_ALIGN_TCL names a level's clock alignment, run in the first round ahead of the repairs.
+  set align [expr {$round == 1 && [info exists ::env(ECO_CLOCK_ALIGN_TCL)] && $::env(ECO_CLOCK_ALIGN_TCL) ne ""}]
+  if {!$align && $setup >= 0 && $hold >= 0 && $slews == 0} {
+    puts "eco round $round: nothing to repair"
+    break
+  }
+
+  remove_fillers
+  set before [snapshot $block]
+  if {$::incremental} {
+    global_route -start_incremental
+  }
+  if {$align} {
+    source $::env(ECO_CLOCK_ALIGN_TCL)
+    puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
+  }
+
+  # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
+  # (run eco-8), so it buffers on the global route's estimate. The top's global routes rebuilt from its routed
+  # guides miss the pins of some nets, and any repair that touches one stops (RSZ-0074, GRT-0703, run eco-12),
+  # so without ECO_INCREMENTAL_GRT the global route is not tracked and the estimate is placement's. Timing
+  # repair reads the extraction.
+  # With ECO_REROUTE_ALL the extraction is read first: repair_design then finds the slews of the routed
+  # wires (33 at a 10% margin on route-9, against 13 on placement's estimate) and buffers them on placement's
+  # estimate (run eco-13).
+  estimate_parasitics [expr {$::incremental ? "-global_routing" : "-placement"}]
+  if {$::reroute_all} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::eco_spef
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {!$::reroute_all} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::eco_spef
+    }
+  }
+  # With the full route after the repair, slews left after repair_design are mended on their drivers, and
+  # timing repair keeps every buffer: it removed 88 on route-9, whose merged nets have no extracted wire, and
+  # the route that followed read setup 24 ps worse than the repair had left it (run eco-13).
+  set timing_args {}
+  if {$::reroute_all} {
+    puts "eco round $round: [swap_slew_drivers] slew drivers to SLVT, [resize_slew_drivers] resized"
+    lappend timing_args -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$timing_args
+  repair_timing -hold -hold_margin $hold_margin
+
+  legalize_and_route $block $before "round $round"
+}
+
+extract final
+lassign [report_state "end"] setup hold slews
+# The routed rounds' database, kept before the residue.
+write_db $::env(RESULTS_DIR)/5_route_eco_rounds.odb
+
+# SLEW RESIDUE
+# A slew that the routed rounds leave is mended first by the driver's SLVT flavour, which keeps the footprint
+# and every wire. A driver that is still too weak for its wire is replaced by one of at least twice its
+# strength, which is legalized and routed as in a round.
+if {$slews > 0} {
+  set swapped [swap_slew_drivers]
   if {$swapped > 0} {
     lassign [report_state "end, $swapped drivers swapped"] setup hold slews
   }
@@ -307,17 +390,7 @@ if {$slews > 0} {
   if {$::incremental} {
     global_route -start_incremental
   }
-  set resized 0
-  foreach entry [slew_drivers] {
-    lassign $entry inst name
-    set master [[$inst getMaster] getName]
-    set target [stronger_master $master]
-    if {$target ne ""} {
-      puts "eco: [$inst getName] $master to [$target getName] for the slew at $name"
-      $inst swapMaster $target
-      incr resized
-    }
-  }
+  set resized [resize_slew_drivers]
   if {$resized > 0} {
     legalize_and_route $block $before "resize"
     extract resize
