@@ -48,6 +48,10 @@ ECO_REROUTE_ALL_aesc_top ?= 1
 # Hold margin of the ECO's repair, in ps: the top's full route after the repair moves wires that it timed.
 ECO_HOLD_MARGIN_aesc_lane ?= 5
 ECO_HOLD_MARGIN_aesc_top ?= 10
+# ECO passes per level. A second pass for the top, aligning its trees again on the first pass's routed result
+# (after eco-13 the reference tree came out about 17 ps late), is written but has not run yet, so it is off.
+ECO_PASSES_aesc_lane ?= 1
+ECO_PASSES_aesc_top ?= 1
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -116,6 +120,22 @@ endef
 $(eval $(call level_rules,aesc_lane,LANE))
 $(eval $(call level_rules,aesc_top,TOP))
 
+# One ECO session on a level's routed database ($(2)), with pad removal in the clock alignment if $(3) is 1.
+# A session that stops on DRT-1231 names the pin's net, and the next session routes it afresh.
+define eco_session
+nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
+	  cp $(2) $(call results,$(1))/5_route.odb; \
+	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
+	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL_$(1)) ECO_REROUTE_NETS="$$$$nets" ECO_ALIGN_REMOVE=$(3) \
+	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
+	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
+	  if [ -z "$$$$net" ] || [ $$$$session = 5 ]; then exit 1; fi; \
+	  echo "eco: session $$$$session stopped on DRT-1231, so the next routes $$$$net afresh"; \
+	  nets="$$$$nets $$$$net"; \
+	done; grep "^eco \|^clock_align" $(call logs,$(1))/5_4_eco.log; cp $(call logs,$(1))/5_4_eco.log $(call logs,$(1))/5_4_eco_$(3).log
+endef
+
 # Clock tree, global route, detailed route with fill, and the final database with its extraction and GDS.
 define late_rules
 cts-$(1): $(BUILD_ROOT)/$(1)/cts.odb
@@ -137,19 +157,15 @@ $(BUILD_ROOT)/$(1)/routed.odb: $(BUILD_ROOT)/$(1)/grt.odb
 	cp $(call results,$(1))/5_route.odb $$@
 
 # ECO on the routed database (flow/common/eco.tcl): its result replaces the router's for the final stage.
-$(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl $(wildcard flow/$(1)/clock_align.tcl))
-	nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
-	  cp $(BUILD_ROOT)/$(1)/routed.odb $(call results,$(1))/5_route.odb; \
-	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
-	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL_$(1)) ECO_REROUTE_NETS="$$$$nets" \
-	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
-	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
-	  if [ -z "$$$$net" ] || [ $$$$session = 5 ]; then exit 1; fi; \
-	  echo "eco: session $$$$session stopped on DRT-1231, so the next routes $$$$net afresh"; \
-	  nets="$$$$nets $$$$net"; \
-	done
-	grep "^eco " $(call logs,$(1))/5_4_eco.log
+# With ECO_PASSES 2 a second pass starts from the first one's result (eco_1.odb), and its clock alignment may
+# remove pads from a tree that came out late.
+$(BUILD_ROOT)/$(1)/eco_1.odb: $(BUILD_ROOT)/$(1)/routed.odb $(call stamp,flow/common/eco.tcl $(wildcard flow/$(1)/clock_align.tcl))
+	$(call eco_session,$(1),$(BUILD_ROOT)/$(1)/routed.odb,0)
+	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco_1.sdc
+	cp $(call results,$(1))/5_route_eco.odb $$@
+
+$(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/eco_1.odb
+	$(if $(filter 2,$(ECO_PASSES_$(1))),$(call eco_session,$(1),$(BUILD_ROOT)/$(1)/eco_1.odb,1),cp $(BUILD_ROOT)/$(1)/eco_1.odb $(call results,$(1))/5_route_eco.odb && cp $(BUILD_ROOT)/$(1)/eco_1.sdc $(call results,$(1))/5_route_eco.sdc)
 	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco.sdc
 	cp $(call results,$(1))/5_route_eco.odb $$@
 

@@ -5,12 +5,14 @@
 # 14 ps at SS) of the lanes' mean sink arrival: the arrival at the lane clock pins plus the mean of the
 # lane view's clock tree paths. The tree stage aligns on estimated wires (clock.tcl); the ECO stage
 # aligns again on the extracted routed level (eco.tcl), where the trunk to the lanes came out slower.
-# Pads are only added: a tree that comes out late stays so. Times are in ps, the unit of the SDC and
+# Pads are only added, except in the ECO's second pass, which may remove them from a tree that came out late. Times are in ps, the unit of the SDC and
 # of the lane's view.
 
 set ::top_trees {clk_top clk_top_r0 clk_top_r1 clk_top_r2 clk_top_r3}
 set ::top_tree_pad_master BUFx4f_ASAP7_75t_SL
 set ::top_tree_tolerance 7.5
+# Pads are removed from a late tree only when ECO_ALIGN_REMOVE is 1.
+set ::top_tree_remove [expr {[info exists ::env(ECO_ALIGN_REMOVE)] && $::env(ECO_ALIGN_REMOVE) eq "1"}]
 
 proc lane_view_insertion {} {
   set file [open $::env(LANE_TIMING_VIEW)]
@@ -77,6 +79,7 @@ proc align_top_trees {update} {
     }
   }
   set added 0
+  set removed 0
   foreach tree $::top_trees {
     if {![dict exists $tree_pins $tree]} {
       error "clock_align: the tree $tree has no registers"
@@ -88,8 +91,43 @@ proc align_top_trees {update} {
       set gap [expr {$target - [mean_arrival $pins]}]
       puts [format "clock_align: %s, %d registers, lane sinks %.1f ps, its registers %.1f ps" $tree \
         [llength $pins] $target [expr {$target - $gap}]]
-      if {$gap < $::top_tree_tolerance} {
+      if {$gap < $::top_tree_tolerance && !($::top_tree_remove && $gap < -$::top_tree_tolerance)} {
         break
+      }
+      # A tree later than the lanes by more than the tolerance loses its last pad, where removal is allowed
+      # (the ECO's second pass, after the first pass's pads were placed and routed).
+      if {$gap < 0} {
+        set last -1
+        while {[$block findInst ${tree}_pad_[expr {$last + 1}]_buf] ne "NULL"} {
+          incr last
+        }
+        if {$last < 0} {
+          break
+        }
+        set buffer [$block findInst ${tree}_pad_${last}_buf]
+        set pad_net [[$buffer findITerm A] getNet]
+        set driver ""
+        foreach iterm [$pad_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          error "clock_align: ${tree}_pad_$last has no driver"
+        }
+        $driver disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $pad_net
+        $driver connect $tree_net
+        # The tree net's wire ran from the removed pad, so it is routed again.
+        if {[info exists ::env(ECO_REROUTE_NETS)]} {
+          append ::env(ECO_REROUTE_NETS) " $tree"
+        } else {
+          set ::env(ECO_REROUTE_NETS) $tree
+        }
+        incr removed
+        eval $update
+        continue
       }
       # The new pad goes between the tree net and its present driver.
       set driver ""
@@ -118,6 +156,9 @@ proc align_top_trees {update} {
       incr added
       eval $update
     }
+  }
+  if {$removed > 0} {
+    puts "clock_align: $removed pads removed"
   }
   return $added
 }

@@ -99,6 +99,17 @@ proc route_changed {block tag} {
   error "eco $tag: detailed route stopped on DRT-1231"
 }
 
+# A clock net whose pins are all on buffers, inverters or the lanes: no register's clock pin hangs on it.
+proc inner_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Only new and resized cells move, with one site clear on each side so that they do not crowd the pins of the
 # cells around them. Nets on changed cells lose their wires and are routed again.
 proc legalize_and_route {block before tag} {
@@ -182,9 +193,17 @@ proc legalize_and_route {block before tag} {
       }
     }
   }
+  # The clock nets above the leaves (the trunk, the H-tree, the row taps and the trees' inner levels) keep
+  # their wires unless a pin of theirs changed: the alignment was timed on them, and routed again they moved
+  # the lanes' clock pins 15 to 22 ps and the south strip's registers 12 ps (run eco-13, second session).
   if {$::reroute_all} {
+    set kept 0
     foreach net [$block getNets] {
-      if {[$net isSpecial]} {
+      if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK" && [inner_clock_net $net]} {
+        incr kept
         continue
       }
       set wire [$net getWire]
@@ -193,6 +212,7 @@ proc legalize_and_route {block before tag} {
       }
       dict set touched [$net getName] $net
     }
+    puts "eco $tag: $kept clock nets above the leaves keep their wires"
   }
   puts "eco $tag: $changed cells new, resized, moved or removed; [dict size $touched] nets rerouted"
 
