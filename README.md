@@ -6,11 +6,10 @@ and the top returns the CRC-passing candidate with the best correlation metric. 
 1.0 GHz as two levels: the lane partition `aesc_lane` (9 SRAM macros), placed eight times, under `aesc_top`.
 
 **Sign-off:** the lane is signed off and released: SIGNOFF PASS in its sign-off run (signoff-lane-7) and in
-its release run (release-1-lane), both on the lane rebuilt from an empty build folder at commit 3ae957e, which
-repeats the lane signed off before figure for figure. The top is not signed off: the rebuilt top routed clean
-(route-9), but its ECO stage stopped on router and global-router errors in ten sessions (eco-12). The last
-two causes are open, so the top of this build has no final database and no sign-off run. The top's figures
-below are those of the previous build (commit 6c87653), whose last run (signoff-top-4) left one slew open.
+its release run (release-1-lane), both on the lane rebuilt from an empty build folder at commit 3ae957e. The
+top is not signed off: its ECO stage now routes (eco-13), and its sign-off run on the final top
+(signoff-top-5, commit b26a9dd) passes 27 checks and leaves two open: setup -19.7 ps at SS on 51 input paths,
+and 6 slews over the limit. Top rows below come from that run unless they name another.
 
 <img src="doc/images/aesc_top_routed.png" width="220" alt="routed top">
 
@@ -26,20 +25,19 @@ beside the spine, M7 over the spine, the rest of the top in the south strip. Mor
 | coverage, lines and branches | 90% | 99.8% and 99.5% (top, sched-waiting-2), 99.5% and 98.5% (lane, signoff-lane-7) | signoff coverage | dec0550 / 3ae957e |
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, setup +62.0 ps SS, hold +6.3 ps FF, IR 0.491% | signoff-lane-7 | 3ae957e |
 | lane release 1.0 | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 29 checks (record within 2%) | release-1-lane | 3ae957e |
-| top sign-off | SIGNOFF PASS | not signed off: 27 checks pass, electrical open (1 slew, 0.338 ns) | signoff-top-4 | 6c87653 |
-| setup / hold, top alone | 0 | +1.5 ps at SS / +12.0 ps at FF | signoff-top-4 | 6c87653 |
-| flat timing, both modes, SS and FF, 5% derate | 0 | setup +1 ps (SS), hold +6 ps (FF) | flat-3, `make flat-timing` | 6c87653 |
-| insertion, port to any sink | 600 ps derated | 557 ps, 584 ps derated | flat-3 | 6c87653 |
-| skew across both levels | 100 ps | SS 63 ps, 103 derated; FF 86 ps, 117 derated (open) | flat-3 | 6c87653 |
-| hold buffers | under 10% of cell area | lane 3.97%, top 6.93%, whole design 4.17% | `make area-report` | 6c87653 |
-| SLVT cells | at most 32% | lane 21.19%, top 13.87%, whole design 20.67% | `make area-report` | 6c87653 |
-| spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` | 6c87653 |
-| static IR drop, lane / top | 0.5% / 3% per rail | 0.491% / passes | signoff-lane-5 / signoff-top-4 | 2dc1532 / 6c87653 |
-| power, whole design (typical, bench workload) | | 260.5 mW | signoff-top-4 | 6c87653 |
+| top sign-off | SIGNOFF PASS | not signed off: 27 checks pass; slack and electrical open (6 slews, worst 0.631 ns) | signoff-top-5 | b26a9dd |
+| setup / hold, top alone | 0 | -19.7 ps at SS (51 endpoints) / +9.0 ps at FF | signoff-top-5 | b26a9dd |
+| flat timing, both modes, SS and FF, 5% derate | 0 | setup -16 ps (SS, func), hold +6 ps (FF); 6 transitions over their limit, none in the lanes | `make flat-timing` beside signoff-top-5 | b26a9dd |
+| insertion, port to any sink | 600 ps derated | 573 ps, 602 ps derated (over) | `make flat-timing` beside signoff-top-5 | b26a9dd |
+| skew across both levels | 100 ps | SS 67 ps, 100 derated; FF 87 ps, 119 derated (open) | `make flat-timing` beside signoff-top-5 | b26a9dd |
+| hold buffers | under 10% of cell area | lane 3.97%, top 7.80%, whole design 4.24% | `make area-report` beside signoff-top-5 | b26a9dd |
+| SLVT cells | at most 32% | lane 21.17%, top 13.66%, whole design 20.63% | `make area-report` beside signoff-top-5 | b26a9dd |
+| spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` beside signoff-top-5 | b26a9dd |
+| static IR drop, lane / top | 0.5% / 3% per rail | 0.491% / passes | signoff-lane-5 / signoff-top-5 | 2dc1532 / b26a9dd |
+| power, whole design (typical, bench workload) | | 260.6 mW | signoff-top-5 | b26a9dd |
 | CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes (19 and 25 at low priority beside the flow) | ci-11 (ci-9, ci-10) | af27825 (d6f3729, 4b35d6e) |
 
-Rows with commit 6c87653 come from the previous build of the top (route-7, eco-8 to eco-10) and are not yet
-measured on the top of this build.
+Top rows come from this build's top (route-9, eco-13) and its sign-off run signoff-top-5.
 
 ## Using it
 
@@ -67,28 +65,26 @@ not committed.
 
 ## Open
 
-- Top: not signed off in this build. The routed top (route-9) reads setup -20.7 ps at SS, hold -37.4 ps at FF
-  and 20 slew and capacitance misses, and its ECO stage is open (eco-12). Top release 1.0 is not made, and
-  `make handoff` was not run on this build.
-- The top's ECO (eco-12): the global routes that OpenROAD rebuilds from the routed top's guides miss the pins
-  of some nets, so any repair that touches one stops (RSZ-0074, GRT-0703). The top's ECO therefore repairs with
-  the global route untracked and routes its changed nets globally after pin access. Two scan nets in
-  `u_select` lose their pin access in every incremental route (DRT-1231) and are named in ECO_REROUTE_NETS.
-- The root cause of the ECO's size: the top's trees are aligned at the tree stage on estimated wires, and the
-  routed trunk reaches the lanes' mean sink at 554 ps against 495 ps estimated (route-9). Aligning on
-  parasitics that predict the trunk's route would leave the ECO only a residue.
-- `make signoff` from an empty build folder ran the lane to SIGNOFF PASS and the top to its route; the top's ECO
-  stage was then run again with the earlier stages held (`make -o`), after each fix of eco-12.
-- Skew across both levels (previous build, flat-3): 103 ps derated at SS and 117 ps at FF against 100. The
-  top's trees are padded with gates at SS, while the trunk is mostly wire, so the south strip's tree arrives
-  45 ps early at FF. The lane's own skew (44 ps) and the pin spread (18 ps) add to it. First budgets missed:
-  lane pins 370 to 383 ps (280), insertion 557 ps (540, spec met), top alignment 33 ps SS and 62 ps FF (15).
-- The lane's timing views carry no derate and ideal edges. They now carry the cells' 320 ps transition limit
-  on every pin, and flat timing now judges every leaf pin's transition across both levels (written, with its
-  must-fail case, but not yet run, since this build's top has no final database). In the previous build 1,028
-  lane input pins saw more than 320 ps at SS in place (run views-1).
+- Top: not signed off. signoff-top-5 leaves setup -19.7 ps at SS on 51 paths from the `llr_data` inputs into
+  `u_llr_in`, and 6 slews (worst `wire7427/A`, 0.631 ns). The input budget counts from a register of
+  `clk_top_r3`, which the ECO's pads left about 17 ps late once placed and routed, and each such path carries
+  hold buffers that hold at FF needs. Top release 1.0 and `make handoff` were not run on this build.
+- The top's ECO (eco-13) now routes every signal net again after its repair, keeping the trunk's and the trees'
+  inner clock wires; routing only the changed nets stopped on DRT-1231 and DRT-0206 (eco-12). Each full route
+  mends slews and makes a few new ones. A second ECO pass, which aligns the trees again on the first pass's
+  routed result and may remove pads, is written but has not run and is off (`ECO_PASSES_aesc_top = 1`).
+- The root cause stays upstream: the top's trees are aligned at the tree stage on estimated wires, and the
+  routed trunk reaches the lanes' mean sink 59 ps later than estimated (route-9).
+- The top of this build ran with its stages up to the route held (`make -o`): its synthesis input changed only
+  inside `ifndef SYNTHESIS` (synth-check-1). One `make signoff` from an empty build folder has not yet run
+  through the top's sign-off.
+- Clock targets through both levels (flat timing beside signoff-top-5): insertion 602 ps derated against 600,
+  skew 119 ps derated at FF against 100; lane pins 382 to 400 ps (budget 280), pin spread 28 ps (10), lane
+  skew 45 ps (30).
 - Synthesis merged the spine's row-tap registers into one set under `u_spine/g_row[2]`, so the broadcast climbs
   the spine unregistered (run views-1), against the plan's one register stage at each row tap.
 - Partition budgets are derived in the plan but the lane's constraints still take 250 ps and 0 ps.
 - The lane's metric sums still rest on a `[[retimed]]` entry, and the test automorphisms give no SC ensemble
   gain.
+- The documents doc/clock_tree.rst, doc/clock_arrivals.rst and doc/integration.rst still carry the previous
+  build's figures (flat-3, route-7).
