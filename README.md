@@ -13,7 +13,7 @@ and 6 slews over the limit. Top rows below come from that run unless they name a
 
 <img src="doc/images/aesc_top_routed.png" width="220" alt="routed top">
 
-The routed top of the previous build (runs route-7 and eco-8 to eco-10): eight lanes in four mirrored pairs
+The routed top of this build (runs route-9 and eco-13, drawn by the flow's final stage): eight lanes in four mirrored pairs
 beside the spine, M7 over the spine, the rest of the top in the south strip. More pictures are in doc/images.
 
 ## Targets and results
