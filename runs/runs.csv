@@ -66,3 +66,4 @@ ci-11,both,.ci/run in a clean clone,,,,,,,af27825,rc 0 in 11 minutes
 drt-check-1,aesc_top,detailed_route on the unchanged routed top of route-9 (4 threads),,,,,,,a59297b,stopped on DRT-1231 at u_select/lane_key[56] SE after its first pass; the ECO's DRT-1231 stops come from the routed database
 eco-13,aesc_top,ECO stage on route-9 with every signal net routed again (three sessions),-16.9 (extracted),,7.4 (FF),0,0,,b26a9dd,session 1 stopped in the slew residue (Tcl error); session 2 rerouted the trunk and undid the alignment (-32.6 ps); session 3 kept 91 inner clock nets: 6 slews left
 signoff-top-5,aesc_top,signoff run --record on the final top of eco-13,-19.7,-311.9,9.0 (FF),0,0,3605,b26a9dd,SIGNOFF OPEN: 27 passed; open slack (51 input paths) and electrical (6 slews); own checks: flat setup -16 ps SS; skew 100/119 ps derated SS/FF; area report passes
+ci-12,both,.ci/run in a clean clone,,,,,,,b26a9dd,rc 0 in 12 minutes

@@ -35,7 +35,7 @@ beside the spine, M7 over the spine, the rest of the top in the south strip. Mor
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` beside signoff-top-5 | b26a9dd |
 | static IR drop, lane / top | 0.5% / 3% per rail | 0.491% / passes | signoff-lane-5 / signoff-top-5 | 2dc1532 / b26a9dd |
 | power, whole design (typical, bench workload) | | 260.6 mW | signoff-top-5 | b26a9dd |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes (19 and 25 at low priority beside the flow) | ci-11 (ci-9, ci-10) | af27825 (d6f3729, 4b35d6e) |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 12 minutes (11 in ci-11; 19 and 25 at low priority beside the flow) | ci-12 (ci-11, ci-9, ci-10) | b26a9dd (af27825, d6f3729, 4b35d6e) |
 
 Top rows come from this build's top (route-9, eco-13) and its sign-off run signoff-top-5.
 
