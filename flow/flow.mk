@@ -48,10 +48,17 @@ ECO_REROUTE_ALL_aesc_top ?= 1
 # Hold margin of the ECO's repair, in ps: the top's full route after the repair moves wires that it timed.
 ECO_HOLD_MARGIN_aesc_lane ?= 5
 ECO_HOLD_MARGIN_aesc_top ?= 10
-# ECO passes per level. A second pass for the top, aligning its trees again on the first pass's routed result
-# (after eco-13 the reference tree came out about 17 ps late), is written but has not run yet, so it is off.
+# Slew margin of the ECO's repair_design, in %. The top's full route after the repair moves nets between
+# layers: of the nets that the first pass left within 10% of the limit, six came out over it (signoff-top-5).
+ECO_SLEW_MARGIN_aesc_lane ?= 10
+ECO_SLEW_MARGIN_aesc_top ?= 30
+# Hold buffers removed from paths short of setup where the fast corner's hold slack allows (eco.tcl).
+ECO_HOLD_TRIM_aesc_lane ?= 0
+ECO_HOLD_TRIM_aesc_top ?= 1
+# ECO passes per level. The top's second pass aligns its trees again on the first pass's routed result, where
+# four of its five trees came out 11 to 17 ps later than the lanes' sinks (eco-13), and may remove pads.
 ECO_PASSES_aesc_lane ?= 1
-ECO_PASSES_aesc_top ?= 1
+ECO_PASSES_aesc_top ?= 2
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -127,6 +134,7 @@ nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
 	  cp $(2) $(call results,$(1))/5_route.odb; \
 	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_HOLD_TRIM=$(ECO_HOLD_TRIM_$(1)) \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL_$(1)) ECO_REROUTE_NETS="$$$$nets" ECO_ALIGN_REMOVE=$(3) \
 	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
 	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \

@@ -5,7 +5,8 @@
 # 14 ps at SS) of the lanes' mean sink arrival: the arrival at the lane clock pins plus the mean of the
 # lane view's clock tree paths. The tree stage aligns on estimated wires (clock.tcl); the ECO stage
 # aligns again on the extracted routed level (eco.tcl), where the trunk to the lanes came out slower.
-# Pads are only added, except in the ECO's second pass, which may remove them from a tree that came out late. Times are in ps, the unit of the SDC and
+# Pads are only added, except in the ECO's second pass, which may remove them from a tree that came out late.
+# Pads go in and come out at the root's end of the chain. Times are in ps, the unit of the SDC and
 # of the lane's view.
 
 set ::top_trees {clk_top clk_top_r0 clk_top_r1 clk_top_r2 clk_top_r3}
@@ -61,6 +62,27 @@ proc tree_of {inst} {
   error "clock_align: [$inst getName] hangs from none of the top's trees"
 }
 
+# The output of the tree's root: the first driver up the chain from the tree net that is not one of its pads.
+proc root_driver {block tree} {
+  set net [$block findNet $tree]
+  for {set level 0} {$level < 80} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock_align: $tree has no driver"
+    }
+    if {![regexp "^${tree}_pad_\\d+_buf\$" [[$driver getInst] getName]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "clock_align: no root found above $tree"
+}
+
 # Adds pads until each tree is aligned. update is run after each pad, so that the next arrival is
 # timed on the new pad. Returns the number of pads added.
 proc align_top_trees {update} {
@@ -94,64 +116,53 @@ proc align_top_trees {update} {
       if {$gap < $::top_tree_tolerance && !($::top_tree_remove && $gap < -$::top_tree_tolerance)} {
         break
       }
-      # A tree later than the lanes by more than the tolerance loses its last pad, where removal is allowed
-      # (the ECO's second pass, after the first pass's pads were placed and routed).
+      # Pads are added and removed at the root's end of the chain, so that the tree net keeps its driver and
+      # its extracted wire: a pad put between the tree net and its driver made the net's extraction unusable,
+      # and the tree was timed without its wire, 10 to 14 ps early, so that each tree came out late once its
+      # pads were routed (eco-13: 11 to 17 ps after the lanes' sinks in four of the five trees).
+      set root [root_driver $block $tree]
+      set first_net [$root getNet]
       if {$gap < 0} {
-        set last -1
-        while {[$block findInst ${tree}_pad_[expr {$last + 1}]_buf] ne "NULL"} {
-          incr last
-        }
-        if {$last < 0} {
-          break
-        }
-        set buffer [$block findInst ${tree}_pad_${last}_buf]
-        set pad_net [[$buffer findITerm A] getNet]
-        set driver ""
-        foreach iterm [$pad_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver $iterm
+        # A tree later than the lanes by more than the tolerance loses its first pad (the ECO's second pass,
+        # after the first pass's pads were placed and routed).
+        set buffer ""
+        foreach iterm [$first_net getITerms] {
+          if {[$iterm isInputSignal] && [regexp "^${tree}_pad_\\d+_buf\$" [[$iterm getInst] getName]]} {
+            set buffer [$iterm getInst]
           }
         }
-        if {$driver eq ""} {
-          error "clock_align: ${tree}_pad_$last has no driver"
+        if {$buffer eq ""} {
+          break
         }
-        $driver disconnect
+        set next_net [[$buffer findITerm Y] getNet]
+        $root disconnect
         odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $pad_net
-        $driver connect $tree_net
-        # The tree net's wire ran from the removed pad, so it is routed again.
+        odb::dbNet_destroy $first_net
+        $root connect $next_net
+        # The next net's wire ran from the removed pad, so it is routed again.
         if {[info exists ::env(ECO_REROUTE_NETS)]} {
-          append ::env(ECO_REROUTE_NETS) " $tree"
+          append ::env(ECO_REROUTE_NETS) " [$next_net getName]"
         } else {
-          set ::env(ECO_REROUTE_NETS) $tree
+          set ::env(ECO_REROUTE_NETS) [$next_net getName]
         }
         incr removed
         eval $update
         continue
       }
-      # The new pad goes between the tree net and its present driver.
-      set driver ""
-      foreach iterm [$tree_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq ""} {
-        error "clock_align: $tree has no driver"
-      }
+      # The new pad goes between the root and the net that it drives.
       set index 0
-      while {[$block findInst ${tree}_pad_${index}_buf] ne "NULL"} {
+      while {[$block findInst ${tree}_pad_${index}_buf] ne "NULL" || [$block findNet ${tree}_pad_$index] ne "NULL"} {
         incr index
       }
       set pad_net [odb::dbNet_create $block ${tree}_pad_$index]
       $pad_net setSigType CLOCK
       set buffer [odb::dbInst_create $block $master ${tree}_pad_${index}_buf]
-      $buffer setLocation {*}[[$driver getInst] getLocation]
+      $buffer setLocation {*}[[$root getInst] getLocation]
       $buffer setPlacementStatus PLACED
-      $driver disconnect
-      $driver connect $pad_net
+      $root disconnect
+      $root connect $pad_net
       [$buffer findITerm A] connect $pad_net
-      [$buffer findITerm Y] connect $tree_net
+      [$buffer findITerm Y] connect $first_net
       global_connect
       incr added
       eval $update

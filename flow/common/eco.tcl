@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set ::hold_trim [expr {[info exists ::env(ECO_HOLD_TRIM)] && $::env(ECO_HOLD_TRIM) eq "1"}]
 set ::incremental [expr {![info exists ::env(ECO_INCREMENTAL_GRT)] || $::env(ECO_INCREMENTAL_GRT) eq "1"}]
 # With ECO_REROUTE_ALL every signal net loses its wires after the repairs and the level is routed again from
 # a fresh global route, as in the route stage, so that no route rebuilt from the routed guides and no old
@@ -238,6 +240,52 @@ proc legalize_and_route {block before tag} {
   global_connect
 }
 
+# HOLD BUFFER TRIM
+# A hold buffer on a path short of setup at the slow corner goes where the path's hold slack at the fast
+# corner, less the buffer's own delay there, keeps the margin: the one with the most delay first, until the
+# path meets the setup margin. The hold buffers on the top's LLR input paths were placed against clock
+# arrivals that the alignment and the routes moved since, and left setup -19.7 ps at SS with hold slack
+# near 40 ps at FF on the same paths (runs signoff-top-5, eco-13).
+proc trim_hold_buffers {setup_margin hold_margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set removed 0
+  foreach endpoint $endpoints {
+    for {set step 0} {$step < 8} {incr step} {
+      set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
+      if {$path eq "" || [get_property $path slack] >= $setup_margin} {
+        break
+      }
+      set best ""
+      set best_delay 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![regexp {(^|/)hold[0-9]+$} $name]} {
+          continue
+        }
+        set delay [expr {[get_property $pin arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
+        if {[get_property $pin slack_min] - $delay >= $hold_margin && $delay > $best_delay} {
+          set best $name
+          set best_delay $delay
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      puts [format "eco: %s removed from the path to %s (setup %.1f ps)" $best $endpoint [get_property $path slack]]
+      remove_buffers [get_cells $best]
+      incr removed
+    }
+  }
+  return $removed
+}
+
 proc slew_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -368,7 +416,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       read_spef -corner $corner $::eco_spef
     }
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10
   if {!$::reroute_all} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $::eco_spef
@@ -381,6 +429,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$::reroute_all} {
     puts "eco round $round: [swap_slew_drivers] slew drivers to SLVT, [resize_slew_drivers] resized"
     lappend timing_args -skip_buffer_removal
+  }
+  if {$::hold_trim} {
+    puts "eco round $round: [trim_hold_buffers $setup_margin [expr {$hold_margin + 5}]] hold buffers removed from paths short of setup"
   }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$timing_args
   repair_timing -hold -hold_margin $hold_margin
