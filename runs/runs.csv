@@ -67,3 +67,4 @@ drt-check-1,aesc_top,detailed_route on the unchanged routed top of route-9 (4 th
 eco-13,aesc_top,ECO stage on route-9 with every signal net routed again (three sessions),-16.9 (extracted),,7.4 (FF),0,0,,b26a9dd,session 1 stopped in the slew residue (Tcl error); session 2 rerouted the trunk and undid the alignment (-32.6 ps); session 3 kept 91 inner clock nets: 6 slews left
 signoff-top-5,aesc_top,signoff run --record on the final top of eco-13,-19.7,-311.9,9.0 (FF),0,0,3605,b26a9dd,SIGNOFF OPEN: 27 passed; open slack (51 input paths) and electrical (6 slews); own checks: flat setup -16 ps SS; skew 100/119 ps derated SS/FF; area report passes
 ci-12,both,.ci/run in a clean clone,,,,,,,b26a9dd,rc 0 in 12 minutes
+ci-13,both,.ci/run in a clean clone,,,,,,,9f2bf07,rc 0 in 13 minutes
