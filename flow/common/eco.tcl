@@ -247,6 +247,9 @@ proc legalize_and_route {block before tag} {
 # arrivals that the alignment and the routes moved since, and left setup -19.7 ps at SS with hold slack
 # near 40 ps at FF on the same paths (runs signoff-top-5, eco-13).
 proc trim_hold_buffers {setup_margin hold_margin} {
+  # Min arrivals are found before any path is read: a search started while a path's points are held frees
+  # them (the session stopped on signal 11 there, eco-14's first session).
+  worst_slack -min
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
     lappend endpoints [get_full_name [get_property $path endpoint]]
@@ -255,20 +258,27 @@ proc trim_hold_buffers {setup_margin hold_margin} {
   foreach endpoint $endpoints {
     for {set step 0} {$step < 8} {incr step} {
       set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 1] 0]
-      if {$path eq "" || [get_property $path slack] >= $setup_margin} {
+      if {$path eq ""} {
         break
+      }
+      set slack [get_property $path slack]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          set name [get_full_name [get_cells -of_objects $pin]]
+          if {[regexp {(^|/)hold[0-9]+$} $name]} {
+            lappend names $name
+          }
+        }
       }
       set best ""
       set best_delay 0
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {![regexp {(^|/)hold[0-9]+$} $name]} {
-          continue
-        }
+      foreach name $names {
+        set pin [get_pins $name/Y]
         set delay [expr {[get_property $pin arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
         if {[get_property $pin slack_min] - $delay >= $hold_margin && $delay > $best_delay} {
           set best $name
@@ -278,7 +288,7 @@ proc trim_hold_buffers {setup_margin hold_margin} {
       if {$best eq ""} {
         break
       }
-      puts [format "eco: %s removed from the path to %s (setup %.1f ps)" $best $endpoint [get_property $path slack]]
+      puts [format "eco: %s removed from the path to %s (setup %.1f ps)" $best $endpoint $slack]
       remove_buffers [get_cells $best]
       incr removed
     }
