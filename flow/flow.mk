@@ -52,6 +52,12 @@ ECO_HOLD_MARGIN_aesc_top ?= 10
 # layers: of the nets that the first pass left within 10% of the limit, six came out over it (signoff-top-5).
 ECO_SLEW_MARGIN_aesc_lane ?= 10
 ECO_SLEW_MARGIN_aesc_top ?= 30
+# Longest net without a repeater after the ECO's repair_design, in um (0: repair_design's choice, about 150 um).
+# Every slew that the top's full routes leave is on a net of 106 to 209 um between repeaters, most of it on
+# M2 and M3, where the wire's own resistance sets the slew whatever drives it (eco-13, eco-14): on those
+# layers 100 um stays under half the limit.
+ECO_MAX_WIRE_LENGTH_aesc_lane ?= 0
+ECO_MAX_WIRE_LENGTH_aesc_top ?= 100
 # Hold buffers removed from paths short of setup where the fast corner's hold slack allows (eco.tcl).
 ECO_HOLD_TRIM_aesc_lane ?= 0
 ECO_HOLD_TRIM_aesc_top ?= 1
@@ -134,7 +140,7 @@ nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
 	  cp $(2) $(call results,$(1))/5_route.odb; \
 	  if $(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
-	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_HOLD_TRIM=$(ECO_HOLD_TRIM_$(1)) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_HOLD_TRIM=$(ECO_HOLD_TRIM_$(1)) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH_$(1)) \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL_$(1)) ECO_REROUTE_NETS="$$$$nets" ECO_ALIGN_REMOVE=$(3) \
 	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
 	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \

@@ -15,6 +15,8 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+# Longest net that repair_design leaves without a repeater, in um (0: repair_design's own choice).
+set max_wire [expr {[info exists ::env(ECO_MAX_WIRE_LENGTH)] ? $::env(ECO_MAX_WIRE_LENGTH) : 0}]
 set ::hold_trim [expr {[info exists ::env(ECO_HOLD_TRIM)] && $::env(ECO_HOLD_TRIM) eq "1"}]
 set ::incremental [expr {![info exists ::env(ECO_INCREMENTAL_GRT)] || $::env(ECO_INCREMENTAL_GRT) eq "1"}]
 # With ECO_REROUTE_ALL every signal net loses its wires after the repairs and the level is routed again from
@@ -426,7 +428,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
       read_spef -corner $corner $::eco_spef
     }
   }
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  set design_args {}
+  if {$max_wire > 0} {
+    lappend design_args -max_wire_length $max_wire
+  }
+  repair_design -slew_margin $slew_margin -cap_margin 10 {*}$design_args
   if {!$::reroute_all} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $::eco_spef
