@@ -54,10 +54,11 @@ ECO_SLEW_MARGIN_aesc_lane ?= 10
 ECO_SLEW_MARGIN_aesc_top ?= 30
 # Longest net without a repeater after the ECO's repair_design, in um (0: repair_design's choice, about 150 um).
 # Every slew that the top's full routes leave is on a net of 106 to 209 um between repeaters, most of it on
-# M2 and M3, where the wire's own resistance sets the slew whatever drives it (eco-13, eco-14): on those
-# layers 100 um stays under half the limit.
+# M2 and M3, where the wire's own resistance sets the slew whatever drives it (eco-13, eco-14). At 100 um
+# repair_design added 1,483 buffers, and the global route that followed ended with 244 overflows, 218 of
+# them on M6 (eco-15), so the top keeps repair_design's choice.
 ECO_MAX_WIRE_LENGTH_aesc_lane ?= 0
-ECO_MAX_WIRE_LENGTH_aesc_top ?= 100
+ECO_MAX_WIRE_LENGTH_aesc_top ?= 0
 # Hold buffers removed from paths short of setup where the fast corner's hold slack allows (eco.tcl).
 ECO_HOLD_TRIM_aesc_lane ?= 0
 ECO_HOLD_TRIM_aesc_top ?= 1
