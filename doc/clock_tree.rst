@@ -22,7 +22,9 @@ Structure
   ``clk_top_r0`` to ``clk_top_r3`` serve the spine and the channels of each lane row from the H-tree branch
   of that row. Each tree is padded at its root with BUFx4f stages until the mean arrival of its registers is
   within 7.5 ps of the lanes' mean sink, first on estimated wires after the tree and again in the ECO stage
-  on the extracted routed top.
+  on the extracted routed top, where the second pass may also take pads out of a tree that came out late.
+  Pads go in and come out between the root and the first pad, so that the tree net keeps its driver and its
+  extracted wire (run eco-14).
 
 The lane is built with 280 ps of source latency at its ``clk`` pin (its constraints), and the top's tree is
 balanced against the lane's timing views. The routed arrivals at the lane pins are in the first table below.
@@ -45,6 +47,19 @@ skew across both levels, both with the 5% derate. The plan splits that into the 
 at SS without derate: 280 ps from the port to each lane pin, 220 ps inside a lane, 30 ps of skew inside a
 lane, 10 ps between the eight lane pins and 15 ps between the top's registers and the mean lane sink.
 Insertion is judged at SS, where it is largest, and skew at SS and FF, because at FF it decides hold.
+
+Skew is measured over every flop and SRAM clock pin of both levels, as the latest arrival less the earliest.
+Derated, the latest is taken late and the earliest early, and the derate acts only below the point that
+their clock paths share, since the common path's pessimism is removed.
+
+In the run of the tables, insertion meets the specification: 569 ps, 598 ps derated. Skew does not: 103 ps
+derated at SS and 122 ps at FF. Two causes stand out, and neither is closed:
+
+- The lane's own spread is 57 ps at SS, from 510 to 567 ps, so at most about 40 ps is left to the
+  top's registers.
+- The top's trees are aligned at SS with pad buffers, and cells speed up at FF more than the trunk's wires
+  do. The south strip's tree ``clk_top`` reaches its registers at 342 ps at FF, against the lanes' mean sink
+  of 395 ps.
 
 Known risks
 -----------
