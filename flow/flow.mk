@@ -28,9 +28,10 @@ logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
 ECO_ROUNDS_aesc_lane ?= 1
 ECO_ROUNDS_aesc_top ?= 1
 # Setup margin of the ECO's repair, in ps. The top's input budgets count from the mean clock arrival at its
-# own registers, which flat timing takes over the lanes' registers too; the margin covers what the two differ.
+# own registers, which flat timing takes over the lanes' registers too; the margin covers what the two differ
+# (9 ps in signoff-top-6) and what the full route after the repair takes (5 to 9 ps in eco-14).
 ECO_SETUP_MARGIN_aesc_lane ?= 5
-ECO_SETUP_MARGIN_aesc_top ?= 10
+ECO_SETUP_MARGIN_aesc_top ?= 20
 # Nets routed afresh in the ECO, each named by a stop of its route on DRT-1231. u_spine/_0336_ is the scan
 # input of u_spine/g_row[2].llr_data[76], whose access the incremental route lost (runs eco-5 to eco-7). A
 # session that stops on DRT-1231 names the pin's net, and the stage runs again with it.

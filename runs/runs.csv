@@ -71,3 +71,5 @@ ci-13,both,.ci/run in a clean clone,,,,,,,9f2bf07,rc 0 in 13 minutes
 eco-14,aesc_top,second ECO pass on eco-13 with pads removed at the root end and hold buffers trimmed (session 3),5.3 (extracted),,9.6 (FF),0,0,,70e6abb,4 pads removed; 200 buffers at a 30% slew margin; 68 hold buffers trimmed; 15 slews left on nets of 106 to 209 um
 eco-15,aesc_top,eco-14 again with a repeater on every net over 100 um,,,,244,,,eacaa70,1483 buffers; global route stopped on GRT-0116 with 244 overflows (218 on M6); no database
 signoff-top-6,aesc_top,signoff run --record on the final top of eco-14,1.4,0,9.7 (FF),0,0,3653,70e6abb,SIGNOFF FAIL only on the stale pending slack row (removed after); electrical open (15 slews); flat setup -7.3 ps SS; insertion 598 ps derated (passes 600); skew 103/122 ps derated SS/FF
+eco-16,aesc_top,eco-14 again with a repeater on every net over 130 um (scratch folder),-85.0 (extracted),,8.5 (FF),0,0,,04deb31,409 buffers; 2 slews left but setup -85 ps on the scan_out[116] path; not adopted
+ci-14,both,.ci/run in a clean clone beside an ECO run,,,,,,,61e5146,rc 0 in 22 minutes (12 threads of ECO beside it)
