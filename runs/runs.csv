@@ -73,3 +73,5 @@ eco-15,aesc_top,eco-14 again with a repeater on every net over 100 um,,,,244,,,e
 signoff-top-6,aesc_top,signoff run --record on the final top of eco-14,1.4,0,9.7 (FF),0,0,3653,70e6abb,SIGNOFF FAIL only on the stale pending slack row (removed after); electrical open (15 slews); flat setup -7.3 ps SS; insertion 598 ps derated (passes 600); skew 103/122 ps derated SS/FF
 eco-16,aesc_top,eco-14 again with a repeater on every net over 130 um (scratch folder),-85.0 (extracted),,8.5 (FF),0,0,,04deb31,409 buffers; 2 slews left but setup -85 ps on the scan_out[116] path; not adopted
 ci-14,both,.ci/run in a clean clone beside an ECO run,,,,,,,61e5146,rc 0 in 22 minutes (12 threads of ECO beside it)
+eco-17,aesc_top,second ECO pass on eco-13 with a 20 ps setup margin,12.3 (extracted),,7.0 (FF),0,0,,1cfcff5,4 pads removed; 94 hold buffers trimmed; 5 slews left
+signoff-top-7,aesc_top,signoff run --record on the final top of eco-17,8.7,0,12.0 (FF),0,0,3651,1cfcff5,SIGNOFF OPEN: 28 passed; electrical open (5 slews); flat setup +2 ps SS and hold +6 ps FF; insertion 597 ps derated; skew 106/124 ps derated SS/FF
