@@ -52,14 +52,14 @@ Skew is measured over every flop and SRAM clock pin of both levels, as the lates
 Derated, the latest is taken late and the earliest early, and the derate acts only below the point that
 their clock paths share, since the common path's pessimism is removed.
 
-In the run of the tables, insertion meets the specification: 569 ps, 598 ps derated. Skew does not: 103 ps
-derated at SS and 122 ps at FF. Two causes stand out, and neither is closed:
+In the run of the tables, insertion meets the specification: 569 ps, 597 ps derated. Skew does not: 106 ps
+derated at SS and 124 ps at FF. Two causes stand out, and neither is closed:
 
 - The lane's own spread is 57 ps at SS, from 510 to 567 ps, so at most about 40 ps is left to the
   top's registers.
-- The top's trees are aligned at SS with pad buffers, and cells speed up at FF more than the trunk's wires
-  do. The south strip's tree ``clk_top`` reaches its registers at 342 ps at FF, against the lanes' mean sink
-  of 395 ps.
+- The top's trees are aligned at SS with pad buffers, and cells speed up at FF more than the trunk's wires do.
+  The south strip's tree ``clk_top`` reaches its registers at 341 ps at FF on the mean, against 384 to 397 ps
+  for the lanes' mean sinks.
 
 Known risks
 -----------
