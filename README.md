@@ -35,7 +35,7 @@ beside the spine, M7 over the spine, the rest of the top in the south strip. Mor
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` beside signoff-top-7 | 1cfcff5 |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.491% / 1.19% VDD, 1.33% VSS | signoff-lane-5 / signoff-top-7 | 2dc1532 / 1cfcff5 |
 | power, whole design (typical, bench workload) | | 260.6 mW | signoff-top-7 | 1cfcff5 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 12 minutes (11 in ci-11; 19 and 25 at low priority beside the flow) | ci-12 (ci-11, ci-9, ci-10) | b26a9dd (af27825, d6f3729, 4b35d6e) |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes (12 in ci-12; 22 beside a 12-thread ECO in ci-14) | ci-15 (ci-12, ci-14) | 531a967 (b26a9dd, 61e5146) |
 
 Top rows come from this build's top (route-9, eco-13, eco-17) and its sign-off run signoff-top-7.
 
