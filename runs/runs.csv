@@ -76,3 +76,4 @@ ci-14,both,.ci/run in a clean clone beside an ECO run,,,,,,,61e5146,rc 0 in 22 m
 eco-17,aesc_top,second ECO pass on eco-13 with a 20 ps setup margin,12.3 (extracted),,7.0 (FF),0,0,,1cfcff5,4 pads removed; 94 hold buffers trimmed; 5 slews left
 signoff-top-7,aesc_top,signoff run --record on the final top of eco-17,8.7,0,12.0 (FF),0,0,3651,1cfcff5,SIGNOFF OPEN: 28 passed; electrical open (5 slews); flat setup +2 ps SS and hold +6 ps FF; insertion 597 ps derated; skew 106/124 ps derated SS/FF
 ci-15,both,.ci/run in a clean clone,,,,,,,531a967,rc 0 in 11 minutes
+ci-16,both,.ci/run in a clean clone,,,,,,,bd8c779,rc 0 in 12 minutes (734 s)
