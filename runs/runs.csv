@@ -77,3 +77,5 @@ eco-17,aesc_top,second ECO pass on eco-13 with a 20 ps setup margin,12.3 (extrac
 signoff-top-7,aesc_top,signoff run --record on the final top of eco-17,8.7,0,12.0 (FF),0,0,3651,1cfcff5,SIGNOFF OPEN: 28 passed; electrical open (5 slews); flat setup +2 ps SS and hold +6 ps FF; insertion 597 ps derated; skew 106/124 ps derated SS/FF
 ci-15,both,.ci/run in a clean clone,,,,,,,531a967,rc 0 in 11 minutes
 ci-16,both,.ci/run in a clean clone,,,,,,,bd8c779,rc 0 in 12 minutes (734 s)
+slew-1,aesc_top,the five slews of signoff-top-7 traced net by net (scratch session),,,,,,,33ed40a,every one crosses lane row 0 on M7 between the south strip and the row 0/1 channel; routed 258 to 307 um against 135 to 210 um Manhattan
+retimed-1,aesc_lane,packed quad declaration tried on synthesis only (scratch clone),,,,,,,33ed40a,rtl check 5534 of 5534 proved with the retimed entry removed; control without the change fails on 18 registers; not applied
