@@ -79,3 +79,4 @@ ci-15,both,.ci/run in a clean clone,,,,,,,531a967,rc 0 in 11 minutes
 ci-16,both,.ci/run in a clean clone,,,,,,,bd8c779,rc 0 in 12 minutes (734 s)
 slew-1,aesc_top,the five slews of signoff-top-7 traced net by net (scratch session),,,,,,,33ed40a,every one crosses lane row 0 on M7 between the south strip and the row 0/1 channel; routed 258 to 307 um against 135 to 210 um Manhattan
 retimed-1,aesc_lane,packed quad declaration tried on synthesis only (scratch clone),,,,,,,33ed40a,rtl check 5534 of 5534 proved with the retimed entry removed; control without the change fails on 18 registers; not applied
+slew-2,aesc_top,repeaters at the lane-row crossings judged at global route (scratch session),,,,,,,cce8055,reference 4 slews on the estimate; repeaters at the load x 11; held to the M6 strips 15 (near misses 106 to 77); not adopted
