@@ -17,7 +17,7 @@ place7154/A      325 ps  net7442 BUFx16f (RVT)       197 um    258 um    ``scan_
 
 The distance is the Manhattan distance from driver to load. Every net has one load, and every one joins a pin
 on the south edge to a cell in the channel between lane rows 0 and 1 (y = 142 to 146 um) or in the spine
-above it. Each crosses lane row 0, where nothing can be placed, on M7 (114 to 129 um of M7 each). The rest,
+beside row 0. Each runs over lane row 0, where nothing can be placed, on M7 (114 to 129 um of M7 each). The rest,
 between 128 and 190 um, runs on M2 to M6 in the south strip and the channel, mostly east and west: 64 to 100
 um of M4 where the driver and load lie 17 to 58 um apart in x.
 

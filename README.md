@@ -65,11 +65,13 @@ not committed.
 
 ## Open
 
-- Top: not signed off. signoff-top-7 leaves 5 slews over 0.32 ns at SS (worst `wire4886/A`, 0.436 ns). Each
-  lies on a net of 106 to 209 um between repeaters, mostly routed on M2 and M3, where the wire itself sets the
-  slew. The ECO routes every signal net again after its repair, and each such route makes new ones (6 after
-  eco-13, 15 after eco-14, 5 after eco-17). A repeater on every net over 100 um overflowed the global route
-  (eco-15); over 130 um it left 2 slews but cost 85 ps of setup on a `scan_out` path (eco-16).
+- Top: not signed off. signoff-top-7 leaves 5 slews over 0.32 ns at SS (worst `wire4886/A`, 0.436 ns). Every
+  one is on a scan or `dec_` net from the south strip to the first channel or the spine, routed over lane row 0 on M7
+  and 258 to 307 um long where its ends lie 135 to 210 um apart (slew-1). The router climbs to M7 only within the 35 um
+  M6 strips beside the spine, so these nets run sideways in the strip and the channel on M2 to M4, where the
+  wire sets the slew whatever drives it. Repeaters at each crossing made the global route's estimate worse
+  (slew-2), as did repeaters on every net over 100 um (eco-15, overflow) or 130 um (eco-16, setup -85 ps). The
+  fix lies in the floorplan (scan ports and their repeaters next to the M6 strips, or wider strips).
 - Clock targets through both levels (flat timing beside signoff-top-7): skew 106 ps derated at SS and 124 ps
   at FF against 100. The lane's own spread is 57 ps at SS, and the south strip's tree, aligned at SS with pad
   cells, reaches its registers 47 ps before the lanes' mean sink at FF. The plan's budgets miss too: lane
@@ -82,5 +84,7 @@ not committed.
 - Synthesis merged the spine's row-tap registers into one set under `u_spine/g_row[2]`, so the broadcast climbs
   the spine unregistered (run views-1), against the plan's one register stage at each row tap.
 - Partition budgets are derived in the plan but the lane's constraints still take 250 ps and 0 ps.
-- The lane's metric sums still rest on a `[[retimed]]` entry, and the test automorphisms give no SC ensemble
-  gain.
+- The lane's metric sums still rest on a `[[retimed]]` entry. A packed declaration of `quad` removes the name
+  collision (retimed-1: the `rtl` check proves all 5,534 registers on the synthesized lane without the entry),
+  and waits for the lane's next rebuild.
+- The test automorphisms give no SC ensemble gain.
