@@ -67,6 +67,13 @@ ECO_HOLD_TRIM_aesc_top ?= 1
 # four of its five trees came out 11 to 17 ps later than the lanes' sinks (eco-13), and may remove pads.
 ECO_PASSES_aesc_lane ?= 1
 ECO_PASSES_aesc_top ?= 2
+# Database that the final stage starts from. The top's ECO ends on a full route, which moved its setup by 15
+# to 21 ps against the ECO's own repair (clean-1), so threshold swaps alone take what is left, timed as
+# sign-off times it (flow/common/vt_eco.tcl).
+FINAL_INPUT_aesc_lane ?= eco
+FINAL_INPUT_aesc_top ?= vt
+VT_SETUP_MARGIN_aesc_top ?= 10
+VT_HOLD_MARGIN_aesc_top ?= 5
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
@@ -185,9 +192,20 @@ $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/eco_1.odb
 	cp $(call results,$(1))/5_route_eco.sdc $(BUILD_ROOT)/$(1)/eco.sdc
 	cp $(call results,$(1))/5_route_eco.odb $$@
 
-$(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/eco.odb
+# Threshold swaps alone on the ECO's result (flow/common/vt_eco.tcl), for a level whose FINAL_INPUT is vt:
+# the setup that the ECO's last full route leaves, with every wire kept.
+$(BUILD_ROOT)/$(1)/vt.odb: $(BUILD_ROOT)/$(1)/eco.odb $(call stamp,flow/common/vt_eco.tcl)
 	cp $(BUILD_ROOT)/$(1)/eco.odb $(call results,$(1))/5_route.odb
 	cp $(BUILD_ROOT)/$(1)/eco.sdc $(call results,$(1))/5_route.sdc
+	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt \
+	  VT_SETUP_MARGIN=$(VT_SETUP_MARGIN_$(1)) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN_$(1))
+	grep "^vt " $(call logs,$(1))/5_5_vt.log
+	cp $(call results,$(1))/5_route_vt.sdc $(BUILD_ROOT)/$(1)/vt.sdc
+	cp $(call results,$(1))/5_route_vt.odb $$@
+
+$(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).odb
+	cp $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).odb $(call results,$(1))/5_route.odb
+	cp $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).sdc $(call results,$(1))/5_route.sdc
 	$(call orfs,$(1)) clean_finish do-finish do-gds
 	cp $(call results,$(1))/6_final.gds $(BUILD_ROOT)/$(1)/final.gds
 	cp $(call results,$(1))/6_final.v $(BUILD_ROOT)/$(1)/final.v
