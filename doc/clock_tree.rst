@@ -52,14 +52,15 @@ Skew is measured over every flop and SRAM clock pin of both levels, as the lates
 Derated, the latest is taken late and the earliest early, and the derate acts only below the point that
 their clock paths share, since the common path's pessimism is removed.
 
-In the run of the tables, insertion meets the specification: 569 ps, 597 ps derated. Skew does not: 106 ps
-derated at SS and 124 ps at FF. Two causes stand out, and neither is closed:
+In the run of the tables, insertion meets the specification: 556 ps, 584 ps derated. Skew does not: 116 ps
+derated at SS and 126 ps at FF. Two causes stand out, and neither is closed:
 
-- The lane's own spread is 57 ps at SS (506 to 564 ps in ``g_lane[0]``), so at most about 40 ps is left to the
+- The lane's own spread is 57 ps at SS (496 to 553 ps in ``g_lane[0]``), so at most about 40 ps is left to the
   top's registers.
 - The top's trees are aligned at SS with pad buffers, and cells speed up at FF more than the trunk's wires do.
-  The south strip's tree ``clk_top`` reaches its registers at 341 ps at FF on the mean, against 384 to 397 ps
-  for the lanes' mean sinks.
+  The south strip's tree ``clk_top`` reaches its registers at 324 ps at FF on the mean, against 380 to 385 ps
+  for the lanes' mean sinks. At SS the top's earliest register (480 ps, in ``clk_top``) and the lanes' latest
+  sink (556 ps) set the skew.
 
 Known risks
 -----------

@@ -7,10 +7,10 @@ the south edge. Every signal pin is on the south edge on M5, and the supply come
 from the bumps above. The baseband carries two decoders, so these notes cover one placement and what changes
 for the second.
 
-The top is not signed off yet. Its last sign-off run (signoff-top-7) passed every timing check (setup
-+8.7 ps at SS, hold +12.0 ps at FF) and 28 checks in all, and left 5 slews over 0.32 ns open at SS. The lane
-is signed off and released (signoff-lane-7, release-1-lane). The views described here come from
-``make handoff`` on the databases of signoff-top-7.
+The top is not signed off yet. Its sign-off run on the clean build (signoff-top-8, build clean-1) passed
+every timing check (setup +13.3 ps at SS, hold +12.5 ps at FF) and 28 checks in all, and left 7 slews over
+0.32 ns open at SS. The lane is signed off and released (signoff-lane-8, release-1.0-lane). The views
+described here come from ``make handoff`` on the databases of signoff-top-8.
 
 Hand-off views
 --------------
@@ -79,11 +79,11 @@ strap of its net, as each VSS pad does in the analysis, but that placement has n
 =====================================  ====================  ==========================================
 figure                                 value                 run
 =====================================  ====================  ==========================================
-power, typical corner, bench workload  260.6 mW (estimate)   signoff-top-7
-current in each rail at 0.7 V          about 372 mA          signoff-top-7
-current per bump, mean (estimate)      4.3 mA VDD, 4.4 VSS   signoff-top-7
-static drop inside the lane            0.491%                signoff-lane-4
-static drop at the top, VDD and VSS    1.19% and 1.33%       signoff-top-7
+power, typical corner, bench workload  260.6 mW (estimate)   signoff-top-8
+current in each rail at 0.7 V          about 372 mA          signoff-top-8
+current per bump, mean (estimate)      4.3 mA VDD, 4.4 VSS   signoff-top-8
+static drop inside the lane            0.491%                signoff-lane-8
+static drop at the top, VDD and VSS    1.18% and 1.35%       signoff-top-8
 =====================================  ====================  ==========================================
 
 The power is an estimate, because the activity comes from a run without cell delays, each lane counts with
@@ -110,12 +110,12 @@ register that stands for the mean in its header and gives the mean at SS and FF.
 ===========  ======  ========  ========  ========  ============================
 clock        period  mean, SS  mean, TT  mean, FF  transition at the pin, SS
 ===========  ======  ========  ========  ========  ============================
-``clk``      1.0 ns  521.8 ps  410.1 ps  351.2 ps  19.8 ps rising, 19.6 falling
-``reg_clk``  4.0 ns  54.8 ps   41.2 ps   34.2 ps   27.7 ps rising, 26.0 falling
+``clk``      1.0 ns  501.7 ps  394.2 ps  337.6 ps  19.8 ps rising, 19.6 falling
+``reg_clk``  4.0 ns  55.4 ps   41.8 ps   34.8 ps   27.5 ps rising, 25.9 falling
 ===========  ======  ========  ========  ========  ============================
 
-The mean arrivals are those of run signoff-top-7, and the transitions those of ``make handoff`` on the same
-databases (route-9, eco-13 and eco-17, with the lane of route-8 and eco-11). Both rest on the top's
+The mean arrivals are those of run signoff-top-8, and the transitions those of ``make handoff`` on the same
+databases (build clean-1: route-10, eco-18, eco-19 and the threshold swaps, with the lane rebuilt there). Both rest on the top's
 extraction, which sees the lanes as abstracts, and are estimates to that extent. The trunk, the lane pins and
 the tree inside are described in the note "Clock tree of aesc_top".
 

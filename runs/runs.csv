@@ -80,3 +80,11 @@ ci-16,both,.ci/run in a clean clone,,,,,,,bd8c779,rc 0 in 12 minutes (734 s)
 slew-1,aesc_top,the five slews of signoff-top-7 traced net by net (scratch session),,,,,,,33ed40a,every one crosses lane row 0 on M7 between the south strip and the row 0/1 channel; routed 258 to 307 um against 135 to 210 um Manhattan
 retimed-1,aesc_lane,packed quad declaration tried on synthesis only (scratch clone),,,,,,,33ed40a,rtl check 5534 of 5534 proved with the retimed entry removed; control without the change fails on 18 registers; not applied
 slew-2,aesc_top,repeaters at the lane-row crossings judged at global route (scratch session),,,,,,,cce8055,reference 4 slews on the estimate; repeaters at the load x 11; held to the M6 strips 15 (near misses 106 to 77); not adopted
+signoff-lane-8,aesc_lane,signoff run --record in build clean-1 (fresh clone; lock N/A there),62.0,0,6.3 (FF),0,0,5850,bd8c779,SIGNOFF PASS: 27 passed; figures equal to the record; final netlist and views byte for byte those of 3ae957e
+release-1.0-lane,aesc_lane,signoff run --release on build clean-1,62.0,0,6.3 (FF),0,0,5850,bd8c779,SIGNOFF PASS: 29 passed; record compared
+route-10,aesc_top,global and detailed route in build clean-1,,,,0,0,,bd8c779,443041 um global; 0 markers after 21 minutes
+eco-18,aesc_top,first ECO pass in build clean-1,-0.2 (extracted),,-0.4 (FF),0,0,,bd8c779,3 pads added; 15 hold buffers trimmed; residue reroute took setup from -14.7 to -0.2 and slews from 4 to 8
+eco-19,aesc_top,second ECO pass in build clean-1,1.3 (extracted),,3.8 (FF),0,0,,bd8c779,2 pads removed; 46 hold buffers trimmed; residue reroute took setup from 22.4 to 1.3 and slews from 5 to 7
+clean-1,both,make signoff from an empty build folder (fresh clone),-2.5,,12.5 (FF),0,,3670,bd8c779,lane PASS; top sign-off stopped in DRC after slack failed at -2.49 ps (llr_data[14]) with 7 slews open
+vt-1,aesc_top,threshold swaps on eco-19 (vt.odb stage),10.3 (extracted),,12.5 (FF),0,0,,4f9fb7a,16 hold buffers RVT to SLVT on llr_data paths; constraints read after extraction
+signoff-top-8,aesc_top,signoff run --record on the final top of clean-1 with the threshold swaps,13.3,0,12.5 (FF),0,0,3670,4f9fb7a,SIGNOFF OPEN: 28 passed; electrical open (7 slews); flat setup +1 ps SS and hold +3 ps FF; insertion 584 ps derated; skew 116/126 ps derated SS/FF
