@@ -88,3 +88,5 @@ eco-19,aesc_top,second ECO pass in build clean-1,1.3 (extracted),,3.8 (FF),0,0,,
 clean-1,both,make signoff from an empty build folder (fresh clone),-2.5,,12.5 (FF),0,,3670,bd8c779,lane PASS; top sign-off stopped in DRC after slack failed at -2.49 ps (llr_data[14]) with 7 slews open
 vt-1,aesc_top,threshold swaps on eco-19 (vt.odb stage),10.3 (extracted),,12.5 (FF),0,0,,4f9fb7a,16 hold buffers RVT to SLVT on llr_data paths; constraints read after extraction
 signoff-top-8,aesc_top,signoff run --record on the final top of clean-1 with the threshold swaps,13.3,0,12.5 (FF),0,0,3670,4f9fb7a,SIGNOFF OPEN: 28 passed; electrical open (7 slews); flat setup +1 ps SS and hold +3 ps FF; insertion 584 ps derated; skew 116/126 ps derated SS/FF
+ci-17,both,.ci/run in a clean clone beside the top release run,,,,,,,ea3ad68,rc 0 in 15 minutes (925 s)
+release-1.0-top,aesc_top,signoff run --release on the final top of signoff-top-8,13.3,0,12.5 (FF),0,0,3670,4f9fb7a,SIGNOFF FAIL: 29 passed; electrical fails (7 slews); record compared

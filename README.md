@@ -28,7 +28,7 @@ strip. More pictures are in doc/images.
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (lock N/A in the clean clone), setup +62.0 ps SS, hold +6.3 ps FF, IR 0.491% | signoff-lane-8 (clean-1) | bd8c779 |
 | lane release 1.0 | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 29 checks (record equal) | release-1.0-lane | bd8c779 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 28 checks pass, every timing check among them; electrical open (7 slews, worst 0.442 ns) | signoff-top-8 | 4f9fb7a |
-| top release 1.0 | SIGNOFF PASS with `--release` | RELEASE_TOP | release-1.0-top | 4f9fb7a |
+| top release 1.0 | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 29 checks pass; electrical fails, the one open bar (7 slews) | release-1.0-top | 4f9fb7a |
 | setup / hold, top alone | 0 | +13.3 ps at SS / +12.5 ps at FF | signoff-top-8 | 4f9fb7a |
 | flat timing, both modes, SS and FF, 5% derate | 0 | setup +1 ps (SS, func), hold +3 ps (FF): closed; 7 transitions over their limit at SS, the sign-off run's | `make flat-timing` beside signoff-top-8 | 4f9fb7a |
 | insertion, port to any sink | 600 ps derated | 556 ps, 584 ps derated (meets) | `make flat-timing` beside signoff-top-8 | 4f9fb7a |
@@ -38,7 +38,7 @@ strip. More pictures are in doc/images.
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` beside signoff-top-8 | 4f9fb7a |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.491% / 1.18% VDD, 1.35% VSS | signoff-lane-8 / signoff-top-8 | bd8c779 / 4f9fb7a |
 | power, whole design (typical, bench workload) | | 260.6 mW | signoff-top-8 | 4f9fb7a |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes (12 in ci-12; 22 beside a 12-thread ECO in ci-14) | ci-15 (ci-12, ci-14) | 531a967 (b26a9dd, 61e5146) |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes alone (ci-15); 15 minutes beside the top's release run (ci-17) | ci-15, ci-17 | 531a967, ea3ad68 |
 
 Top rows come from build clean-1's top (route-10, eco-18, eco-19, threshold swaps) and its sign-off run signoff-top-8.
 
@@ -49,7 +49,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit af27825 ran `.ci/run` in 11 minutes (run ci-11) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit ea3ad68 ran `.ci/run` in 15 minutes beside a release run (ci-17) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
 | `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of signoff-top-8 |
