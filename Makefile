@@ -93,4 +93,4 @@ signoff-aesc_lane signoff-aesc_top: signoff-%:
 
 own-checks: xprop-check xprop-check-bad scan-check-aesc_lane scan-check-aesc_top scan-check-bad \
   clock-report-aesc_lane clock-report-aesc_top clock-report-bad flat-timing flat-timing-bad \
-  area-report area-report-bad
+  area-report area-report-bad floorplan-check-top floorplan-check-top-bad

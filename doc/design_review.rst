@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working
 concrete cases through it. A second reading of the plan added rows S1 to S4, and row D1 is a finding on the
-RTL of the core schedule. Each row gives the failing case, its severity, the fix now in the plan (for D1, in
-the RTL), and the test or run that covers it.
+RTL of the core schedule. Rows F1 to F3 come from a reading of the top's floorplan change that moved the
+scan ports, with the requirements and the plan. Each row gives the failing case, its severity, the fix now in
+the plan (for D1, in the RTL), and the test or run that covers it.
 
 ================  ========  ==========================================  ==========================================  ==========================================
 row               severity  failing case                                fix                                         covered by
@@ -63,4 +64,18 @@ D1                low       The sequencer never starts the core         Path rem
                             ``waiting`` path of ``aesc_core_sched``     cycle, and a simulation assertion flags     bench)
                             (2 registers, 13 cells in the routed top)   any other start.
                             served no function.
+F1                high      Every scan port sat east of the ``dec_``    Each lane's scan ports sit below its own    floorplan check and its must-fail copy
+                            pins, out to x = 239 um, so lane 6's        column, either side of the ``llr_`` and     (``make floorplan-check-top``,
+                            ``scan_out`` ports lay near x = 225 um,     ``dec_`` pins, every one within 15 um of    ``floorplan-check-top-bad``); slews at
+                            across the spine from lane 6. The lanes'    the M6 strips beside the spine.             global route, run scanpins-1; routed
+                            chains ran 60 to 120 um sideways on M2 to                                               slews, signoff-top-9
+                            M4 and carried most of the top's slews.
+F2                medium    The pin table gave a bus whose bits lie in  A bus gets one row for each group of its    ``make pin-table`` on the hand-off
+                            two groups as one span, with a pitch of     bits along the edge.                        abstract of signoff-top-9
+                            -92 to 87 um.
+F3                medium    A 20% slew margin before routing buffers    The margin is judged at global route        run scanpins-1 (global route with and
+                            the whole top for routes 1.3 to 2 times     against the scan port move alone, and kept  without the margin); signoff-top-9; hold
+                            their estimate, at a setup margin of +13    only if the slews fall with no loss of      buffer share (``make area-report``)
+                            ps and with the short spine-to-lane paths   setup or hold.
+                            a hold risk at FF.
 ================  ========  ==========================================  ==========================================  ==========================================

@@ -121,6 +121,15 @@ clock at the same height. The spine and the channels between rows are at most 12
 logic sits in a south strip. ``clk`` and the ``reg_`` pins are at the southwest corner, and the ``llr_`` and
 ``dec_`` pins on the south edge at the foot of the spine.
 
+Each lane's scan ports sit on the south edge below its own column, either side of the ``llr_`` and ``dec_``
+pins: the left column's 128 west of them (x = 71.3 to 95.7 um), the right column's, ``scan_en`` and the top's
+own 20 east of them (x = 145.4 to 173.8 um), at 0.192 um on M5, with the upper rows nearest the spine. So no
+chain crosses the spine, and none starts more than 13 um beyond the M6 strips beside it (x = 80.1 to 160.9 um),
+where the top's nets climb to M7 over the lanes. With every scan port east of the ``dec_`` pins, out to
+x = 239 um, the lanes' chains ran 60 to 120 um sideways on M2 to M4 and carried most of the top's slews (runs
+slew-1 and slew-2). The floorplan check holds each lane's scan ports below its column and every scan port
+within 15 um of the strips.
+
 With lanes of 114.048 x 113.940 um, a 10.8 um spine, 4.32 um row channels, a 27 um south strip and a
 1.08 um margin, the die is 241.056 x 497.880 um.
 
@@ -140,7 +149,8 @@ About 1,000 vertical signals cross the foot of the spine (broadcast 240, returns
 scan 280). The spine alone has 770 tracks, so the long bundles run on M7 over the lanes. M7 is vertical, and
 the top needs a horizontal layer over the lanes to reach those tracks, so each lane leaves M6 over the 35 um
 next to the spine to the top and routes its own signals on M6 only beyond it. Without that strip the top's
-global route did not converge.
+global route did not converge. The 280 scan nets climb to M7 in the strip on their own lanes' side, since
+their ports lie below their columns, and none crosses the spine.
 
 Lane routing
 ~~~~~~~~~~~~

@@ -51,6 +51,26 @@ if {[info exists ::env(BAD)] && $::env(BAD) eq "rotate_macro"} {
   }
 }
 
+# A copy with one of lane 6's scan inputs moved to the east end of the south edge, which the scan pin check
+# below must refuse.
+if {[info exists ::env(BAD)] && $::env(BAD) eq "cross_scan_pin"} {
+  set bterm [$block findBTerm "scan_in\[96\]"]
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set shift [expr {[$die xMax] - round(2.0 * $dbu) - [$box xMax]}]
+    set layer [$box getTechLayer]
+    set x1 [expr {[$box xMin] + $shift}]
+    set x2 [expr {[$box xMax] + $shift}]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    odb::dbBox_create $moved $layer $x1 $y1 $x2 $y2
+    $moved setPlacementStatus PLACED
+  }
+  puts "moved scan_in\[96\] to the east end of the south edge in this copy"
+}
+
 # TARGETS
 set targets {
   aesc_lane {utilization {48 60} top_layer M6 supply_layer M6 chains 16 chain_limit 450 pin_edge west}
@@ -277,6 +297,17 @@ foreach bterm [$block getBTerms] {
   if {$level eq "aesc_top" && [regexp {^(llr_|dec_)} $name] && abs($centre - $die_middle) > 40.0} {
     fail [format "pin %s is %.1f um from the foot of the spine" $name [expr {abs($centre - $die_middle)}]]
   }
+  # Each lane's scan ports lie below its own column, and every scan port within 15 um beyond the 35 um M6
+  # strips beside the spine, which reach 40.4 um from the middle.
+  if {$level eq "aesc_top" && [regexp {^scan_(en|in|out)(\[([0-9]+)\])?$} $name -> kind bit chain]} {
+    set offset [expr {$centre - $die_middle}]
+    if {abs($offset) > 55.4} {
+      fail [format "pin %s is %.1f um from the middle of the south edge" $name [expr {abs($offset)}]]
+    }
+    if {$chain ne "" && $chain < 128 && (($chain / 16) % 2 == 0) != ($offset < 0)} {
+      fail [format "pin %s of lane %d is not below its lane's column" $name [expr {$chain / 16}]]
+    }
+  }
   if {$level eq "aesc_lane" && $name eq "clk"} {
     set offset [um [expr {abs(([$box yMin] + [$box yMax]) / 2 - ($die_y1 + $die_y2) / 2)}]]
     if {$offset > 1.0} {
@@ -354,8 +385,10 @@ proc chain_step {net} {
 
 set chains [dict get $target chains]
 set chain_limit [dict get $target chain_limit]
+# The top's own chains follow the lanes' on its scan ports.
+set first_port [expr {$level eq "aesc_top" ? [config_value $level SCAN_FIRST_PORT] : 0}]
 set stitched 0
-for {set chain 0} {$chain < $chains} {incr chain} {
+for {set chain $first_port} {$chain < $first_port + $chains} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
   if {$input eq "NULL"} {
     fail "no port scan_in\[$chain\]"

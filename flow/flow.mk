@@ -67,6 +67,13 @@ ECO_HOLD_TRIM_aesc_top ?= 1
 # four of its five trees came out 11 to 17 ps later than the lanes' sinks (eco-13), and may remove pads.
 ECO_PASSES_aesc_lane ?= 1
 ECO_PASSES_aesc_top ?= 2
+# The ECO reads its constraints again after each extraction, so that its port budgets count as sign-off's do
+# (eco.tcl), and keeps its slew residue's route only if it mends more than it breaks. The lane keeps the ECO
+# that it was signed off with.
+ECO_SDC_AFTER_EXTRACTION_aesc_lane ?= 0
+ECO_SDC_AFTER_EXTRACTION_aesc_top ?= 1
+ECO_KEEP_BETTER_aesc_lane ?= 0
+ECO_KEEP_BETTER_aesc_top ?= 1
 # Database that the final stage starts from. The top's ECO ends on a full route, which moved its setup by 15
 # to 21 ps against the ECO's own repair (clean-1), so threshold swaps alone take what is left, timed as
 # sign-off times it (flow/common/vt_eco.tcl).
@@ -76,7 +83,7 @@ VT_SETUP_MARGIN_aesc_top ?= 10
 VT_HOLD_MARGIN_aesc_top ?= 5
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-bad flow-check-bad views-aesc_lane
+.PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-top-bad floorplan-check-bad flow-check-bad views-aesc_lane
 .PHONY: synth-aesc_lane floorplan-aesc_lane place-aesc_lane synth-aesc_top floorplan-aesc_top place-aesc_top
 .PHONY: cts-aesc_lane grt-aesc_lane route-aesc_lane eco-aesc_lane final-aesc_lane
 .PHONY: cts-aesc_top grt-aesc_top route-aesc_top eco-aesc_top final-aesc_top
@@ -151,7 +158,8 @@ nets='$(ECO_REROUTE_NETS_$(1))'; for session in 1 2 3 4 5; do \
 	    ECO_ROUNDS=$(ECO_ROUNDS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_HOLD_TRIM=$(ECO_HOLD_TRIM_$(1)) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH_$(1)) \
 	    ECO_REROUTE_ALL=$(ECO_REROUTE_ALL_$(1)) ECO_REROUTE_NETS="$$$$nets" ECO_ALIGN_REMOVE=$(3) \
-	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)); then break; fi; \
+	    ECO_INCREMENTAL_GRT=$(ECO_INCREMENTAL_GRT_$(1)) ECO_SDC_AFTER_EXTRACTION=$(ECO_SDC_AFTER_EXTRACTION_$(1)) \
+	    ECO_KEEP_BETTER=$(ECO_KEEP_BETTER_$(1)); then break; fi; \
 	  net=$$$$(sed -n 's/^eco reroute net \([^ ]*\) .*/\1/p' $(call logs,$(1))/5_4_eco.log); \
 	  if [ -z "$$$$net" ] || [ $$$$session = 5 ]; then exit 1; fi; \
 	  echo "eco: session $$$$session stopped on DRT-1231, so the next routes $$$$net afresh"; \
@@ -262,6 +270,14 @@ floorplan-check: $(FLOORPLAN_ODB_aesc_lane)
 
 floorplan-check-top:
 	LEVEL=aesc_top ODB=$(BUILD_ROOT)/aesc_top/placed.odb $(openroad) flow/check_floorplan.tcl
+
+# A copy of the placed top with one of lane 6's scan inputs at the far end of the south edge must fail the check.
+floorplan-check-top-bad:
+	LEVEL=aesc_top ODB=$(BUILD_ROOT)/aesc_top/placed.odb BAD=cross_scan_pin $(openroad) flow/check_floorplan.tcl \
+	  > $(BUILD_ROOT)/aesc_top/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(BUILD_ROOT)/aesc_top/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL pin scan_in\[96\] of lane 6 is not below its lane's column" $(BUILD_ROOT)/aesc_top/check_floorplan_bad.log; then \
+	    echo "floorplan check did not refuse the scan pin on the wrong side"; exit 1; fi
 
 # Both runs of the scan check build its cell models into one file when it is missing.
 scan-checks: scan-check-aesc_lane .WAIT scan-check-bad

@@ -67,6 +67,10 @@ export HOLD_ROOM_DENSITY = 100
 export SCAN_CHAINS = 10
 # scan_in and scan_out 0 to 127 belong to the lanes, sixteen each.
 export SCAN_FIRST_PORT = 128
+# The placement and global-route repairs aim at 80% of the slew limit. Routed, the nets that cross a lane
+# row came out 1.3 to 2 times their estimated length (slew-1), and the ECO's repair then buffered about 200
+# nets of the routed top at a 30% margin (eco-14, eco-17).
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -23,6 +23,15 @@ set ::incremental [expr {![info exists ::env(ECO_INCREMENTAL_GRT)] || $::env(ECO
 # a fresh global route, as in the route stage, so that no route rebuilt from the routed guides and no old
 # wire next to a new one is left to the detailed router (runs eco-12, drt-check-1).
 set ::reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"}]
+# With ECO_SDC_AFTER_EXTRACTION the constraints are read again after each extraction and after the clock
+# alignment, so that the port budgets count from the mean register arrival on the routed tree, as sign-off
+# counts them. Read only before, they count from an estimate: on the top that put the llr_data paths 12 ps
+# better and the scan_out paths 12 ps worse than sign-off (clean-1).
+set ::sdc_after_extraction [expr {[info exists ::env(ECO_SDC_AFTER_EXTRACTION)] && $::env(ECO_SDC_AFTER_EXTRACTION) eq "1"}]
+# With ECO_KEEP_BETTER the slew residue's route stays only if it leaves fewer slews and no new setup or hold
+# miss; otherwise the stage ends on the rounds' result with the residue's threshold swaps. In clean-1 both
+# residue routes of the top's full-route ECO left more slews than they mended (4 to 8, 5 to 7).
+set ::keep_better [expr {[info exists ::env(ECO_KEEP_BETTER)] && $::env(ECO_KEEP_BETTER) eq "1"}]
 if {$::reroute_all && $::incremental} {
   error "eco: ECO_REROUTE_ALL needs ECO_INCREMENTAL_GRT 0"
 }
@@ -46,6 +55,14 @@ proc extract {tag} {
     read_spef -corner $corner $spef
   }
   set ::eco_spef $spef
+  read_constraints
+}
+
+proc read_constraints {} {
+  if {$::sdc_after_extraction} {
+    read_sdc $::env(AESC_SDC)
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc report_state {tag} {
@@ -412,6 +429,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$align} {
     source $::env(ECO_CLOCK_ALIGN_TCL)
     puts "eco round $round: [align_top_trees {}] pads added to the clock trees"
+    read_constraints
   }
 
   # Without estimated wires repair_design falls back to wire load models and leaves the slews of long wires
@@ -470,6 +488,12 @@ if {$slews > 0} {
     lassign [report_state "end, $swapped drivers swapped"] setup hold slews
   }
 }
+set kept_state [list $setup $hold $slews]
+if {$::keep_better} {
+  write_db $::env(RESULTS_DIR)/5_route_eco_swapped.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route_eco_swapped.sdc
+}
+set residue_routed 0
 
 if {$slews > 0} {
   remove_fillers
@@ -481,7 +505,8 @@ if {$slews > 0} {
   if {$resized > 0} {
     legalize_and_route $block $before "resize"
     extract resize
-    report_state "end, $resized drivers resized"
+    set residue_state [report_state "end, $resized drivers resized"]
+    set residue_routed 1
   } else {
     if {$::incremental} {
       global_route -end_incremental
@@ -494,3 +519,16 @@ if {$slews > 0} {
 
 write_db $::env(RESULTS_DIR)/5_route_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route_eco.sdc
+if {$::keep_better && $residue_routed} {
+  lassign $kept_state setup hold slews
+  lassign $residue_state residue_setup residue_hold residue_slews
+  if {$residue_slews >= $slews || ($residue_setup < 0 && $residue_setup < $setup) ||
+      ($residue_hold < 0 && $residue_hold < $hold)} {
+    puts [format "eco: the residue's route left %d slews, setup %.1f ps, hold %.1f ps, against %d, %.1f and %.1f before it: the stage ends on the rounds' result" \
+      $residue_slews $residue_setup $residue_hold $slews $setup $hold]
+    file copy -force $::env(RESULTS_DIR)/5_route_eco_swapped.odb $::env(RESULTS_DIR)/5_route_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_route_eco_swapped.sdc $::env(RESULTS_DIR)/5_route_eco.sdc
+  } else {
+    puts "eco: the residue's route is kept"
+  }
+}

@@ -81,23 +81,42 @@ def signal_rows(pins, width, height):
         buses.setdefault(base, []).append((bit, direction, edge, layer, place, (round(x2 - x1, 3), round(y2 - y1, 3))))
 
     rows = []
+    listed = 0
     for base, bits in buses.items():
         bits.sort(key=lambda entry: -1 if entry[0] is None else entry[0])
         kinds = {(direction, edge, layer, shape) for _, direction, edge, layer, _, shape in bits}
         if len(kinds) != 1:
             fail(f"the bits of {base} differ in direction, edge, layer or size")
         direction, edge, layer, (across, along) = kinds.pop()
-        places = [entry[4] for entry in bits]
-        if bits[0][0] is None:
-            label, where, pitch = base, f"{places[0]:.3f}", ""
-        else:
-            label = f"{base}[{bits[-1][0]}:{bits[0][0]}]"
-            where = f"{places[0]:.3f} to {places[-1]:.3f}"
-            steps = {round(b - a, 3) for a, b in zip(places, places[1:])}
-            pitch = f"{min(steps):.3f}" if len(steps) == 1 else f"{min(steps):.3f} to {max(steps):.3f}"
-        rows.append(((edge, places[0]), (f"``{label}``", direction, edge, layer, f"{across:.3f} x {along:.3f}",
-                                         where, pitch)))
+        for run in runs(bits):
+            places = [entry[4] for entry in run]
+            if run[0][0] is None:
+                label, where, pitch = base, f"{places[0]:.3f}", ""
+            else:
+                label = f"{base}[{run[-1][0]}:{run[0][0]}]" if len(run) > 1 else f"{base}[{run[0][0]}]"
+                where = f"{places[0]:.3f} to {places[-1]:.3f}" if len(run) > 1 else f"{places[0]:.3f}"
+                steps = {round(b - a, 3) for a, b in zip(places, places[1:])}
+                pitch = "" if not steps else (f"{min(steps):.3f}" if len(steps) == 1 else
+                                              f"{min(steps):.3f} to {max(steps):.3f}")
+            rows.append(((edge, places[0]), (f"``{label}``", direction, edge, layer, f"{across:.3f} x {along:.3f}",
+                                             where, pitch)))
+            listed += len(run)
+    if listed != sum(len(bits) for bits in buses.values()):
+        fail(f"the table lists {listed} signal pins of {sum(len(bits) for bits in buses.values())}")
     return [row for _, row in sorted(rows)]
+
+
+# A bus whose bits lie in separate groups along the edge gets one row a group. A group ends where the next
+# bit goes back along the edge or lies more than 2 um on.
+def runs(bits):
+    groups = [[bits[0]]]
+    for entry in bits[1:]:
+        step = entry[4] - groups[-1][-1][4]
+        if step <= 0 or step > 2.0:
+            groups.append([entry])
+        else:
+            groups[-1].append(entry)
+    return groups
 
 
 def supply_rows(pins):
