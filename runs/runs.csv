@@ -90,3 +90,5 @@ vt-1,aesc_top,threshold swaps on eco-19 (vt.odb stage),10.3 (extracted),,12.5 (F
 signoff-top-8,aesc_top,signoff run --record on the final top of clean-1 with the threshold swaps,13.3,0,12.5 (FF),0,0,3670,4f9fb7a,SIGNOFF OPEN: 28 passed; electrical open (7 slews); flat setup +1 ps SS and hold +3 ps FF; insertion 584 ps derated; skew 116/126 ps derated SS/FF
 ci-17,both,.ci/run in a clean clone beside the top release run,,,,,,,ea3ad68,rc 0 in 15 minutes (925 s)
 release-1.0-top,aesc_top,signoff run --release on the final top of signoff-top-8,13.3,0,12.5 (FF),0,0,3670,4f9fb7a,SIGNOFF FAIL: 29 passed; electrical fails (7 slews); record compared
+scanpins-1,aesc_top,scan ports below their lanes judged at global route with and without a 20% slew margin (scratch sessions),13.4 (estimate),,-8.0 (FF estimate),0,,,3925e3b,slews over 0.32 ns 19 to 4 and over 0.256 ns 224 to 4 with the margin (pins alone: 2 and 178); wire length 443041 to 425435 um; margin adopted
+ci-18,both,.ci/run in a clean clone beside the top's detailed route,,,,,,,3925e3b,rc 0 in 16 minutes
