@@ -48,6 +48,9 @@ mirrored (MY), so that the two stand either side of the clock generator:
   241.056 - x um in the mirrored block.
 - The ``llr_`` and ``dec_`` pins keep their span at the middle of the south edge, but each bus runs the
   other way, so ``llr_data[0]`` is at the east end of its group.
+- The scan ports of each lane stay below that lane's column, so the two groups change sides: the left
+  column's (``scan_in`` and ``scan_out`` 0 to 15, 32 to 47, 64 to 79 and 96 to 111) come to lie east of the
+  ``dec_`` pins. Every signal pin but ``clk`` and the register port lies between x = 71.3 and 173.8 um.
 - The clock tree inside is the same tree mirrored, so its arrivals do not change. The chip's port logic of
   each decoder is clocked to that decoder's mean arrival (see "Clock"), so the chip's clock routes to the two
   ``clk`` pins should be matched, or each decoder's port logic balanced to its own pin.

@@ -78,9 +78,16 @@ ECO_KEEP_BETTER_aesc_top ?= 1
 # to 21 ps against the ECO's own repair (clean-1), so threshold swaps alone take what is left, timed as
 # sign-off times it (flow/common/vt_eco.tcl).
 FINAL_INPUT_aesc_lane ?= eco
-FINAL_INPUT_aesc_top ?= vt
+FINAL_INPUT_aesc_top ?= residue
 VT_SETUP_MARGIN_aesc_top ?= 10
 VT_HOLD_MARGIN_aesc_top ?= 5
+# The slew residue's stage (flow/common/residue_eco.tcl) reads clock pins at the typical corner, where sign-off
+# holds them to 60 ps.
+RESIDUE_CLOCK_MARGIN_aesc_top ?= 3
+RESIDUE_HOLD_MARGIN_aesc_top ?= 5
+TYPICAL_LIBS_aesc_top = $(sort $(filter-out %_FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_*.lib*))) \
+  $(abspath $(BUILD_ROOT))/aesc_lane/views/aesc_lane_tt.lib \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_32x46.lib)
 openroad = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-ci floorplan-check floorplan-check-top floorplan-check-top-bad floorplan-check-bad flow-check-bad views-aesc_lane
@@ -202,7 +209,7 @@ $(BUILD_ROOT)/$(1)/eco.odb: $(BUILD_ROOT)/$(1)/eco_1.odb
 
 # Threshold swaps alone on the ECO's result (flow/common/vt_eco.tcl), for a level whose FINAL_INPUT is vt:
 # the setup that the ECO's last full route leaves, with every wire kept.
-$(BUILD_ROOT)/$(1)/vt.odb: $(BUILD_ROOT)/$(1)/eco.odb $(call stamp,flow/common/vt_eco.tcl)
+$(BUILD_ROOT)/$(1)/vt.odb: $(BUILD_ROOT)/$(1)/eco.odb $(call stamp,flow/common/vt_eco.tcl flow/common/extract.tcl)
 	cp $(BUILD_ROOT)/$(1)/eco.odb $(call results,$(1))/5_route.odb
 	cp $(BUILD_ROOT)/$(1)/eco.sdc $(call results,$(1))/5_route.sdc
 	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt \
@@ -210,6 +217,18 @@ $(BUILD_ROOT)/$(1)/vt.odb: $(BUILD_ROOT)/$(1)/eco.odb $(call stamp,flow/common/v
 	grep "^vt " $(call logs,$(1))/5_5_vt.log
 	cp $(call results,$(1))/5_route_vt.sdc $(BUILD_ROOT)/$(1)/vt.sdc
 	cp $(call results,$(1))/5_route_vt.odb $$@
+
+# Slew residue on the threshold swaps' result (flow/common/residue_eco.tcl), for a level whose FINAL_INPUT is
+# residue: drivers swapped to SLVT or resized, and only the resized cells' nets routed again.
+$(BUILD_ROOT)/$(1)/residue.odb: $(BUILD_ROOT)/$(1)/vt.odb $(call stamp,flow/common/residue_eco.tcl flow/common/extract.tcl)
+	cp $(BUILD_ROOT)/$(1)/vt.odb $(call results,$(1))/5_route.odb
+	cp $(BUILD_ROOT)/$(1)/vt.sdc $(call results,$(1))/5_route.sdc
+	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/residue_eco.tcl RUN_LOG_NAME_STEM=5_6_residue \
+	  TYPICAL_LIB_FILES='$(TYPICAL_LIBS_$(1))' \
+	  RESIDUE_CLOCK_MARGIN=$(RESIDUE_CLOCK_MARGIN_$(1)) RESIDUE_HOLD_MARGIN=$(RESIDUE_HOLD_MARGIN_$(1))
+	grep "^residue" $(call logs,$(1))/5_6_residue.log
+	cp $(BUILD_ROOT)/$(1)/vt.sdc $(BUILD_ROOT)/$(1)/residue.sdc
+	cp $(call results,$(1))/5_route_residue.odb $$@
 
 $(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).odb
 	cp $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).odb $(call results,$(1))/5_route.odb

@@ -92,3 +92,8 @@ ci-17,both,.ci/run in a clean clone beside the top release run,,,,,,,ea3ad68,rc 
 release-1.0-top,aesc_top,signoff run --release on the final top of signoff-top-8,13.3,0,12.5 (FF),0,0,3670,4f9fb7a,SIGNOFF FAIL: 29 passed; electrical fails (7 slews); record compared
 scanpins-1,aesc_top,scan ports below their lanes judged at global route with and without a 20% slew margin (scratch sessions),13.4 (estimate),,-8.0 (FF estimate),0,,,3925e3b,slews over 0.32 ns 19 to 4 and over 0.256 ns 224 to 4 with the margin (pins alone: 2 and 178); wire length 443041 to 425435 um; margin adopted
 ci-18,both,.ci/run in a clean clone beside the top's detailed route,,,,,,,3925e3b,rc 0 in 16 minutes
+signoff-lane-9,aesc_lane,signoff run on the lane of clean-1 at this commit (project checkout),62.0,0,6.3 (FF),0,0,5850,9588b18,SIGNOFF PASS: 29 passed; figures equal to signoff-lane-8
+route-11,aesc_top,synthesis to detailed route in build pins-1 (scan ports below their lanes; 20% slew margin),-18.7 (extracted),,2.2 (FF),0,0,,3925e3b,425435 um global; 369813 um routed; 0 markers after 24 minutes; 4 slew and capacitance violators at the ECO's start (31 in clean-1)
+eco-20,aesc_top,first ECO pass in build pins-1,0.7 (extracted),,11.5 (FF),0,0,,3925e3b,4 pads added; 157 hold buffers trimmed; 2 slews left; residue route (13 slews) rejected
+eco-21,aesc_top,second ECO pass in build pins-1,16.0 (extracted),,10.6 (FF),0,0,,3925e3b,1 pad removed; 42 hold buffers trimmed; 11 slews after the route; 5 after SLVT swaps; residue route kept with 3
+signoff-top-9,aesc_top,signoff run --record on build pins-1's final top (threshold swaps: none),25.1,0,11.3 (FF),0,0,3644,3925e3b,SIGNOFF FAIL: 27 passed; clocks fail (one clock pin 66.3 ps at typical); electrical open (3 slews worst 0.325 ns); flat setup +19 ps SS hold +6 ps FF; skew 116/122 ps derated

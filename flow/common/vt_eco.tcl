@@ -15,25 +15,8 @@ set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
 
 # EXTRACTION
-# extract_parasitics drops the router's patches from the database that it runs on, so it runs on a copy.
-set copy $::env(RESULTS_DIR)/vt_extract.odb
-set spef $::env(RESULTS_DIR)/vt_extract.spef
-set script $::env(RESULTS_DIR)/vt_extract.tcl
-write_db $copy
-set file [open $script w]
-puts $file "read_db $copy"
-puts $file "define_process_corner -ext_model_index 0 X"
-puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $file "write_spef $spef"
-close $file
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
-file delete $copy
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(AESC_SDC)
-set_propagated_clock [all_clocks]
+source $::env(AESC_ROOT)/flow/common/extract.tcl
+extract_routed vt
 
 # SWAPS
 set masters [dict create]

@@ -1,0 +1,264 @@
+# Slew residue on the final routed database: the few pins that the ECO's last full route leaves over their
+# limit. Each driver takes its SLVT flavour first, which keeps every wire; one still too weak takes a
+# buffer of at least twice its strength, is legalized with every other cell locked, and only its nets are
+# routed again. A full route would move every other net and leave a new set of slews (clean-1, route-11).
+# Clock pins are held to 60 ps at the typical corner, as sign-off holds them, less RESIDUE_CLOCK_MARGIN.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(AESC_ROOT)/flow/common/extract.tcl
+
+set block [ord::get_db_block]
+set clock_limit [expr {60.0 - $::env(RESIDUE_CLOCK_MARGIN)}]
+set hold_margin $::env(RESIDUE_HOLD_MARGIN)
+
+# Pins over their limit: data pins at the slow and fast corners against Liberty's limit, and register clock
+# pins at typical. Clock slews are read in a session with the typical corner alone, as sign-off reads them:
+# with several corners loaded, the clock path's limit in the SDC did not report them.
+proc clock_violators {tag clock_limit} {
+  set copy $::env(RESULTS_DIR)/${tag}_clock.odb
+  set script $::env(RESULTS_DIR)/${tag}_clock.tcl
+  write_db $copy
+  set file [open $script w]
+  puts $file "foreach lib {$::env(TYPICAL_LIB_FILES)} { read_liberty \$lib }"
+  puts $file "read_db $copy"
+  puts $file "read_spef $::residue_spef"
+  puts $file "set ::clock_tree_built 1"
+  puts $file "read_sdc $::env(AESC_SDC)"
+  puts $file "set_propagated_clock \[all_clocks\]"
+  puts $file "foreach pin \[all_registers -clock_pins\] {"
+  puts $file "  if {\[get_property \$pin slew_max\] > $clock_limit} { puts \"clock slew \[get_full_name \$pin\]\" }"
+  puts $file "}"
+  close $file
+  set text [exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 $script 2>@ stderr]
+  file delete $copy
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^clock slew (\S+)$} $line -> name]} {
+      lappend pins [list clock $name]
+    }
+  }
+  return $pins
+}
+
+proc violators {tag clock_limit} {
+  set pins [clock_violators $tag $clock_limit]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [list data $name]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc report_residue {tag clock_limit} {
+  set pins [violators $tag $clock_limit]
+  puts [format "residue %s: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over their limit" $tag \
+    [worst_slack -max] [worst_slack -min] [llength $pins]]
+  foreach entry $pins {
+    puts "residue $tag: [lindex $entry 0] [lindex $entry 1]"
+  }
+  return $pins
+}
+
+proc driver_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  } elseif {[get_property $pin direction] eq "output"} {
+    return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst [lindex [get_cells -of_objects $driver] 0]]
+}
+
+proc slvt_master {master} {
+  set name [regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL}]
+  return [[ord::get_db] findMaster $name]
+}
+
+# A buffer or inverter of at least twice the strength, in SLVT.
+proc stronger_buffer {master} {
+  if {![regexp {^(BUF|INV)x(\d+)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind strength fraction]} {
+    return NULL
+  }
+  foreach size {2 3 4 5 6 8 10 12 16 24} {
+    foreach suffix {"" f} {
+      if {$size >= 2 * $strength} {
+        set candidate [[ord::get_db] findMaster ${kind}x${size}${suffix}_ASAP7_75t_SL]
+        if {$candidate ne "NULL"} {
+          return $candidate
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# A register clock pin 20 um or more from its leaf's driver, where another leaf of the same tree has its driver
+# at most half as far, moves to that leaf. Its wire, not the driver, sets its slew: the ECO's full route left a
+# spine register 60 um from the other 18 sinks of its leaf, 66.3 ps at typical (signoff-top-9).
+proc nearer_leaf {iterm} {
+  set net [$iterm getNet]
+  if {![regexp {__leaf_(.+)$} [$net getName] -> root]} {
+    return NULL
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set distance [driver_distance $net $x $y]
+  if {$distance < 20000} {
+    return NULL
+  }
+  set best NULL
+  set best_distance [expr {$distance / 2}]
+  foreach other [[ord::get_db_block] getNets] {
+    if {$other eq $net || ![string match "*__leaf_$root" [$other getName]]} {
+      continue
+    }
+    set other_distance [driver_distance $other $x $y]
+    if {$other_distance < $best_distance} {
+      set best $other
+      set best_distance $other_distance
+    }
+  }
+  return $best
+}
+
+proc driver_distance {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }
+  }
+  return 1e18
+}
+
+# STATE
+extract_routed residue
+set ::residue_spef $::env(RESULTS_DIR)/residue_extract.spef
+set before [report_residue start $clock_limit]
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+set output $::env(RESULTS_DIR)/5_route_residue.odb
+if {[llength $before] == 0} {
+  write_db $output
+  puts "residue: nothing to mend"
+  exit
+}
+
+# THRESHOLD SWAPS
+set drivers {}
+foreach entry $before {
+  set inst [driver_of [lindex $entry 1]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    puts "residue: [lindex $entry 1] has no cell to drive it harder"
+    continue
+  }
+  if {$inst ni $drivers} {
+    lappend drivers $inst
+  }
+}
+foreach inst $drivers {
+  set faster [slvt_master [$inst getMaster]]
+  if {$faster ne "NULL" && $faster ne [$inst getMaster]} {
+    puts "residue: [$inst getName] [[$inst getMaster] getName] to [$faster getName]"
+    $inst swapMaster $faster
+  }
+}
+set left [report_residue swapped $clock_limit]
+
+# MOVED CLOCK PINS AND RESIZED DRIVERS
+# The global router tracks the changes from here, so that only the changed nets get new guides.
+set resized {}
+set moved_nets {}
+if {[llength $left] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  foreach entry $left {
+    lassign $entry kind name
+    if {$kind eq "clock"} {
+      set pin [get_pins $name]
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+      set leaf [nearer_leaf $iterm]
+      if {$leaf ne "NULL"} {
+        set old_leaf [$iterm getNet]
+        puts "residue: $name from [$old_leaf getName] to [$leaf getName]"
+        $iterm disconnect
+        $iterm connect $leaf
+        lappend moved_nets $old_leaf $leaf
+        continue
+      }
+    }
+    set inst [driver_of [lindex $entry 1]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $resized} {
+      continue
+    }
+    set target [stronger_buffer [$inst getMaster]]
+    if {$target eq "NULL"} {
+      puts "residue: [$inst getName] ([[$inst getMaster] getName]) has no stronger buffer"
+      continue
+    }
+    puts "residue: [$inst getName] [[$inst getMaster] getName] to [$target getName]"
+    $inst swapMaster $target
+    lappend resized $inst
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $resized {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set nets $moved_nets
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      lappend nets [$iterm getNet]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      puts "residue: [$net getName] routed again"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_residue_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_routed residue_routed
+  set ::residue_spef $::env(RESULTS_DIR)/residue_routed_extract.spef
+  set left [report_residue end $clock_limit]
+}
+
+# VERDICT
+# The stage keeps its changes only if they leave fewer pins over and keep setup and hold at least where they
+# were or at the margin.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {[llength $left] >= [llength $before] || $setup < min($setup_before, 0.0) || $hold < min($hold_before, $hold_margin)} {
+  error [format "residue_eco: %d pins over, setup %.1f ps, hold %.1f ps, against %d, %.1f and %.1f before" \
+    [llength $left] $setup $hold [llength $before] $setup_before $hold_before]
+}
+puts [format "residue end: %d of %d pins mended, %d cells swapped, %d resized, %d clock pins moved; setup %.1f ps, hold %.1f ps" \
+  [expr {[llength $before] - [llength $left]}] [llength $before] [llength $drivers] [llength $resized] \
+  [expr {[llength $moved_nets] / 2}] $setup $hold]
+write_db $output
