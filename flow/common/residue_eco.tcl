@@ -106,14 +106,12 @@ proc stronger_buffer {master} {
   return NULL
 }
 
-# A register clock pin 20 um or more from its leaf's driver, where another leaf of the same tree has its driver
+# A register clock pin 20 um or more from its leaf's driver, where another leaf of the same clock has its driver
 # at most half as far, moves to that leaf. Its wire, not the driver, sets its slew: the ECO's full route left a
-# spine register 60 um from the other 18 sinks of its leaf, 66.3 ps at typical (signoff-top-9).
-proc nearer_leaf {iterm} {
+# spine register 60 um from the other 18 sinks of its leaf, 66.3 ps at typical (signoff-top-9). Every tree of
+# the top is aligned to the lanes' mean sink, so a leaf of a neighbouring tree serves as well as its own.
+proc nearer_leaf {iterm clocks} {
   set net [$iterm getNet]
-  if {![regexp {__leaf_(.+)$} [$net getName] -> root]} {
-    return NULL
-  }
   lassign [[$iterm getInst] getLocation] x y
   set distance [driver_distance $net $x $y]
   if {$distance < 20000} {
@@ -122,16 +120,44 @@ proc nearer_leaf {iterm} {
   set best NULL
   set best_distance [expr {$distance / 2}]
   foreach other [[ord::get_db_block] getNets] {
-    if {$other eq $net || ![string match "*__leaf_$root" [$other getName]]} {
+    if {$other eq $net || ![string match "*__leaf_*" [$other getName]]} {
       continue
     }
     set other_distance [driver_distance $other $x $y]
-    if {$other_distance < $best_distance} {
-      set best $other
-      set best_distance $other_distance
+    if {$other_distance >= $best_distance} {
+      continue
     }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [$other getName]] -filter "direction == input"]
+    if {$loads eq "" || [lsort [get_full_name [get_property [lindex $loads 0] clocks]]] ne $clocks} {
+      continue
+    }
+    set best $other
+    set best_distance $other_distance
   }
   return $best
+}
+
+# The middle of a leaf's register sinks other than the one named, if that one lies 20 um or more from it.
+proc sink_middle {net register} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $register} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$register getLocation] register_x register_y
+  if {abs($register_x - $x) + abs($register_y - $y) < 20000} {
+    return {}
+  }
+  return [list $x $y]
 }
 
 proc driver_distance {net x y} {
@@ -190,13 +216,24 @@ if {[llength $left] > 0} {
     if {$kind eq "clock"} {
       set pin [get_pins $name]
       set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-      set leaf [nearer_leaf $iterm]
+      set leaf [nearer_leaf $iterm [lsort [get_full_name [get_property $pin clocks]]]]
       if {$leaf ne "NULL"} {
         set old_leaf [$iterm getNet]
         puts "residue: $name from [$old_leaf getName] to [$leaf getName]"
         $iterm disconnect
         $iterm connect $leaf
         lappend moved_nets $old_leaf $leaf
+        continue
+      }
+      # With no other leaf near it, the register goes to the middle of its own leaf's sinks, and every net
+      # of it is routed again.
+      set register [$iterm getInst]
+      lassign [sink_middle [$iterm getNet] $register] x y
+      if {$x ne ""} {
+        puts [format "residue: %s moved to (%.2f, %.2f) among its leaf's sinks" [$register getName] \
+          [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        $register setLocation $x $y
+        lappend resized $register
         continue
       }
     }
@@ -220,8 +257,12 @@ if {[llength $left] > 0} {
       lappend held $inst
     }
   }
+  # Names with escaped brackets do not match in the timer, and those cells keep no padding.
   foreach inst $resized {
-    set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell ne ""} {
+      set_placement_padding -instances $cell -left 1 -right 1
+    }
   }
   detailed_placement
   foreach inst $held {
@@ -258,7 +299,7 @@ if {[llength $left] >= [llength $before] || $setup < min($setup_before, 0.0) || 
   error [format "residue_eco: %d pins over, setup %.1f ps, hold %.1f ps, against %d, %.1f and %.1f before" \
     [llength $left] $setup $hold [llength $before] $setup_before $hold_before]
 }
-puts [format "residue end: %d of %d pins mended, %d cells swapped, %d resized, %d clock pins moved; setup %.1f ps, hold %.1f ps" \
+puts [format "residue end: %d of %d pins mended, %d cells swapped, %d resized or moved, %d clock pins moved; setup %.1f ps, hold %.1f ps" \
   [expr {[llength $before] - [llength $left]}] [llength $before] [llength $drivers] [llength $resized] \
   [expr {[llength $moved_nets] / 2}] $setup $hold]
 write_db $output
