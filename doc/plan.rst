@@ -187,31 +187,33 @@ estimated wires after the tree and again in the ECO stage on the extracted route
 their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (route-6, eco-10)
+budget at SS                                 nominal         with 5% derate  routed (pins-1)
 ===========================================  ==============  ==============  ==========================
-clock port to each lane pin                  280 ps or less  294 ps          370 to 383 ps
-spread between the eight lane pins           10 ps                           18 ps (15 ps at FF)
-lane pin to lane sinks                       220 ps or less  231 ps          176 ps (185 derated)
+clock port to each lane pin                  280 ps or less  294 ps          375 to 383 ps
+spread between the eight lane pins           10 ps                           12 ps (9 ps at FF)
+lane pin to lane sinks                       220 ps or less  231 ps          173 ps (182 derated)
 skew inside a lane                           30 ps                           44 ps (34 ps at FF)
-top sinks against the mean lane sink         within 15 ps                    33 ps (62 ps at FF)
-insertion, port to any sink                  540 ps          570 ps (limit   557 ps (584 derated)
+top sinks against the mean lane sink         within 15 ps                    49 ps (72 ps at FF)
+insertion, port to any sink                  540 ps          570 ps (limit   556 ps (584 derated)
                                                              600)
-skew across both levels                      55 ps           about 90 ps     63 ps (103 derated); at FF
-                                                             (limit 100)     86 ps (117 derated)
+skew across both levels                      55 ps           about 90 ps     72 ps (116 derated); at FF
+                                                             (limit 100)     93 ps (122 derated)
 ===========================================  ==============  ==============  ==========================
 
-The routed column is read by the own checks on the final databases of the lane (route-6) and the top
-(eco-10): ``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's
-SPEF. Derated skew is taken between the latest late and the earliest early sink less the difference on their
-common path, which timing credits back. The trunk from the southwest corner to the H-tree root is about 560 um
-of wire with BUFx16f repeaters and takes 370 to 383 ps at SS against 280, and the lane's own tree takes 176
-ps against 220, so insertion from the port, 557 ps, is 17 ps over 540 and inside the specification's 600
-derated. The pin spread (18 ps) comes from the four row taps, whose branches are equal in length but not in
-load, and the lane's skew (44 ps) from the clock gates of the register files, hung two stages above the
-leaves. The ECO pads each of the top's trees to the lanes' mean sink on the extracted routed top, which
-brought the skew across both levels from 100 ps (route-7) to 63 ps at SS. The pads are gates while the trunk
-is mostly wire, so the alignment made at SS does not hold at FF: the south strip's tree arrives 45 ps before
-the lanes' mean sink there, which sets the 86 ps at FF.
+The routed column is read by the own checks on the final databases of build pins-1 (the lane of clean-1 and
+the rebuilt top, beside signoff-top-10): ``make clock-report-aesc_lane`` and ``make flat-timing``, flat across
+both levels with each lane's SPEF. Derated skew is taken between the latest late and the earliest early sink
+less the difference on their common path, which timing credits back. The trunk from the southwest corner to
+the H-tree root is about 560 um of wire with BUFx16f repeaters and takes 375 to 383 ps at SS against 280,
+and the lane's own tree takes 173 ps against 220, so insertion from the port, 556 ps, is 16 ps over 540 and
+inside the specification's 600 derated. The pin spread (12 ps) comes from the four row taps, whose branches
+are equal in length but not in load, and the lane's skew (44 ps) from the clock gates of the register files,
+hung two stages above the leaves. The lanes' sinks alone spread from 491 to 556 ps at SS, which is about
+107 ps derated, so the skew target cannot be met at the top alone. The ECO pads each of the top's trees to
+the lanes' mean sink on the extracted routed top. The pads are gates while the trunk is mostly wire, so the
+alignment made at SS does not hold at FF: the south strip's tree arrives 48 ps before the lanes' mean sink
+there, and its earliest register 45 ps before the lanes' earliest, which sets the 93 ps at FF. Its fix is the
+branch of the trunk that the clocking plan names for the south strip, in place of pads.
 
 The derate adds about 10% of the unshared clock path (about 340 ps) to skew and 5% to insertion. SRAM clock
 pins behind their gates are balanced with the flops, never on a separate macro tree.

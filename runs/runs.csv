@@ -97,3 +97,4 @@ route-11,aesc_top,synthesis to detailed route in build pins-1 (scan ports below 
 eco-20,aesc_top,first ECO pass in build pins-1,0.7 (extracted),,11.5 (FF),0,0,,3925e3b,4 pads added; 157 hold buffers trimmed; 2 slews left; residue route (13 slews) rejected
 eco-21,aesc_top,second ECO pass in build pins-1,16.0 (extracted),,10.6 (FF),0,0,,3925e3b,1 pad removed; 42 hold buffers trimmed; 11 slews after the route; 5 after SLVT swaps; residue route kept with 3
 signoff-top-9,aesc_top,signoff run --record on build pins-1's final top (threshold swaps: none),25.1,0,11.3 (FF),0,0,3644,3925e3b,SIGNOFF FAIL: 27 passed; clocks fail (one clock pin 66.3 ps at typical); electrical open (3 slews worst 0.325 ns); flat setup +19 ps SS hold +6 ps FF; skew 116/122 ps derated
+residue-1,aesc_top,slew residue stage on build pins-1 (after the threshold swaps),16.1 (extracted),,10.6 (FF),0,0,,86f9f5b,4 of 4 pins mended: 3 slews by one SLVT swap; the clock pin by moving its register 59 um to its leaf's sinks (a resized leaf driver did not mend it)
