@@ -7,10 +7,11 @@ the south edge. Every signal pin is on the south edge on M5, and the supply come
 from the bumps above. The baseband carries two decoders, so these notes cover one placement and what changes
 for the second.
 
-The top is not signed off yet. Its sign-off run on the clean build (signoff-top-8, build clean-1) passed
-every timing check (setup +13.3 ps at SS, hold +12.5 ps at FF) and 28 checks in all, and left 7 slews over
-0.32 ns open at SS. The lane is signed off and released (signoff-lane-8, release-1.0-lane). The views
-described here come from ``make handoff`` on the databases of signoff-top-8.
+The top is signed off: its sign-off run (signoff-top-10, build pins-1) gives SIGNOFF PASS with 29 checks
+(setup +25.3 ps at SS, hold +11.3 ps at FF). The lane is signed off and released (signoff-lane-9,
+release-1.0-lane). The clock skew across both levels still misses the specification's 100 ps (116 ps derated
+at SS), as the clock tree note describes. The views described here come from ``make handoff`` on the
+databases of signoff-top-10.
 
 Hand-off views
 --------------
@@ -82,11 +83,11 @@ strap of its net, as each VSS pad does in the analysis, but that placement has n
 =====================================  ====================  ==========================================
 figure                                 value                 run
 =====================================  ====================  ==========================================
-power, typical corner, bench workload  260.6 mW (estimate)   signoff-top-8
-current in each rail at 0.7 V          about 372 mA          signoff-top-8
-current per bump, mean (estimate)      4.3 mA VDD, 4.4 VSS   signoff-top-8
-static drop inside the lane            0.491%                signoff-lane-8
-static drop at the top, VDD and VSS    1.18% and 1.35%       signoff-top-8
+power, typical corner, bench workload  260.6 mW (estimate)   signoff-top-10
+current in each rail at 0.7 V          about 372 mA          signoff-top-10
+current per bump, mean (estimate)      4.3 mA VDD, 4.4 VSS   signoff-top-10
+static drop inside the lane            0.491%                signoff-lane-9
+static drop at the top, VDD and VSS    1.05% and 1.22%       signoff-top-10
 =====================================  ====================  ==========================================
 
 The power is an estimate, because the activity comes from a run without cell delays, each lane counts with
@@ -113,12 +114,13 @@ register that stands for the mean in its header and gives the mean at SS and FF.
 ===========  ======  ========  ========  ========  ============================
 clock        period  mean, SS  mean, TT  mean, FF  transition at the pin, SS
 ===========  ======  ========  ========  ========  ============================
-``clk``      1.0 ns  501.7 ps  394.2 ps  337.6 ps  19.8 ps rising, 19.6 falling
-``reg_clk``  4.0 ns  55.4 ps   41.8 ps   34.8 ps   27.5 ps rising, 25.9 falling
+``clk``      1.0 ns  512.5 ps  402.0 ps  343.8 ps  19.8 ps rising, 19.6 falling
+``reg_clk``  4.0 ns  55.0 ps   41.4 ps   34.4 ps   27.3 ps rising, 25.7 falling
 ===========  ======  ========  ========  ========  ============================
 
-The mean arrivals are those of run signoff-top-8, and the transitions those of ``make handoff`` on the same
-databases (build clean-1: route-10, eco-18, eco-19 and the threshold swaps, with the lane rebuilt there). Both rest on the top's
+The mean arrivals are those of run signoff-top-10, and the transitions those of ``make handoff`` on the same
+databases (build pins-1: route-11, eco-20, eco-21, the threshold swaps and the slew residue, with the lane of
+build clean-1). Both rest on the top's
 extraction, which sees the lanes as abstracts, and are estimates to that extent. The trunk, the lane pins and
 the tree inside are described in the note "Clock tree of aesc_top".
 

@@ -98,3 +98,5 @@ eco-20,aesc_top,first ECO pass in build pins-1,0.7 (extracted),,11.5 (FF),0,0,,3
 eco-21,aesc_top,second ECO pass in build pins-1,16.0 (extracted),,10.6 (FF),0,0,,3925e3b,1 pad removed; 42 hold buffers trimmed; 11 slews after the route; 5 after SLVT swaps; residue route kept with 3
 signoff-top-9,aesc_top,signoff run --record on build pins-1's final top (threshold swaps: none),25.1,0,11.3 (FF),0,0,3644,3925e3b,SIGNOFF FAIL: 27 passed; clocks fail (one clock pin 66.3 ps at typical); electrical open (3 slews worst 0.325 ns); flat setup +19 ps SS hold +6 ps FF; skew 116/122 ps derated
 residue-1,aesc_top,slew residue stage on build pins-1 (after the threshold swaps),16.1 (extracted),,10.6 (FF),0,0,,86f9f5b,4 of 4 pins mended: 3 slews by one SLVT swap; the clock pin by moving its register 59 um to its leaf's sinks (a resized leaf driver did not mend it)
+signoff-top-10,aesc_top,signoff run --record on build pins-1's final top after the slew residue stage,25.3,0,11.3 (FF),0,0,3644,86f9f5b,SIGNOFF PASS: 29 passed; worst slew 0.315 ns; worst clock pin 50.9 ps; flat setup +19 ps SS hold +6 ps FF; skew 116/122 ps derated (open)
+ci-19,both,.ci/run in a clean clone beside the top's sign-off run,,,,,,,f0ce54e,rc 0 in 15 minutes

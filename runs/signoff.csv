@@ -21,8 +21,8 @@ aesc_top,exceptions,8
 aesc_top,hold_slack_ns,0.011301
 aesc_top,max_delays_ns,4
 aesc_top,period_ns,1
-aesc_top,power_mw,260.624
-aesc_top,setup_slack_ns,0.025146
+aesc_top,power_mw,260.618
+aesc_top,setup_slack_ns,0.025325
 aesc_top,synth_cells,24600
 aesc_top,timed_endpoints,24582
-aesc_top,wire_length_um,369323
+aesc_top,wire_length_um,369365
