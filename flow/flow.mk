@@ -383,7 +383,8 @@ clock-report-aesc_lane clock-report-aesc_top: clock-report-%:
 	  grep -q "^CLOCK PASS" $(CHECKS)/clock_$*_$$corner.log || status=1; \
 	done; exit $$status
 
-# One leaf net of the lane's tree loaded with 100 fF must break the skew budget.
+# One leaf net of the lane's tree loaded with 100 fF must break the skew budget, and one register moved onto
+# the net above its leaf buffer the branch net check.
 clock-report-bad:
 	mkdir -p $(CHECKS)
 	LEVEL=aesc_lane CORNER=ss BAD=late_leaf ODB=$(BUILD_ROOT)/aesc_lane/cts.odb FLOW_HOME=$(FLOW_HOME) \
@@ -391,6 +392,11 @@ clock-report-bad:
 	  status=$$?; grep -E "^(fault|skew ss nominal all|FAIL|CLOCK)" $(CHECKS)/clock_bad.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL skew ss nominal all" $(CHECKS)/clock_bad.log; then \
 	    echo "clock report did not refuse the loaded leaf"; exit 1; fi
+	LEVEL=aesc_lane CORNER=ss BAD=branch_register ODB=$(BUILD_ROOT)/aesc_lane/cts.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(openroad) flow/checks/clock_report.tcl > $(CHECKS)/clock_bad_branch.log 2>&1; \
+	  status=$$?; grep -E "^(fault|FAIL register|CLOCK)" $(CHECKS)/clock_bad_branch.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL register on a branch net" $(CHECKS)/clock_bad_branch.log; then \
+	    echo "clock report did not refuse the register on a branch net"; exit 1; fi
 
 # FLAT TIMING
 # Both levels' netlists in one session, each lane instance annotated with its own copy of the lane's

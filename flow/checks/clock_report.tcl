@@ -17,6 +17,28 @@ if {[info exists ::env(EXTRA_LIBS)]} {
 }
 read_db $::env(ODB)
 
+# A leaf register moved onto the net above its leaf buffer must fail the branch net check.
+if {[info exists ::env(BAD)] && $::env(BAD) eq "branch_register"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set sink ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set sink $iterm
+      }
+    }
+    if {$sink ne ""} {
+      set branch [[$inst findITerm A] getNet]
+      $sink disconnect
+      $sink connect $branch
+      puts "fault: [[$sink getInst] getName] moved onto [$branch getName]"
+      break
+    }
+  }
+}
+
 # PARASITICS
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
@@ -127,6 +149,45 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 measure derated
+
+# REGISTERS ON BRANCH NETS
+# A register that shares its clock net with buffers of the next level arrives a stage early. Buffers that
+# the tree builder adds as dummy loads drive nothing and do not count.
+set block [ord::get_db_block]
+set branch_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+      lappend registers [$inst getName]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr buffers
+      }
+    }
+  }
+  if {$buffers > 0 && [llength $registers]} {
+    puts "FAIL register on a branch net: [$net getName] drives $buffers clock buffers and [llength $registers]\
+      registers, first [lindex $registers 0]"
+    incr branch_registers
+  }
+}
+puts "branch nets with registers $branch_registers"
+incr failures $branch_registers
 
 # VERDICT
 if {![llength [dict get $groups all]]} {

@@ -639,7 +639,8 @@ proc arrival {pin side edge} {
 
 # Latest late and earliest early arrival under a driver, and the widest skew between two of its leaves less
 # the difference on their common path, which timing credits back. The leaves are the sinks of one lane,
-# of all, or the lanes' clock pins.
+# of all, or the lanes' clock pins. Each result also names its latest and earliest leaf, and the pair that
+# sets its skew with their common driver.
 proc spread {driver group} {
   global tree late early entry_pins
   set results {}
@@ -648,12 +649,12 @@ proc spread {driver group} {
     set name [get_full_name $pin]
     if {$group eq "pins"} {
       if {[dict exists $entry_pins $load]} {
-        lappend results [list [dict get $late $load] [dict get $early $load] -1.0]
+        lappend results [list [dict get $late $load] [dict get $early $load] -1.0 $load $load {}]
         continue
       }
     } elseif {$kind eq "sink"} {
       if {$group eq "all" || [partition $name] eq $group} {
-        lappend results [list [dict get $late $name] [dict get $early $name] -1.0]
+        lappend results [list [dict get $late $name] [dict get $early $name] -1.0 $name $name {}]
       }
     }
     if {$kind eq "node" && [dict exists $tree $name]} {
@@ -666,21 +667,35 @@ proc spread {driver group} {
   if {![llength $results]} {
     return {}
   }
-  set skew [tcl::mathfunc::max {*}[lmap result $results {lindex $result 2}]]
+  set widest [lindex [lsort -real -decreasing -index 2 $results] 0]
+  set skew [lindex $widest 2]
+  set pair_info [lindex $widest 5]
   if {[llength $results] > 1} {
     set by_late [lsort -real -decreasing -index 0 $results]
     set by_early [lsort -real -increasing -index 1 $results]
     set credit [expr {[dict get $late $driver] - [dict get $early $driver]}]
     if {[lindex $by_late 0] ne [lindex $by_early 0]} {
       set pair [expr {[lindex $by_late 0 0] - [lindex $by_early 0 1]}]
+      set ends [list [lindex $by_late 0 3] [lindex $by_early 0 4]]
     } else {
-      set pair [expr {max([lindex $by_late 0 0] - [lindex $by_early 1 1],
-        [lindex $by_late 1 0] - [lindex $by_early 0 1])}]
+      set first [expr {[lindex $by_late 0 0] - [lindex $by_early 1 1]}]
+      set second [expr {[lindex $by_late 1 0] - [lindex $by_early 0 1]}]
+      if {$first >= $second} {
+        set pair $first
+        set ends [list [lindex $by_late 0 3] [lindex $by_early 1 4]]
+      } else {
+        set pair $second
+        set ends [list [lindex $by_late 1 3] [lindex $by_early 0 4]]
+      }
     }
-    set skew [expr {max($skew, $pair - $credit)}]
+    if {$pair - $credit > $skew} {
+      set skew [expr {$pair - $credit}]
+      set pair_info [list {*}$ends $driver $credit]
+    }
   }
-  return [list [tcl::mathfunc::max {*}[lmap result $results {lindex $result 0}]] \
-    [tcl::mathfunc::min {*}[lmap result $results {lindex $result 1}]] $skew]
+  set latest [lindex [lsort -real -decreasing -index 0 $results] 0]
+  set earliest [lindex [lsort -real -increasing -index 1 $results] 0]
+  return [list [lindex $latest 0] [lindex $earliest 1] $skew [lindex $latest 3] [lindex $earliest 4] $pair_info]
 }
 
 proc leaves {driver} {
@@ -794,9 +809,15 @@ proc measure {derate} {
   # Both levels
   set all [concat [dict get $members top] [dict get $members lanes]]
   lassign [statistics $all] minimum mean maximum
-  set skew [lindex [spread clk all] 2]
+  set result [spread clk all]
+  set skew [lindex $result 2]
   puts [format "arrival %s %s all min %.3f mean %.3f max %.3f skew %.3f count %d" $label $derate $minimum $mean \
     $maximum $skew [llength $all]]
+  if {[llength [lindex $result 5]] == 4} {
+    lassign [lindex $result 5] late_sink early_sink common credit
+    puts [format "arrival %s %s all skew pair late %s early %s common %s credit %.3f" $label $derate $late_sink \
+      $early_sink $common $credit]
+  }
   dict set figures insertion $derate all $maximum
   dict set figures skew $derate all $skew
 }
