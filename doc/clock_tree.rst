@@ -53,14 +53,16 @@ Derated, the latest is taken late and the earliest early, and the derate acts on
 their clock paths share, since the common path's pessimism is removed.
 
 In the run of the tables, insertion meets the specification: 556 ps, 584 ps derated. Skew does not: 116 ps
-derated at SS and 126 ps at FF. Two causes stand out, and neither is closed:
+derated at SS and 122 ps at FF. At both corners the pair that sets it is the lanes' latest sink
+(``g_lane[0]``, ``u_chan/read_data[34]``) and one top register, ``u_regport/core_rdata[8]``, which the tree
+builder hung on a branch net of ``clk_top`` beside 11 buffers (run pair-1). Their paths part on the trunk's
+east run in the south strip, so only 12 ps of derate is taken back at SS. Behind that register:
 
-- The lane's own spread is 57 ps at SS (496 to 553 ps in ``g_lane[0]``), so at most about 40 ps is left to the
-  top's registers.
+- The lane's own spread is 57 ps at SS (498 to 556 ps in ``g_lane[0]``). It lies between branches of equal
+  depth, not behind the register files' gates.
 - The top's trees are aligned at SS with pad buffers, and cells speed up at FF more than the trunk's wires do.
-  The south strip's tree ``clk_top`` reaches its registers at 324 ps at FF on the mean, against 380 to 385 ps
-  for the lanes' mean sinks. At SS the top's earliest register (480 ps, in ``clk_top``) and the lanes' latest
-  sink (556 ps) set the skew.
+  The south strip's tree ``clk_top`` reaches its registers at 334 ps at FF on the mean, against 379 to 385 ps
+  for the lanes' mean sinks.
 
 Known risks
 -----------

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working
 concrete cases through it. A second reading of the plan added rows S1 to S4, and row D1 is a finding on the
 RTL of the core schedule. Rows F1 to F3 come from a reading of the top's floorplan change that moved the
-scan ports, with the requirements and the plan. Each row gives the failing case, its severity, the fix now in
+scan ports, with the requirements and the plan, and rows C1 to C14 from a reading of three clock tree changes
+proposed for the skew across both levels (pads on the lane's early branches, top registers off branch nets,
+and the south strip's tree fed from a trunk branch), with the requirements, the plan and the arrivals of
+build pins-1. Each row gives the failing case, its severity, the fix now in
 the plan (for D1, in the RTL), and the test or run that covers it.
 
 ================  ========  ==========================================  ==========================================  ==========================================
@@ -78,4 +81,77 @@ F3                medium    A 20% slew margin before routing buffers    The marg
                             their estimate, at a setup margin of +13    only if the slews fall with no loss of      buffer share (``make area-report``)
                             ps and with the short spine-to-lane paths   setup or hold.
                             a hold risk at FF.
+C1                high      Branch pads on the lane's tree              A gate's pad is a BUFx12f (2.3 fF), as is   run lanebr-2 (tree-stage estimate 35.1 to
+                            (clock_branches.tcl): with BUFx4f pads      a buffer's, so that every parent keeps its  18.1 ps, against 22.1 ps with BUFx4f gate
+                            (1.0 fF) ahead of the macro gates (ICGx4    load.                                       pads in the stopped run lanebr-1)
+                            CLK, 2.2 fF), the gates' parent buffers
+                            run faster, the latest branch moves from
+                            174.1 to 168.3 ps without a pad and the
+                            branch means end 12.9 ps apart.
+C2                high      The branch pads leave the spread inside a   Judged on the routed lane by the lane's     run lanebr-2: 31 ps at SS (budget 30) and
+                            branch (clkbuf_5_10 12 ps estimated, 15 ps  clock report at SS and FF. A leaf-level     27 ps at FF on the final lane; the spread
+                            routed) and have no pass on the routed      pass and a routed pass are the next steps   inside the branches stays open
+                            lane, whose branches differ from the        if the routed skew misses 30 ps.
+                            estimate by -7.5 to +0.7 ps. The lane
+                            check takes early against late arrivals.
+C3                high      The pads raise the lane's mean sink by      The pads go into the flow only together     open: next build of both levels (flat
+                            about 16 ps, so the top's trees, aligned    with the top's changes of rows C9 and C11,  timing at SS and FF)
+                            to the lane view's mean, come out early     on a rebuild of both levels with new lane
+                            until the top is built again on the new     views, a new lane sign-off and release.
+                            views; with the top realigned, the pads
+                            alone still leave 110 to 118 ps derated at
+                            FF because clk_top stays 48 ps early
+                            there.
+C4                medium    The pads toggle every cycle (about 0.3 mW,  The lane with pads is signed off alone      sign-off of the lane of run lanebr-2 (ir,
+                            1% of the lane's 31.2 mW, estimated) while  before it is taken; strap relief at the     power)
+                            the lane's IR drop stands at 0.491% of its  macro gates if the drop rises.
+                            0.5%.
+C5                medium    Pads shift branches against each other by   Hold and setup are repaired after the pads  run lanebr-2: setup +42.0 ps at SS (from
+                            up to 33 ps at SS, which moves setup and    in the tree stage (clock.tcl); the lane     +62.0), hold +6.5 ps at FF, 3,111 hold
+                            hold on the macro read paths (channel       keeps SS setup and FF hold clean.           buffers after the tree (from 2,894)
+                            macro 0's rclk +27.7 ps against 51
+                            read_data flops) and on the gate enables.
+C6                medium    Each pad is created on its branch's own     Kept: the legalized pad stands within a     run lanebr-2 (routed clock report, route
+                            site and timed there before legalization.   few um of its branch, so its wire changes   markers)
+                                                                        the branch's arrival by well under the
+                                                                        tolerance; the routed clock report
+                                                                        decides.
+C7                low       The pads move the lane's latest sink 4 to   Matching the gate pads' load (C1) keeps     flat timing at SS (insertion derated),
+                            6 ps later, so insertion through both       the latest branch; the insertion margin is  next build of both levels
+                            levels rises from 584 to about 590 ps       recorded in the plan's clock table at the
+                            derated against 600.                        next build.
+C8                low       Figures quoted for the pads disagreed with  Figures are taken from the stage's log;     run lanebr-2
+                            the script's log (50 branches, not 34),     the lane's clock report reads every clock
+                            and the write clock pins of the macros      pin of each macro.
+                            were missing from the arrival dumps.
+C9                medium    The tree builder hung                       A register on a top tree's branch net       open: next build of the top
+                            u_regport/core_rdata[8] on a branch net of  moves to the nearest leaf net of its tree
+                            clk_top (clknet_4_0_0_clk_top, with 11      after the tree is built
+                            buffers), 9 ps before the next sink of the  (clock_leaves.tcl), with a check that
+                            design at SS. Nothing stops a rebuild from  fails on any register beside a clock
+                            doing so again.                             buffer on one net.
+C10               low       That register then arrives 15 to 38 ps      The move comes before the tree stage's      open: next build of the top (hold at FF)
+                            later and its paths from the register file  hold repair.
+                            lose that much hold.
+C11               high      clk_top hung from a trunk branch in place   The branch leaves the trunk in the spine,   open: next build of the top (global-route
+                            of its pad chain needs about 229 ps at SS   is sized from the placed tree's estimate,   overflow at the foot, flat timing
+                            after the foot of the spine (about 330 um   and keeps one or two pads as trim for the   alignment at SS and FF)
+                            of double-width M6 and M7 with four or      alignment.
+                            five BUFx16f), fixed before the tree under
+                            it exists, and a loop crosses the foot of
+                            the spine, where about 1,000 signals share
+                            770 tracks.
+C12               medium    clk_top's own tree is mostly cell delay     clk_top is aligned about 10 ps late at SS,  open: next build of the top (flat timing
+                            (FF/SS 0.61), so even from a trunk branch   so that both corners fall inside 15 ps.     at FF)
+                            it comes out about 18 ps early at FF
+                            against the plan's 15 ps.
+C13               medium    A trunk-fed clk_top moves about 30 ps       Hold is repaired in the ECO on the new      open: next build of the top (hold at FF,
+                            later at FF against the row trees and the   tree; the hold-buffer share and the         area report)
+                            lanes, so paths from the spine into the     integration notes' FF arrivals are
+                            south strip lose about 30 ps of hold.       updated.
+C14               medium    Which changes are needed depends on the     The flat check prints the pair of sinks     flat timing on build pins-1, run pair-1
+                            credit for the common path of the lanes'    that sets the skew and their common
+                            own spread: by the flat check's rule the    driver.
+                            spread reads about 87 ps derated, against
+                            the 107 ps that the plan's text takes.
 ================  ========  ==========================================  ==========================================  ==========================================

@@ -201,21 +201,32 @@ skew across both levels                      55 ps           about 90 ps     72 
 ===========================================  ==============  ==============  ==========================
 
 The routed column is read by the own checks on the final databases of build pins-1 (the lane of clean-1 and
-the rebuilt top, beside signoff-top-10): ``make clock-report-aesc_lane`` and ``make flat-timing``, flat across
+the rebuilt top, beside signoff-top-10; build clean-2 gave the same databases): ``make clock-report-aesc_lane`` and ``make flat-timing``, flat across
 both levels with each lane's SPEF. Derated skew is taken between the latest late and the earliest early sink
 less the difference on their common path, which timing credits back. The trunk from the southwest corner to
 the H-tree root is about 560 um of wire with BUFx16f repeaters and takes 375 to 383 ps at SS against 280,
 and the lane's own tree takes 173 ps against 220, so insertion from the port, 556 ps, is 16 ps over 540 and
 inside the specification's 600 derated. The pin spread (12 ps) comes from the four row taps, whose branches
-are equal in length but not in load, and the lane's skew (44 ps) from the clock gates of the register files,
-hung two stages above the leaves. The lanes' sinks alone spread from 491 to 556 ps at SS, which is about
-107 ps derated, so the skew target cannot be met at the top alone. The ECO pads each of the top's trees to
-the lanes' mean sink on the extracted routed top. The pads are gates while the trunk is mostly wire, so the
-alignment made at SS does not hold at FF: the south strip's tree arrives 48 ps before the lanes' mean sink
-there, and its earliest register 45 ps before the lanes' earliest, which sets the 93 ps at FF. Its fix is the
-branch of the trunk that the clocking plan names for the south strip, in place of pads.
+are equal in length but not in load. The lane's skew (44 ps) lies between branches of equal depth: every
+lane flop hangs five buffers below the lane pin with no gate on its path, and the 50 loads two stages above
+the leaves (32 buffers and the register files' 18 gates) reach their sinks from 142 to 174 ps on average on
+the tree stage's estimate. The skew across both levels is set at SS and FF by one pair (run pair-1): the
+lanes' latest sink and ``u_regport/core_rdata[8]``, which the tree builder hung on a branch net of
+``clk_top`` beside 11 buffers, 9 ps before the next sink. Their paths part in the south strip, so only
+12 ps of the derate is taken back, and the pair reads 116 ps derated against 72 ps nominal. Behind that register, the pads of the top's trees are gates
+while the trunk is mostly wire, so the alignment made at SS does not hold at FF: the south strip's tree
+arrives 48 ps before the lanes' mean sink there.
 
-The derate adds about 10% of the unshared clock path (about 340 ps) to skew and 5% to insertion. SRAM clock
+Three changes answer these causes, each read against the requirements and this plan before a build (design
+review rows C1 to C14): a register on a branch net of a top tree moves to a leaf net of its tree; the lane's
+early branches take pads (run lanebr-2 took the lane's skew to 31 ps at SS and 27 ps at FF, with the mean
+sink 17 ps later); and the south strip's tree is fed from a branch of the trunk in the spine, sized to the
+lanes' arrival with one or two pads as trim, in place of its pad chain. Only the three together are
+estimated to meet 100 ps derated at both corners. The first two are in the flow behind settings that are
+off (``TOP_BRANCH_REGISTERS``, ``LANE_BRANCH_TOLERANCE``) until a build of both levels takes them; the
+trunk branch is not built yet.
+
+The derate adds 5% to insertion. SRAM clock
 pins behind their gates are balanced with the flops, never on a separate macro tree.
 
 Port budgets count from the mean clock arrival at the port registers, which is where the sign-off timing

@@ -1,6 +1,10 @@
 # LANE SINK ALIGNMENT
 # Each of the top's register trees is padded at its root to the lanes' mean sink arrival (clock_align.tcl).
 source $::env(AESC_ROOT)/flow/aesc_top/clock_align.tcl
+if {$::env(TOP_BRANCH_REGISTERS) eq "1"} {
+  source $::env(AESC_ROOT)/flow/aesc_top/clock_leaves.tcl
+  puts "clock_leaves: [move_branch_registers] registers moved to leaf nets"
+}
 set ::clock_tree_built 1
 read_sdc $::env(AESC_SDC)
 set_propagated_clock [all_clocks]
