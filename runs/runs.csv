@@ -100,3 +100,13 @@ signoff-top-9,aesc_top,signoff run --record on build pins-1's final top (thresho
 residue-1,aesc_top,slew residue stage on build pins-1 (after the threshold swaps),16.1 (extracted),,10.6 (FF),0,0,,86f9f5b,4 of 4 pins mended: 3 slews by one SLVT swap; the clock pin by moving its register 59 um to its leaf's sinks (a resized leaf driver did not mend it)
 signoff-top-10,aesc_top,signoff run --record on build pins-1's final top after the slew residue stage,25.3,0,11.3 (FF),0,0,3644,86f9f5b,SIGNOFF PASS: 29 passed; worst slew 0.315 ns; worst clock pin 50.9 ps; flat setup +19 ps SS hold +6 ps FF; skew 116/122 ps derated (open)
 ci-19,both,.ci/run in a clean clone beside the top's sign-off run,,,,,,,f0ce54e,rc 0 in 15 minutes
+clean-2,both,make signoff --record from an empty build folder (project checkout),25.3,0,11.3 (FF),0,0,3644,9b12910,lane and top SIGNOFF PASS; final databases byte for byte those of clean-1 (lane) and pins-1 (top); own checks fail only on the open clock budgets and skew
+signoff-lane-10,aesc_lane,signoff run --record in build clean-2,62.0,0,6.3 (FF),0,0,5850,9b12910,SIGNOFF PASS: 28 passed; record written and unchanged
+route-12,aesc_top,synthesis to detailed route in build clean-2,,,,0,0,,9b12910,0 markers; as route-11
+eco-22,aesc_top,first ECO pass in build clean-2,0.7 (extracted),,11.5 (FF),0,0,,9b12910,as eco-20: 4 pads added; 157 hold buffers trimmed
+eco-23,aesc_top,second ECO pass in build clean-2,16.0 (extracted),,10.6 (FF),0,0,,9b12910,as eco-21
+signoff-top-11,aesc_top,signoff run --record in build clean-2,25.3,0,11.3 (FF),0,0,3644,9b12910,SIGNOFF PASS: 29 passed; DRC 32 minutes; record written and unchanged; flat setup +19 ps SS hold +6 ps FF; skew 116/122 ps derated (open)
+release-2-lane,aesc_lane,signoff run --release on build clean-2,62.0,0,6.3 (FF),0,0,5850,9b12910,SIGNOFF PASS: 29 passed; record compared
+pair-1,both,flat timing printing the pair of sinks that sets the skew (build pins-1),,,,,,,9b12910,SS and FF: lane 0 u_chan/read_data[34] against u_regport/core_rdata[8] on a branch net of clk_top; common clk_trunk_east_2; credit 12 ps SS derated
+lanebr-1,aesc_lane,branch pads with BUFx4f ahead of the gates (scratch build; 3 threads),,,,,,,9b12910,stopped in detailed route: tree-stage estimate 22.1 ps and the gates' parents sped up (review row C1)
+lanebr-2,aesc_lane,branch pads of BUFx12f on the lane's early branches (scratch build; 3 threads),42.0,,6.5 (FF),0,0,5873,9b12910,lane skew 45 to 31 ps SS and 34 to 27 ps FF; mean sink +17 ps; SIGNOFF PASS 28 (lock N/A); IR 0.498% of 0.5%
