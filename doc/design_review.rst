@@ -111,11 +111,10 @@ C5                medium    Pads shift branches against each other by   Hold and
                             hold on the macro read paths (channel       keeps SS setup and FF hold clean.           buffers after the tree (from 2,894)
                             macro 0's rclk +27.7 ps against 51
                             read_data flops) and on the gate enables.
-C6                medium    Each pad is created on its branch's own     Kept: the legalized pad stands within a     run lanebr-2 (routed clock report, route
-                            site and timed there before legalization.   few um of its branch, so its wire changes   markers)
-                                                                        the branch's arrival by well under the
-                                                                        tolerance; the routed clock report
-                                                                        decides.
+C6                medium    Each pad is created on its branch's own     Kept: legalization moved the 52 pads of     run lanebr-2 (routed clock report, route
+                            site and timed there before legalization.   lanebr-2 by 0.41 um on average and 0.92 um  markers)
+                                                                        at most from their branches; the routed
+                                                                        clock report decides.
 C7                low       The pads move the lane's latest sink 4 to   Matching the gate pads' load (C1) keeps     flat timing at SS (insertion derated),
                             6 ps later, so insertion through both       the latest branch; the insertion margin is  next build of both levels
                             levels rises from 584 to about 590 ps       recorded in the plan's clock table at the

@@ -110,3 +110,5 @@ release-2-lane,aesc_lane,signoff run --release on build clean-2,62.0,0,6.3 (FF),
 pair-1,both,flat timing printing the pair of sinks that sets the skew (build pins-1),,,,,,,9b12910,SS and FF: lane 0 u_chan/read_data[34] against u_regport/core_rdata[8] on a branch net of clk_top; common clk_trunk_east_2; credit 12 ps SS derated
 lanebr-1,aesc_lane,branch pads with BUFx4f ahead of the gates (scratch build; 3 threads),,,,,,,9b12910,stopped in detailed route: tree-stage estimate 22.1 ps and the gates' parents sped up (review row C1)
 lanebr-2,aesc_lane,branch pads of BUFx12f on the lane's early branches (scratch build; 3 threads),42.0,,6.5 (FF),0,0,5873,9b12910,lane skew 45 to 31 ps SS and 34 to 27 ps FF; mean sink +17 ps; SIGNOFF PASS 28 (lock N/A); IR 0.498% of 0.5%
+ci-20,both,.ci/run in a clean clone beside the top's release run,,,,,,,ac37c99,rc 0; make test 13 minutes
+release-2-top,aesc_top,signoff run --release on build clean-2,25.3,0,11.3 (FF),0,0,3644,ac37c99,SIGNOFF PASS: 30 passed; record compared; DRC 31 minutes

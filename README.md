@@ -7,10 +7,10 @@ and the top returns the CRC-passing candidate with the best correlation metric. 
 
 **Sign-off:** both levels are signed off from one `make signoff SIGNOFF_ARGS=--record` on an empty build
 folder (build clean-2, commit 9b12910): **SIGNOFF PASS** for `aesc_lane` (signoff-lane-10) and for `aesc_top`
-(signoff-top-11, 29 checks). The lane's release run on that build passed (release-2-lane); the top's is
-release-2-top (see the table). Build clean-2 gave byte for byte the final databases of the earlier builds
-clean-1 (lane) and pins-1 (top), so rows that name those runs hold for it. The skew target across both levels
-is still missed (see Open).
+(signoff-top-11, 29 checks). The release runs on that build passed at both levels (release-2-lane, 29
+checks; release-2-top, 30 checks), so release 2 is made for the whole design. Build clean-2 gave byte for
+byte the final databases of the earlier builds clean-1 (lane) and pins-1 (top), so rows that name those
+runs hold for it. The skew target across both levels is still missed (see Open).
 
 <img src="doc/images/aesc_top_routed.png" width="220" alt="routed top">
 
@@ -29,7 +29,7 @@ strip. More pictures are in doc/images.
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks and the record written, setup +62.0 ps SS, hold +6.3 ps FF, IR 0.491% | signoff-lane-10 (clean-2) | 9b12910 |
 | lane release | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 29 checks (record compared) | release-2-lane (clean-2) | 9b12910 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks and the record written; worst slew 0.315 ns (limit 0.32), worst clock pin 50.9 ps at typical (60) | signoff-top-11 (clean-2) | 9b12910 |
-| top release | SIGNOFF PASS with `--release` | RELEASE_TOP | release-2-top (clean-2) | 9b12910 |
+| top release | SIGNOFF PASS with `--release` | **SIGNOFF PASS**, 30 checks (record compared, DRC 31 minutes) | release-2-top (clean-2) | ac37c99 |
 | setup / hold, top alone | 0 | +25.3 ps at SS / +11.3 ps at FF | signoff-top-11 | 9b12910 |
 | slews and clock pin slews, top | Liberty's 0.32 ns / 60 ps at typical | none over (3 slews and one clock pin before the residue stage, signoff-top-9; 7 slews in signoff-top-8) | signoff-top-11, residue-1 | 9b12910 |
 | flat timing, both modes, SS and FF, 5% derate | 0 | setup +19 ps (SS, func), hold +6 ps (FF): closed; no transition over its limit | `make flat-timing` in clean-2 | 9b12910 |
@@ -40,7 +40,7 @@ strip. More pictures are in doc/images.
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` in clean-2 | 9b12910 |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.491% / 1.05% VDD, 1.22% VSS | signoff-lane-10 / signoff-top-11 | 9b12910 |
 | power, whole design (typical, bench workload) | | 260.6 mW | signoff-top-11 | 9b12910 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes alone (ci-15); 15 minutes beside the top's sign-off run (ci-19) | ci-15, ci-19 | 531a967, f0ce54e |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes alone (ci-15); 13 minutes of `make test` beside the top's release run (ci-20) | ci-15, ci-20 | 531a967, ac37c99 |
 
 Rows come from build clean-2 and its sign-off runs. The run records in runs/ give each run's log lines,
 and runs/runs.csv lists every run, failed ones too.
@@ -52,7 +52,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit f0ce54e ran `.ci/run` in 15 minutes beside the top's sign-off run (ci-19) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit ac37c99 passed `.ci/run`, with 13 minutes of `make test`, beside the top's release run (ci-20) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
 | `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of signoff-top-10, which clean-2 rebuilt byte for byte |
@@ -101,5 +101,4 @@ not committed.
 - The ECO's extraction is written twice, in flow/common/eco.tcl and in flow/common/extract.tcl, which the stages
   after it share. They were left apart in build clean-2 so that it rebuilt the signed-off databases, and merge
   when the ECO next changes.
-- The top's release run on build clean-2 is release-2-top (see the table).
 - The test automorphisms give no SC ensemble gain.
