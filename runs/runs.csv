@@ -112,3 +112,4 @@ lanebr-1,aesc_lane,branch pads with BUFx4f ahead of the gates (scratch build; 3 
 lanebr-2,aesc_lane,branch pads of BUFx12f on the lane's early branches (scratch build; 3 threads),42.0,,6.5 (FF),0,0,5873,9b12910,lane skew 45 to 31 ps SS and 34 to 27 ps FF; mean sink +17 ps; SIGNOFF PASS 28 (lock N/A); IR 0.498% of 0.5%
 ci-20,both,.ci/run in a clean clone beside the top's release run,,,,,,,ac37c99,rc 0; make test 13 minutes
 release-2-top,aesc_top,signoff run --release on build clean-2,25.3,0,11.3 (FF),0,0,3644,ac37c99,SIGNOFF PASS: 30 passed; record compared; DRC 31 minutes
+ci-21,both,.ci/run in a clean clone (alone),,,,,,,98a4434,rc 0; make test 10 minutes

@@ -40,7 +40,7 @@ strip. More pictures are in doc/images.
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` in clean-2 | 9b12910 |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.491% / 1.05% VDD, 1.22% VSS | signoff-lane-10 / signoff-top-11 | 9b12910 |
 | power, whole design (typical, bench workload) | | 260.6 mW | signoff-top-11 | 9b12910 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 11 minutes alone (ci-15); 13 minutes of `make test` beside the top's release run (ci-20) | ci-15, ci-20 | 531a967, ac37c99 |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 10 minutes of `make test` alone (ci-21); 13 minutes beside the top's release run (ci-20) | ci-21, ci-20 | 98a4434, ac37c99 |
 
 Rows come from build clean-2 and its sign-off runs. The run records in runs/ give each run's log lines,
 and runs/runs.csv lists every run, failed ones too.
