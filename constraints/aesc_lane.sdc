@@ -6,8 +6,9 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# The top's tree reaches the lane's clock pin about 280 ps after its own clock port.
-set_clock_latency -source 280 [get_clocks clk]
+# The top's trunk reaches the lane's clock pins 368 to 383 ps after its own clock port at SS (doc/plan.rst,
+# "Clock arrivals"). It cancels in the lane's own checks, which count from the mean register arrival.
+set_clock_latency -source 375 [get_clocks clk]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -36,13 +37,14 @@ if {![info exists timing_views]} {
 set_load 8 $outputs
 
 # SPINE INTERFACE
-# Every input is captured by a boundary flop and every output leaves one. The row-tap registers of the
-# top stand within 30 um of the pins and are clocked at the lane's mean register arrival, within 25 ps.
-# The top's part of either crossing is about 135 ps at SS (clock-to-output or setup, 30 um with one
-# buffer, clock offset), so 250 ps each way leaves it margin and the lane over 700 ps.
+# Every input is captured by a boundary flop and every output leaves one. The budgets are what the top
+# takes of each crossing in place, counted from the lane's mean register arrival, with the 5% derate
+# (doc/plan.rst, "Partition budgets"): up to 700 ps and as little as -45 ps before an input arrives (the
+# broadcast climbs the spine unregistered and its pins see slow transitions), 300 ps and -20 ps for an
+# output. A lane that meets them alone meets the top's timing in place.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 250 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 250 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 700 $inputs
+set_input_delay {*}$outside -min -45 $inputs
+set_output_delay {*}$outside -max 300 $outputs
+set_output_delay {*}$outside -min -20 $outputs

@@ -26,7 +26,9 @@ module aesc_cand_metric
   end
 
   // GROUPS OF FOUR
-  logic signed [7:0] quad [8];
+  // Packed, so that synthesis keeps one name per bit (an unpacked array is inferred as a memory whose
+  // merged words collide with the RTL's names). Each element is unsigned and is read with $signed.
+  logic [7:0][7:0] quad;
   logic              start_1;
   logic              valid_1;
 
@@ -63,7 +65,8 @@ module aesc_cand_metric
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      half[h] <= 10'(quad[4*h]) + 10'(quad[4*h+1]) + 10'(quad[4*h+2]) + 10'(quad[4*h+3]);
+      half[h] <= 10'($signed(quad[4*h])) + 10'($signed(quad[4*h+1])) + 10'($signed(quad[4*h+2]))
+               + 10'($signed(quad[4*h+3]));
     end
   end
 

@@ -7,9 +7,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(AESC_ROOT)/flow/common/pre_grt.tcl
 # The macros' gates hang two stages above the leaf buffers' outputs, which puts them within 10 ps of the flops.
 export MACRO_GATE_LEVEL = 2
 # With a tolerance in ps, branches two stages above the leaves whose sinks' mean arrival lies more than
-# that before the latest branch's get pad buffers (clock_branches.tcl, run lanebr-2). Left empty, the lane
-# is built as signed off.
-export LANE_BRANCH_TOLERANCE ?=
+# that before the latest branch's get pad buffers (clock_branches.tcl, run lanebr-2). Left empty, the tree
+# is built without them.
+export LANE_BRANCH_TOLERANCE ?= 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AESC_ROOT)/flow/aesc_lane/clock.tcl
 export AESC_SDC = $(SDC_FILE)

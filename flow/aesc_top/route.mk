@@ -11,8 +11,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(AESC_ROOT)/flow/common/pre_grt.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AESC_ROOT)/flow/aesc_top/clock.tcl
 # With 1, a register that the tree builder hangs on a branch net moves to the nearest leaf net of its tree
-# (clock_leaves.tcl, run pair-1). Left at 0, the top is built as signed off.
-export TOP_BRANCH_REGISTERS ?= 0
+# (clock_leaves.tcl, run pair-1). At 0 they stay where the tree builder hung them.
+export TOP_BRANCH_REGISTERS ?= 1
 # The ECO stage aligns the top's register trees again on the extracted routed level.
 export ECO_CLOCK_ALIGN_TCL = $(AESC_ROOT)/flow/aesc_top/clock_align.tcl
 export AESC_SDC = $(SDC_FILE)
