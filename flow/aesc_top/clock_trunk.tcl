@@ -115,15 +115,34 @@ foreach {half members} {lower {0 1} upper {2 3}} {
 }
 
 # TOP REGISTERS
-# The top's own sinks get trees of their own, each started beside the lane pins that it is to match: those
-# in the south strip hang from the foot of the spine on clk_top, and those in the spine and the row channels
-# from the H-tree branch of the nearest lane row, on clk_top_r0 to clk_top_r3. Only these nets and reg_clk
+# The top's own sinks get trees of their own: those in the south strip on clk_top, fed down the spine from
+# the H-tree root (or from the foot of the spine, TOP_SOUTH_BRANCH 0), and those in the spine and the row
+# channels from the H-tree branch of the nearest lane row, on clk_top_r0 to clk_top_r3. Only these nets and reg_clk
 # are given to the tree builder. One tree for all of them put its root at their centroid, halfway up the
 # spine, and ran its lower levels back down to the south strip: its sinks spread over 136 ps at SS. Each
 # tree is faster than the path through the trunk and a lane, so its arrival is aligned to the lane sinks
 # after the tree (clock.tcl).
 set lane_bottom [tcl::mathfunc::min {*}[lmap inst [macro_instances aesc_lane] {[$inst getBBox] yMin}]]
-set top_nets [dict create south [trunk_buffer clk_top_root $spine_x [expr {$trunk_y + 2.0}] $foot_net clk_top]]
+if {$::env(TOP_SOUTH_BRANCH) eq "1"} {
+  # The south strip's tree is fed from the H-tree root down a branch of its own, 2 um east of the trunk, to
+  # the top of the strip: buffers and wires like the trunk's, so that it tracks the lane pins from corner to
+  # corner, where a chain of pads at the foot is cell delay only. The branch's tap is a buffer beside the
+  # root, which leaves the root's load and the lane pins' arrival nearly as they were. Its length is fixed
+  # here, before the tree exists; clock_align.tcl still trims it with pads, since it is built to come early.
+  set branch_x [expr {$spine_x + 2.0}]
+  set branch_end [expr {$lane_bottom / double($dbu) - 1.0}]
+  set count [expr {int(ceil(($root_y - $branch_end) / $::repeater_pitch))}]
+  set step [expr {($root_y - $branch_end) / $count}]
+  set net [trunk_buffer clk_south_tap $branch_x $root_y $root_net]
+  for {set stage 1} {$stage < $count} {incr stage} {
+    set net [trunk_buffer clk_south_down_$stage $branch_x [expr {$root_y - $stage * $step}] $net]
+  }
+  set south_net [trunk_buffer clk_top_root $branch_x $branch_end $net clk_top]
+} else {
+  # The south strip's tree hangs from the foot of the spine, and its pads make up the whole climb.
+  set south_net [trunk_buffer clk_top_root $spine_x [expr {$trunk_y + 2.0}] $foot_net clk_top]
+}
+set top_nets [dict create south $south_net]
 for {set row 0} {$row < 4} {incr row} {
   # Two rows above the tap, which stands on the row of the lane pins.
   dict set top_nets $row [trunk_buffer clk_top_r${row}_root $spine_x [expr {[lindex $row_y $row] + 0.54}] \

@@ -3,6 +3,9 @@
 # top's own registers: those on clk, below clk_top (the south strip) and clk_top_r0 to clk_top_r3 (the spine
 # and channels, by lane row), and those on reg_clk.
 export PRE_CTS_TCL = $(AESC_ROOT)/flow/aesc_top/clock_trunk.tcl
+# With 1, the south strip's tree (clk_top) is fed from the H-tree root by a branch of trunk buffers down the
+# spine, in place of a chain of pads at the foot of the spine (clock_trunk.tcl; review rows C11 to C13).
+export TOP_SOUTH_BRANCH ?= 1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 -repair_clock_nets \
   -clk_nets {clk_top clk_top_r0 clk_top_r1 clk_top_r2 clk_top_r3 reg_clk} \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
