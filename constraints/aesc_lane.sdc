@@ -46,5 +46,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min -45 $inputs
+# scan_en comes from the top's scan_en port through the spine's buffers, not from a top register, and changes
+# only with the shift clock; the top times it from its port, so the lane takes it from 0 ps.
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 300 $outputs
 set_output_delay {*}$outside -min -20 $outputs
