@@ -47,7 +47,10 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min -45 $inputs
 # scan_en comes from the top's scan_en port through the spine's buffers, not from a top register, and changes
-# only with the shift clock; the top times it from its port, so the lane takes it from 0 ps.
+# only with the shift clock, which the top's sign-off times it against. The lane keeps its earlier 0 and 250 ps
+# for it: the 700 ps of the data inputs left its fanout to 5,322 scan flops 70 ps short in the flow, which
+# times the shift paths without case analysis.
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 250 [get_ports scan_en]
 set_output_delay {*}$outside -max 300 $outputs
 set_output_delay {*}$outside -min -20 $outputs

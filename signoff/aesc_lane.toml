@@ -11,11 +11,11 @@ gds = "build/aesc_lane/final.gds"
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.25]
 output_ns = [-0.02, 0.3]
 
-# The inputs that top registers drive may arrive up to 45 ps before the lane's mean arrival; scan_en, from the
-# top's port, is held to 0.
+# The inputs that top registers drive may arrive from 45 ps before to 700 ps after the lane's mean arrival;
+# scan_en, from the top's port, keeps 0 and 250 ps.
 [[timing.port]]
 name = ["rst_n", "llr_*", "sch_*", "cfg_*", "cand_read", "cand_addr*", "scan_in*"]
 modes = ["func", "shift"]
