@@ -410,12 +410,12 @@ flat-timing:
 	mkdir -p $(CHECKS)
 	status=0; for corner in ss ff; do for mode in func shift; do \
 	  CORNER=$$corner MODE=$$mode $(flat_timing) > $(CHECKS)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
-	  grep -E "^(parasitics|constraints|clock|arrival|setup|hold|PASS|FAIL|FLAT)" $(CHECKS)/flat_$${corner}_$$mode.log | grep -v -e " path " -e " | "; \
+	  grep -E "^(parasitics|constraints|clock|arrival|partition|setup|hold|PASS|FAIL|FLAT)" $(CHECKS)/flat_$${corner}_$$mode.log | grep -v -e " path " -e " | "; \
 	  grep -q "^FLAT PASS" $(CHECKS)/flat_$${corner}_$$mode.log || status=1; \
 	done; done; exit $$status
 
-# Lane 5 left without its SPEF must fail the annotation check, and a 1 ps transition limit the transition
-# check, each for that reason.
+# Lane 5 left without its SPEF must fail the annotation check, a 1 ps transition limit the transition
+# check, and an input max budget of 0 ps the partition budgets, each for that reason.
 flat-timing-bad:
 	mkdir -p $(CHECKS)
 	CORNER=ss MODE=func BAD=no_lane_spef $(flat_timing) > $(CHECKS)/flat_bad.log 2>&1; \
@@ -427,6 +427,10 @@ flat-timing-bad:
 	  status=$$?; grep -E "^(FAIL ss func transition|FLAT)" $(CHECKS)/flat_bad_slew.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL ss func transition pins over their limit [1-9]" $(CHECKS)/flat_bad_slew.log; then \
 	    echo "flat timing did not refuse the 1 ps transition limit"; exit 1; fi
+	CORNER=ss MODE=func BAD=partition_budget $(flat_timing) > $(CHECKS)/flat_bad_budget.log 2>&1; \
+	  status=$$?; grep -E "^(partition|FAIL ss func partition|FLAT)" $(CHECKS)/flat_bad_budget.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL ss func partition g_lane\[0\] input_max " $(CHECKS)/flat_bad_budget.log; then \
+	    echo "flat timing did not refuse an input max budget of 0 ps"; exit 1; fi
 
 # PICTURES
 # The README's pictures: each level's placed cells coloured by unit (flow/picture.tcl and flow/picture.py),

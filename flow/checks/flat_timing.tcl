@@ -822,9 +822,256 @@ proc measure {derate} {
   dict set figures skew $derate all $skew
 }
 
+# PARTITION BUDGETS
+# What the top takes of each crossing, in place, against the budgets that the lane alone is signed off with
+# (the lane's constraints; the plan of record, "Partition budgets", with its formulas). For lane k, M is the mean
+# arrival at its sinks and L the arrival at its clock pin, late or early, with the derate. An input's data
+# arrive at its first pins in the lane at D, and its launching register's clock shares the trunk with the
+# lane's pin down to a common driver; u is the late-early spread from there to the lane's pin, which clock
+# reconvergence credits in place but not alone. An output leaves from the lane's driver pin, where the top
+# requires its data by R (setup) and holds them until H (hold).
+#   input max  D_late - M_late + u     (SS)      input min   D_early - M_early - u   (SS and FF)
+#   output max L_late + M_early - L_early + T - U_setup - R   (SS)
+#   output min L_early + M_late - L_late + U_hold - H          (SS and FF)
+# with T the clock's period and U the lane's uncertainties. scan_en is left out: it comes from the top's port
+# and keeps a budget of its own. BAD=partition_budget tightens the input max to 0 ps, which must fail.
+proc lane_budgets {} {
+  set file [open constraints/aesc_lane.sdc]
+  set text [read $file]
+  close $file
+  set found [dict create]
+  foreach {key pattern} {
+    input_max {\nset_input_delay \{\*\}\$outside -max (-?[0-9.]+) \$inputs}
+    input_min {\nset_input_delay \{\*\}\$outside -min (-?[0-9.]+) \$inputs}
+    output_max {\nset_output_delay \{\*\}\$outside -max (-?[0-9.]+) \$outputs}
+    output_min {\nset_output_delay \{\*\}\$outside -min (-?[0-9.]+) \$outputs}
+    setup_uncertainty {\nset_clock_uncertainty -setup (-?[0-9.]+) }
+    hold_uncertainty {\nset_clock_uncertainty -hold (-?[0-9.]+) }
+  } {
+    if {![regexp $pattern $text -> value]} {
+      fail "partition budgets: no $key in constraints/aesc_lane.sdc"
+      continue
+    }
+    # The lane's constraints are in ps.
+    dict set found $key [expr {$value / 1000.0}]
+  }
+  if {[setting BAD ""] eq "partition_budget" && [dict exists $found input_max]} {
+    puts "partition $::label fault: input max budget taken as 0 ps"
+    dict set found input_max 0.0
+  }
+  return $found
+}
+
+# The drivers up the tree from a pin of the tree, nearest first.
+proc tree_ancestors {name} {
+  global tree_parent
+  set chain {}
+  while {[dict exists $tree_parent $name]} {
+    set name [dict get $tree_parent $name]
+    lappend chain $name
+  }
+  return $chain
+}
+
+# u for lane k and a top register's clock pin, in ns.
+proc unshared_spread {k sink} {
+  global late early lane_entry
+  set entry [dict get $lane_entry $k]
+  set top_side [tree_ancestors $sink]
+  set common ""
+  foreach node [tree_ancestors $entry] {
+    if {$node in $top_side} {
+      set common $node
+      break
+    }
+  }
+  if {$common eq ""} {
+    return 0.0
+  }
+  return [expr {([dict get $late $entry] - [dict get $early $entry]) - ([dict get $late $common] - [dict get $early $common])}]
+}
+
+# The clock pin of the register at a path's far end, or "" for a port.
+proc register_clock_pin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {![llength $cell]} {
+    return ""
+  }
+  foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $candidate is_clock]} {
+      return [get_full_name $candidate]
+    }
+  }
+  return ""
+}
+
+proc pin_time {pin property} {
+  global to_ns
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return [expr {$value * $to_ns}]
+}
+
+proc partition_budgets {} {
+  global tree late early lanes corner label failures to_ns tree_parent lane_entry sinks
+  set budgets [lane_budgets]
+  if {[dict size $budgets] != 6} {
+    return
+  }
+  set period [expr {[get_property [get_clocks clk] period] * $to_ns}]
+  # Parents in the tree, and the earliest first pin of each lane on the clock
+  set tree_parent [dict create]
+  dict for {driver children} $tree {
+    foreach child $children {
+      lassign $child kind pin edge name
+      dict set tree_parent [expr {$kind eq "sink" ? $name : [get_full_name $pin]}] $driver
+      if {$kind eq "node"} {
+        dict set tree_parent $name $driver
+        dict set tree_parent [get_full_name $pin] $name
+      }
+    }
+  }
+  set lane_entry [dict create]
+  foreach k $lanes {
+    foreach entry [dict get $::entries $k] {
+      set name [get_full_name [lindex $entry 0]]
+      if {![dict exists $lane_entry $k] || [dict get $late $name] > [dict get $late [dict get $lane_entry $k]]} {
+        dict set lane_entry $k $name
+      }
+    }
+  }
+  foreach k $lanes {
+    set lane_sinks {}
+    foreach name [dict keys $sinks] {
+      if {[partition $name] eq $k && [dict exists $late $name]} {
+        lappend lane_sinks $name
+      }
+    }
+    set m_late [expr {[tcl::mathop::+ {*}[lmap name $lane_sinks {dict get $late $name}]] / [llength $lane_sinks]}]
+    set m_early [expr {[tcl::mathop::+ {*}[lmap name $lane_sinks {dict get $early $name}]] / [llength $lane_sinks]}]
+    set entry [dict get $lane_entry $k]
+    set l_late [dict get $late $entry]
+    set l_early [dict get $early $entry]
+    set figures [dict create input_max {-1e9 none} input_min {1e9 none} output_max {-1e9 none} output_min {1e9 none}]
+    set crossings 0
+    set raw [dict create]
+    foreach port [get_pins "g_lane\\\[$k\\\].u_lane/*"] {
+      set port_name [get_full_name $port]
+      set base [lindex [split $port_name /] end]
+      if {[regexp {^(clk|scan_en)$} $base]} {
+        continue
+      }
+      set direction [get_property $port direction]
+      foreach leaf [net_pins [get_nets -of_objects $port]] {
+        set name [get_full_name $leaf]
+        if {[partition $name] ne $k} {
+          continue
+        }
+        if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
+          incr crossings
+          foreach {side figure} {max input_max min input_min} {
+            if {$side eq "max" && $corner ne "ss"} {
+              continue
+            }
+            set times [lsearch -all -inline -not [lmap edge {rise fall} {pin_time $leaf arrival_${side}_$edge}] ""]
+            if {[llength $times]} {
+              set d [expr {$side eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+              dict lappend raw $figure [list [expr {$side eq "max" ? $d - $m_late : $d - $m_early}] $leaf $base]
+            }
+          }
+        } elseif {$direction eq "output" && [get_property $leaf direction] eq "output"} {
+          incr crossings
+          foreach {side figure} {max output_max min output_min} {
+            if {$side eq "max" && $corner ne "ss"} {
+              continue
+            }
+            set worst ""
+            foreach edge {rise fall} {
+              set arrival [pin_time $leaf arrival_${side}_$edge]
+              set slack [pin_time $leaf slack_${side}_$edge]
+              if {$arrival eq "" || $slack eq ""} {
+                continue
+              }
+              if {$side eq "max"} {
+                set required [expr {$arrival + $slack}]
+                set value [expr {$l_late + $m_early - $l_early + $period - [dict get $budgets setup_uncertainty] - $required}]
+                if {$worst eq "" || $value > $worst} { set worst $value }
+              } else {
+                set required [expr {$arrival - $slack}]
+                set value [expr {$l_early + $m_late - $l_late + [dict get $budgets hold_uncertainty] - $required}]
+                if {$worst eq "" || $value < $worst} { set worst $value }
+              }
+            }
+            if {$worst eq ""} {
+              continue
+            }
+            if {($side eq "max" && $worst > [lindex [dict get $figures $figure] 0]) ||
+                ($side eq "min" && $worst < [lindex [dict get $figures $figure] 0])} {
+              dict set figures $figure [list $worst $base]
+            }
+          }
+        }
+      }
+    }
+    # u is at most the lane pin's own late-early spread, so only inputs within that of the worst need their
+    # launching register's clock traced.
+    set bound [expr {$l_late - $l_early}]
+    foreach {figure side sign} {input_max max 1 input_min min -1} {
+      if {![dict exists $raw $figure]} {
+        continue
+      }
+      set ranked [lsort -real -index 0 -[expr {$sign > 0 ? "decreasing" : "increasing"}] [dict get $raw $figure]]
+      set head [lindex $ranked 0 0]
+      foreach item $ranked {
+        lassign $item value leaf base
+        if {$sign * ($head - $value) > $bound} {
+          break
+        }
+        set path [find_timing_paths -through $leaf -path_delay $side -group_path_count 1]
+        if {![llength $path]} {
+          set path [find_timing_paths -to $leaf -path_delay $side -group_path_count 1]
+        }
+        set u 0.0
+        if {[llength $path]} {
+          set start [register_clock_pin [get_property [lindex $path 0] startpoint]]
+          if {$start ne "" && [dict exists $tree_parent $start]} {
+            set u [unshared_spread $k $start]
+          }
+        }
+        set value [expr {$value + $sign * $u}]
+        if {$sign * ($value - [lindex [dict get $figures $figure] 0]) > 0} {
+          dict set figures $figure [list $value $base]
+        }
+      }
+    }
+    puts [format "partition %s g_lane\[%s\] pin late %.3f early %.3f, mean sink late %.3f early %.3f, crossing pins %d" \
+      $label $k $l_late $l_early $m_late $m_early $crossings]
+    foreach figure {input_max input_min output_max output_min} {
+      lassign [dict get $figures $figure] value pin
+      if {$pin eq "none"} {
+        if {[string match *_max $figure] && $corner ne "ss"} {
+          continue
+        }
+        fail "partition g_lane\[$k\] $figure: no timed crossing"
+        continue
+      }
+      set budget [dict get $budgets $figure]
+      set ok [expr {[string match *_max $figure] ? $value <= $budget + 1e-6 : $value >= $budget - 1e-6}]
+      if {!$ok} {
+        incr failures
+      }
+      puts [format "%s %s partition g_lane\[%s\] %s %.3f budget %.3f (%s)" [expr {$ok ? "PASS" : "FAIL"}] $label $k \
+        $figure $value $budget $pin]
+    }
+  }
+}
+
 # Derated, then nominal
 set figures [dict create]
 measure derated
+partition_budgets
 unset_timing_derate
 measure nominal
 
