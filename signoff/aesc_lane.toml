@@ -7,21 +7,27 @@ odb = "build/aesc_lane/final.odb"
 gds = "build/aesc_lane/final.gds"
 
 # Every lane port is registered at both ends. The budgets cover what the top takes of each crossing in
-# place, counted from the lane's mean register arrival (doc/plan.rst, "Partition budgets").
+# place, counted from the lane's mean register arrival (doc/plan.rst, "Partition budgets"). scan_en, from the
+# top's port, keeps 0 and 250 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.25]
 output_ns = [-0.02, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
 
-# The inputs that top registers drive may arrive from 45 ps before to 700 ps after the lane's mean arrival;
-# scan_en, from the top's port, keeps 0 and 250 ps.
+# The inputs that top registers drive arrive from 20 ps before to 600 ps after the lane's mean arrival.
 [[timing.port]]
 name = ["rst_n", "llr_*", "sch_*", "cfg_*", "cand_read", "cand_addr*", "scan_in*"]
 modes = ["func", "shift"]
-input_ns = [-0.045, 0.7]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8.0
+input_ns = [-0.02, 0.6]
+
+# The scan outputs run to the top's ports, which take up to 500 ps.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_ns = [-0.02, 0.5]
 
 [[mode]]
 name = "func"

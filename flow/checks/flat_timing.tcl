@@ -833,8 +833,8 @@ proc measure {derate} {
 #   input max  D_late - M_late + u     (SS)      input min   D_early - M_early - u   (SS and FF)
 #   output max L_late + M_early - L_early + T - U_setup - R   (SS)
 #   output min L_early + M_late - L_late + U_hold - H          (SS and FF)
-# with T the clock's period and U the lane's uncertainties. scan_en is left out: it comes from the top's port
-# and keeps a budget of its own. BAD=partition_budget tightens the input max to 0 ps, which must fail.
+# with T the clock's period and U the lane's uncertainties. The scan outputs have an output max of their own.
+# scan_en is left out: it comes from the top's port and keeps a budget of its own. BAD=partition_budget tightens the input max to 0 ps, which must fail.
 proc lane_budgets {} {
   set file [open constraints/aesc_lane.sdc]
   set text [read $file]
@@ -845,6 +845,7 @@ proc lane_budgets {} {
     input_min {\nset_input_delay \{\*\}\$outside -min (-?[0-9.]+) \$inputs}
     output_max {\nset_output_delay \{\*\}\$outside -max (-?[0-9.]+) \$outputs}
     output_min {\nset_output_delay \{\*\}\$outside -min (-?[0-9.]+) \$outputs}
+    scan_output_max {\nset_output_delay \{\*\}\$outside -max (-?[0-9.]+) \[get_ports scan_out\*\]}
     setup_uncertainty {\nset_clock_uncertainty -setup (-?[0-9.]+) }
     hold_uncertainty {\nset_clock_uncertainty -hold (-?[0-9.]+) }
   } {
@@ -917,7 +918,7 @@ proc pin_time {pin property} {
 proc partition_budgets {} {
   global tree late early lanes corner label failures to_ns tree_parent lane_entry sinks
   set budgets [lane_budgets]
-  if {[dict size $budgets] != 6} {
+  if {[dict size $budgets] != 7} {
     return
   }
   set period [expr {[get_property [get_clocks clk] period] * $to_ns}]
@@ -954,7 +955,8 @@ proc partition_budgets {} {
     set entry [dict get $lane_entry $k]
     set l_late [dict get $late $entry]
     set l_early [dict get $early $entry]
-    set figures [dict create input_max {-1e9 none} input_min {1e9 none} output_max {-1e9 none} output_min {1e9 none}]
+    set figures [dict create input_max {-1e9 none} input_min {1e9 none} output_max {-1e9 none} scan_output_max {-1e9 none} \
+      output_min {1e9 none}]
     set crossings 0
     set raw [dict create]
     foreach port [get_pins "g_lane\\\[$k\\\].u_lane/*"] {
@@ -986,6 +988,9 @@ proc partition_budgets {} {
           foreach {side figure} {max output_max min output_min} {
             if {$side eq "max" && $corner ne "ss"} {
               continue
+            }
+            if {$side eq "max" && [string match scan_out* $base]} {
+              set figure scan_output_max
             }
             set worst ""
             foreach edge {rise fall} {
@@ -1048,7 +1053,7 @@ proc partition_budgets {} {
     }
     puts [format "partition %s g_lane\[%s\] pin late %.3f early %.3f, mean sink late %.3f early %.3f, crossing pins %d" \
       $label $k $l_late $l_early $m_late $m_early $crossings]
-    foreach figure {input_max input_min output_max output_min} {
+    foreach figure {input_max input_min output_max scan_output_max output_min} {
       lassign [dict get $figures $figure] value pin
       if {$pin eq "none"} {
         if {[string match *_max $figure] && $corner ne "ss"} {
