@@ -178,8 +178,11 @@ root at mid-height. Branches of equal length reach the four row taps. Each tap d
 lanes over mirrored routes. Trunk buffers are SLVT, routed on M6 and M7 at double width and spacing.
 
 The top's own registers hang on five trees that the tree builder makes (flow/aesc_top/clock_trunk.tcl):
-clk_top for the south strip, from the foot of the spine, and clk_top_r0 to clk_top_r3 for the spine and
-the channels, each from the H-tree branch of the nearest lane row, beside its tap. Each tree is padded at
+clk_top for the south strip, and clk_top_r0 to clk_top_r3 for the spine and the channels, each from the
+H-tree branch of the nearest lane row, beside its tap. clk_top is fed from the H-tree root by a branch of its
+own: a tap buffer beside the root and three BUFx16f stages down the spine, 2 um east of the trunk, to the top
+of the south strip, so that, like the lane pins, it is reached through trunk buffers and wire
+(``TOP_SOUTH_BRANCH``). Until build clean-2 it hung from the foot of the spine behind up to 19 pads. Each tree is padded at
 its root with BUFx4f stages (about 14 ps each at SS) until the mean arrival of its registers is within
 7.5 ps of the lanes' mean sink (the lane pins plus the mean of the lane view's clock tree paths), first on
 estimated wires after the tree and again in the ECO stage on the extracted routed level
@@ -235,12 +238,12 @@ check measures them. The integration notes publish that arrival so that the logi
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The lane's constraints count every port budget from the mean clock arrival at its own registers: 250 ps
-max and 0 ps min each way, with the clock taken 280 ps after the top's clock port. In place, those registers
-are clocked from the lane's clock pin, and the top's registers across each crossing hang on the top's own
-trees. A lane that passes alone also passes in place when each of its budgets covers what the top actually
-takes of the cycle, counted from the same mean arrival. We derive these budgets from the flat timing of
-route-7 (ECO at zero rounds) with the signed-off lane of route-6, run views-1.
+The lane's constraints count every port budget from the mean clock arrival at its own registers. In place,
+those registers are clocked from the lane's clock pin, and the top's registers across each crossing hang on
+the top's own trees. A lane that passes alone also passes in place when each of its budgets covers what the
+top actually takes of the cycle, counted from the same mean arrival. We derived these budgets first from the
+flat timing of route-7 (ECO at zero rounds) with the signed-off lane of route-6, run views-1 (the tables
+below), and the lane's constraints now hold it to them (see Budgets).
 
 Clock arrivals
 ^^^^^^^^^^^^^^
@@ -322,27 +325,35 @@ Budgets
 
 With the top as routed in route-7, a lane that passes alone passes in place with these budgets:
 
-=================  ===========  ========
-budget             now          needed
-=================  ===========  ========
-input, max         250 ps       700 ps
-input, min         0 ps         -45 ps
-output, max        250 ps       300 ps
-output, min        0 ps         -20 ps
-source latency     280 ps       375 ps
-=================  ===========  ========
+=================  ===================  ========  ============================================
+budget             until build clean-2  needed    in the lane's constraints now
+=================  ===================  ========  ============================================
+input, max         250 ps               700 ps    600 ps
+input, min         0 ps                 -45 ps    -20 ps
+output, max        250 ps               300 ps    300 ps; 500 ps for ``scan_out``
+output, min        0 ps                 -20 ps    -20 ps
+source latency     280 ps               375 ps    375 ps
+=================  ===================  ========  ============================================
 
-The input max of 700 ps includes 100 ps for the slow transitions. The lane alone keeps 503.6 ps of setup
-slack on its inputs at 250 ps (``llr_data[162]`` at SS), so it still closes at 700 ps with about 54 ps. The
-input min of -45 ps asks the lane for up to 27 ps more hold on its inputs, whose least hold slack alone is
-18.2 ps at FF (``sch_core[18]``). The output budgets leave the lane 493.7 ps of setup and 30.4 ps of hold
-slack alone.
+The input max of 700 ps includes 100 ps for the slow transitions. The input min of -45 ps asks the lane for up
+to 27 ps more hold on its inputs.
 
-We prefer to fix the top instead and keep 250 ps and 0 ps. That needs three changes: the row-tap
-registers kept apart in each row, ``cand_addr_q[2]`` to ``[4]`` moved onto the row trees, and the spine's
-long nets rebuffered so that no lane pin sees more than 320 ps. The lane's views now carry the cells'
-320 ps transition limit on every pin, so that the top's repair and sign-off see the transitions at the lane's
-edge, and flat timing judges every leaf pin's transition across both levels.
+The lane was first built with 700 ps and -45 ps together. Its boundary flops could not meet both: the hold
+buffers that -45 ps called for at FF took the setup that 700 ps left at SS, and the routed lane ended its ECO
+at -6.3 ps of setup and -6.2 ps of hold, both on ``llr_data_q`` and ``llr_beat_q``. The flat check's budget
+section, run on build clean-2, then read what the top takes on the routed design rather than route-7's: at
+most 540 ps on an input (``llr_data[190]`` of lane 7), and no input earlier than +52 ps at SS and +2 ps at FF,
+since the row trees and the south strip's tree were aligned to the lanes after route-7. The lane's
+constraints therefore take 600 ps and -20 ps for the inputs, which cover clean-2's figures with 60 ps and
+22 ps to spare. ``scan_en`` keeps 250 ps and 0 ps: it comes from the top's ``scan_en`` port through the spine's
+buffers, not from a top register, and changes only with the shift clock, which the top's sign-off times it
+against; at 700 ps its fanout to 5,322 scan flops was 70 ps short in the flow, which times the shift paths
+without case analysis. The scan outputs run to the top's ports, which take up to 452 ps of the cycle on
+clean-2 in function mode, so they have 500 ps.
+
+Flat timing now measures every lane instance against these budgets, by the formulas above, with the spread
+u taken from the clock tree between the launching register's clock pin and the lane's pin (``make
+flat-timing``, lines ``partition``). An input max of 0 ps must fail it (``make flat-timing-bad``).
 
 Cross-check against flat timing (run views-1): for ``cand_addr_q[2]`` of lane 0 at FF, the lane alone has
 +27.4 ps of hold, and the derived -36.1 ps predicts -8.7 ps in place, against -2.5 ps read flat. The derived

@@ -113,3 +113,7 @@ lanebr-2,aesc_lane,branch pads of BUFx12f on the lane's early branches (scratch 
 ci-20,both,.ci/run in a clean clone beside the top's release run,,,,,,,ac37c99,rc 0; make test 13 minutes
 release-2-top,aesc_top,signoff run --release on build clean-2,25.3,0,11.3 (FF),0,0,3644,ac37c99,SIGNOFF PASS: 30 passed; record compared; DRC 31 minutes
 ci-21,both,.ci/run in a clean clone (alone),,,,,,,98a4434,rc 0; make test 10 minutes
+budget-1,aesc_lane,lane with the plan's budgets 700/-45 ps (scratch build; 12 threads),-6.3,,-6.2 (FF),0,,,c41a4f4,ECO end on llr_data_q/llr_beat_q: the window is too narrow; two earlier starts stalled on scan_en (hold -42.3 ps; setup -69.8 ps); stopped
+p3-cts,aesc_top,tree stage with the south strip's tree fed from the H-tree root (clean-2 placed top; 3 threads),,,,,,,be03649,clk_top's registers 514.6 ps against the old lanes' 495.1 ps with no pad; core_rdata[8] moved to a leaf net
+p3-grt,aesc_top,global route after p3-cts,,,,0,,,be03649,no overflow on any layer (M7 19.6%)
+budget-check-1,both,flat partition budgets on build clean-2 (SS and FF; func),,,,,,,c41a4f4,input max 0.335 to 0.540 ns; input min +0.052 SS and +0.002 FF; output max up to 0.452 (scan_out); output min -0.011

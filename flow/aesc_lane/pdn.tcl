@@ -15,6 +15,12 @@ add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # between them fed from the east only, 4.3 um long: that pocket read 0.58% of drop (0.5% allowed). One more
 # pair stands in the gap.
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 99.42 -number_of_straps 1
+# The rows in the 4 um gaps between the bank macros (x = 75.5 to 79.4 um and 87.5 to 91.5 um, above and below
+# the core) had one strap pair at their west end only. A leaf clock buffer at the east end of the first gap,
+# fed over 1.6 um of rail, set the lane's drop at 0.498% (run lanebr-2), 1.0 mV above the rest of the lane.
+# One more pair stands at the east end of each gap.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 77.82 -number_of_straps 1
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 89.92 -number_of_straps 1
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
