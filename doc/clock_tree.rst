@@ -17,16 +17,24 @@ Structure
   clock at the same height.
 - **Lane trees.** Each lane builds its own tree from its pin to every flop and to both clock pins of its nine
   register files. The register files' clock gates hang two stages above the leaves, so that the SRAM clock
-  pins are balanced with the flops and never sit on a separate macro tree.
-- **The top's register trees.** ``clk_top`` serves the south strip from the foot of the spine, and
-  ``clk_top_r0`` to ``clk_top_r3`` serve the spine and the channels of each lane row from the H-tree branch
-  of that row. Each tree is padded at its root with BUFx4f stages until the mean arrival of its registers is
+  pins are balanced with the flops and never sit on a separate macro tree. The 50 loads two stages above the
+  leaves (32 buffers and the 18 gates) are then padded at their inputs, each with a copy of its own buffer
+  (a BUFx12f ahead of a gate), until every branch's mean sink lies within 6 ps of the latest one
+  (``LANE_BRANCH_TOLERANCE``, flow/aesc_lane/clock_branches.tcl).
+- **The top's register trees.** ``clk_top`` serves the south strip and ``clk_top_r0`` to ``clk_top_r3``
+  serve the spine and the channels of each lane row from the H-tree branch of that row. ``clk_top`` is fed
+  from the H-tree root by a branch of its own, a tap buffer beside the root and three BUFx16f stages down the
+  spine 2 um east of the trunk, so that it reaches the south strip through trunk buffers and wire as the lane
+  pins do (``TOP_SOUTH_BRANCH``); until build clean-2 it hung from the foot of the spine behind up to 19
+  pads. A register that the tree builder hangs on a branch net beside clock buffers is moved to the nearest
+  leaf net of its tree (``TOP_BRANCH_REGISTERS``, flow/aesc_top/clock_leaves.tcl). Each tree is padded at its root with BUFx4f stages until the mean arrival of its registers is
   within 7.5 ps of the lanes' mean sink, first on estimated wires after the tree and again in the ECO stage
   on the extracted routed top, where the second pass may also take pads out of a tree that came out late.
   Pads go in and come out between the root and the first pad, so that the tree net keeps its driver and its
   extracted wire (run eco-14).
 
-The lane is built with 280 ps of source latency at its ``clk`` pin (its constraints), and the top's tree is
+The lane is built with 375 ps of source latency at its ``clk`` pin (its constraints; 280 ps until build
+clean-2), and the top's tree is
 balanced against the lane's timing views. The routed arrivals at the lane pins are in the first table below.
 
 Arrivals

@@ -379,6 +379,9 @@ macro power figure for the lane reads 16.8 mW; the difference from the nine inst
 out here. The lane's drop is 0.491%
 (3.4 mV), after one more M5 strap pair between the third bank macro and the channel memory, where the regular
 strap fell in the macro's halo and left 4.3 um of rail fed from one side (0.576% before, run signoff-lane-3).
+With pads on the lane's early clock branches the drop rose to 0.498% (run lanebr-2), set by one leaf clock
+buffer at the east end of the 4 um gap between two bank macros, whose rails had a strap pair at their west end
+only, 1.0 mV above any other point. Each gap between the bank macros now has a second pair at its east end.
 At the top, the south strip's last row under the first lanes is removed: its ground rail met no M5 strap and
 read 6.6% (run signoff-top-2).
 
