@@ -1124,6 +1124,22 @@ module aesc_tb;
     model_configuration();
   endtask
 
+  // Lane l takes the in-word offset first + l on an identity matrix. Each lane also takes a random word matrix,
+  // because SC decoding commutes with translations: on offsets alone every lane decodes the same codeword and
+  // lane 0 wins each tie.
+  task automatic offset_configuration(input int first);
+    for (int m = 0; m < 32; m++) begin
+      config_mask[m] = case_mask(m);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      config_lane[lane][0] = random_matrix();
+      config_lane[lane][1] = 32'(first + lane) ^ OFFSET_BITS;
+      config_lane[lane][2] = IDENTITY;
+      config_lane[lane][3] = 32'(first + lane);
+    end
+    model_configuration();
+  endtask
+
   // LANE REGISTER WALK
   // Every lane register is written in descending address order and read back. A write that also lands on a
   // register of higher address is seen here, one that lands on a lower address when the configuration is
@@ -1628,6 +1644,9 @@ module aesc_tb;
   // random maps. The codeword frame of a configuration is won by the decoding lane, and the uniform frames by
   // lanes 0 to 7 in turn. Between them the two seeds make every lane a decoding lane once and give it one wide
   // and one narrow frame.
+  // Two more configurations put the lanes on in-word offsets, and each lane wins one uniform frame under each.
+  // Seed 1 takes offsets 0 to 15 and seed 2 offsets 16 to 31. The in-word matrices are the identity, so every
+  // source position of the permute crossbar meets every target position once on a winning lane.
   task automatic run_stalls(input int seed);
     int decoding;
     int target;
@@ -1647,6 +1666,19 @@ module aesc_tb;
       wait_results(3 * 5000 + 20000, "random stalls");
       clear_enable();
       wait_idle("random stalls");
+    end
+
+    // in-word offsets
+    for (int c = 0; c < 2; c++) begin
+      offset_configuration(16 * ((seed - 1) % 2) + 8 * c);
+      write_configuration();
+      set_enable();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_own_frame(lane, ((lane + c + seed) % 2 == 0) ? WIDE : NARROW);
+      end
+      wait_results(LANES * 5000 + 20000, "in-word offsets");
+      clear_enable();
+      wait_idle("in-word offsets");
     end
     stalls_running = 1'b0;
     llr_idle_pct = 0;
