@@ -1,7 +1,7 @@
 # Slew residue on the final routed database: the few pins that the ECO's last full route leaves over their
 # limit. Each driver takes its SLVT flavour first, which keeps every wire; one still too weak takes a
 # buffer of at least twice its strength, is legalized with every other cell locked, and only its nets are
-# routed again. A full route would move every other net and leave a new set of slews (clean-1, route-11).
+# routed again. A data pin left over after that gets a repeater halfway along its wire. A full route would move every other net and leave a new set of slews (clean-1, route-11).
 # Clock pins are held to 60 ps at the typical corner, as sign-off holds them, less RESIDUE_CLOCK_MARGIN.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -290,6 +290,82 @@ if {[llength $left] > 0} {
   set left [report_residue end $clock_limit]
 }
 
+# REPEATERS
+# A data pin still over its limit once its driver is resized lies at the far end of a long wire, which sets its
+# slew: it takes a BUFx4f repeater halfway between its driver and itself, driving that pin alone, and only the
+# two nets are routed again (build trees-1: place5989/A, 120 um up the spine from an INVx8, 0.324 ns).
+set repeaters {}
+set far_pins {}
+foreach entry $left {
+  lassign $entry kind name
+  set pin [get_pins -quiet $name]
+  if {$kind eq "data" && $pin ne "" && [get_property $pin direction] eq "input"} {
+    lappend far_pins $pin
+  }
+}
+if {[llength $far_pins]} {
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  global_route -start_incremental
+  set changed_nets {}
+  foreach pin $far_pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "residue: [get_full_name $pin] has no single driver to repeat"
+      continue
+    }
+    set ends {}
+    foreach end [list $driver $pin] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+      lassign [[$inst findITerm [get_property $end lib_pin_name]] getAvgXY] found x y
+      lappend ends $x $y
+    }
+    lassign $ends x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2.0 / $dbu}]
+    set y [expr {($y1 + $y2) / 2.0 / $dbu}]
+    set name residue_repeater_[llength $repeaters]
+    lappend changed_nets [sta::sta_to_db_net $net]
+    insert_buffer -buffer_cell [get_lib_cells BUFx4f_ASAP7_75t_SL] -net $net -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name $name
+    # The tool numbers the name it is given, so the repeater is found as the pin's new driver.
+    set repeater [sta::sta_to_db_inst [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+    lappend repeaters $repeater
+    puts [format "residue: %s repeated by %s at (%.2f, %.2f)" [get_full_name $pin] [$repeater getName] $x $y]
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend changed_nets [$iterm getNet]
+      }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $repeaters && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net [lsort -unique $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "residue: [$net getName] routed again"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_residue_repeat_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_routed residue_repeated
+  set ::residue_spef $::env(RESULTS_DIR)/residue_repeated_extract.spef
+  set left [report_residue repeated $clock_limit]
+}
+
 # VERDICT
 # The stage keeps its changes only if they leave fewer pins over and keep setup and hold at least where they
 # were or at the margin.
@@ -299,7 +375,7 @@ if {[llength $left] >= [llength $before] || $setup < min($setup_before, 0.0) || 
   error [format "residue_eco: %d pins over, setup %.1f ps, hold %.1f ps, against %d, %.1f and %.1f before" \
     [llength $left] $setup $hold [llength $before] $setup_before $hold_before]
 }
-puts [format "residue end: %d of %d pins mended, %d cells swapped, %d resized or moved, %d clock pins moved; setup %.1f ps, hold %.1f ps" \
+puts [format "residue end: %d of %d pins mended, %d cells swapped, %d resized or moved, %d clock pins moved, %d repeaters; setup %.1f ps, hold %.1f ps" \
   [expr {[llength $before] - [llength $left]}] [llength $before] [llength $drivers] [llength $resized] \
-  [expr {[llength $moved_nets] / 2}] $setup $hold]
+  [expr {[llength $moved_nets] / 2}] [llength $repeaters] $setup $hold]
 write_db $output
