@@ -117,3 +117,12 @@ budget-1,aesc_lane,lane with the plan's budgets 700/-45 ps (scratch build; 12 th
 p3-cts,aesc_top,tree stage with the south strip's tree fed from the H-tree root (clean-2 placed top; 3 threads),,,,,,,be03649,clk_top's registers 514.6 ps against the old lanes' 495.1 ps with no pad; core_rdata[8] moved to a leaf net
 p3-grt,aesc_top,global route after p3-cts,,,,0,,,be03649,no overflow on any layer (M7 19.6%)
 budget-check-1,both,flat partition budgets on build clean-2 (SS and FF; func),,,,,,,c41a4f4,input max 0.335 to 0.540 ns; input min +0.052 SS and +0.002 FF; output max up to 0.452 (scan_out); output min -0.011
+signoff-lane-11,aesc_lane,signoff run --record on build trees-1 (lane at 08fb271),3.5,0,10.5 (FF),0,0,5908,2d60c65,SIGNOFF PASS: 28 passed (lock passed); record written; IR 0.369%/0.371%; rtl 5534 of 5534 registers proved; mutants 26 of 30 and 18 of 20
+signoff-lane-12,aesc_lane,signoff run --record with the offset bench (build trees-1),3.5,0,10.5 (FF),0,0,5908,e0a6139,SIGNOFF PASS: 28 passed; mutants 28 of 30 and 18 of 20; coverage 99.5% lines 98.5% branches
+eco-24,aesc_lane,lane ECO in build trees-1 (12 threads),3.5,,9.7 (FF),0,,,08fb271,routed setup 3.5 ps hold 9.7 ps; nothing to repair; lane skew 33 ps SS 28 ps FF; insertion 178 ps
+route-13,aesc_top,top detailed route in build trees-1,29.1,,12.7 (FF),,,,2d60c65,south strip tree from the H-tree root; flat on the routed top: skew 89 ps SS and 73 ps FF derated; insertion 597 ps derated
+eco-25,aesc_top,top ECO pass 1 (trees-1),47.9,,11.8 (FF),,,,2d60c65,1 pad added (clk_top_r3); 3 slews swapped
+eco-26,aesc_top,top ECO pass 2 (trees-1),41.2,,10.7 (FF),,,,2d60c65,2 pads removed; 6 slew and capacitance violators left
+ci-22,both,.ci/run in a clean clone beside the top's build,,,,,,,2d60c65,rc 0; make test 15 minutes
+signoff-top-12,aesc_top,signoff run --record on build trees-1,,,,,,,e0a6139,SIGNOFF FAIL: electrical (slew place5989/A 0.324 ns at SS; 0.32); stopped
+mutants-1,aesc_lane,bench runs for the surviving lane mutants (scratch clone; 2 jobs),,,,,,,e0a6139,all #1 and #27 caught by stalls seed 2; #13 #22 #100 #107 cannot change an output

@@ -1,17 +1,17 @@
 name,figure,value
 aesc_lane,bench_frame_cycles,2305
-aesc_lane,cell_area_um2,5850.04
+aesc_lane,cell_area_um2,5908.25
 aesc_lane,core_area_um2,12506.8
 aesc_lane,die_area_um2,12994.6
 aesc_lane,excepted_endpoints,0
 aesc_lane,exceptions,1
-aesc_lane,hold_slack_ns,0.006304
+aesc_lane,hold_slack_ns,0.010504
 aesc_lane,period_ns,1
-aesc_lane,power_mw,31.1559
-aesc_lane,setup_slack_ns,0.061953
-aesc_lane,synth_cells,42158
+aesc_lane,power_mw,31.5385
+aesc_lane,setup_slack_ns,0.003511
+aesc_lane,synth_cells,42237
 aesc_lane,timed_endpoints,23354
-aesc_lane,wire_length_um,318049
+aesc_lane,wire_length_um,314874
 aesc_top,bench_frame_cycles,2305
 aesc_top,cell_area_um2,3643.86
 aesc_top,core_area_um2,118426

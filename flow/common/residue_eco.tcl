@@ -326,7 +326,8 @@ if {[llength $far_pins]} {
     set y [expr {($y1 + $y2) / 2.0 / $dbu}]
     set name residue_repeater_[llength $repeaters]
     lappend changed_nets [sta::sta_to_db_net $net]
-    insert_buffer -buffer_cell [get_lib_cells BUFx4f_ASAP7_75t_SL] -net $net -load_pins [list $pin] \
+    # Each corner's library has its own copy of the cell.
+    insert_buffer -buffer_cell [lindex [get_lib_cells BUFx4f_ASAP7_75t_SL] 0] -net $net -load_pins [list $pin] \
       -location [list $x $y] -buffer_name $name
     # The tool numbers the name it is given, so the repeater is found as the pin's new driver.
     set repeater [sta::sta_to_db_inst [get_cells -of_objects \
