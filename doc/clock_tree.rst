@@ -60,17 +60,18 @@ Skew is measured over every flop and SRAM clock pin of both levels, as the lates
 Derated, the latest is taken late and the earliest early, and the derate acts only below the point that
 their clock paths share, since the common path's pessimism is removed.
 
-In the run of the tables, insertion meets the specification: 556 ps, 584 ps derated. Skew does not: 116 ps
-derated at SS and 122 ps at FF. At both corners the pair that sets it is the lanes' latest sink
-(``g_lane[0]``, ``u_chan/read_data[34]``) and one top register, ``u_regport/core_rdata[8]``, which the tree
-builder hung on a branch net of ``clk_top`` beside 11 buffers (run pair-1). Their paths part on the trunk's
-east run in the south strip, so only 12 ps of derate is taken back at SS. Behind that register:
+In the run of the tables, both targets are met: insertion 563 ps, 592 ps derated, and skew 87 ps derated at
+SS and 70 ps at FF (116 and 122 ps in build clean-2). At SS the pair that sets the skew is lane 0's latest
+sink (the write clock pin of its channel memory 1) and a sink of lane 7, whose paths part at the H-tree root,
+so 31 ps of derate is taken back. The three changes that took it there:
 
-- The lane's own spread is 57 ps at SS (498 to 556 ps in ``g_lane[0]``). It lies between branches of equal
-  depth, not behind the register files' gates.
-- The top's trees are aligned at SS with pad buffers, and cells speed up at FF more than the trunk's wires do.
-  The south strip's tree ``clk_top`` reaches its registers at 334 ps at FF on the mean, against 379 to 385 ps
-  for the lanes' mean sinks.
+- The lane's early branches take pads, which brought the lane's own skew from 45 to 32 ps at SS.
+- The south strip's tree hangs from the H-tree root through trunk buffers, not from the foot of the spine
+  through pads, so it tracks the lanes from SS to FF: its registers' mean lies 12 ps before the lanes' mean
+  sink at SS and 11 ps at FF, derated, against 48 ps early at FF before.
+- No top register sits on a branch net. The tree builder hung none there in this build, so the move behind
+  ``TOP_BRANCH_REGISTERS`` had nothing to do; in build clean-2 ``u_regport/core_rdata[8]`` sat on one and
+  arrived ahead of every other sink.
 
 Known risks
 -----------

@@ -7,7 +7,7 @@ RTL of the core schedule. Rows F1 to F3 come from a reading of the top's floorpl
 scan ports, with the requirements and the plan, and rows C1 to C14 from a reading of three clock tree changes
 proposed for the skew across both levels (pads on the lane's early branches, top registers off branch nets,
 and the south strip's tree fed from a trunk branch), with the requirements, the plan and the arrivals of
-build pins-1. Each row gives the failing case, its severity, the fix now in
+build pins-1. Rows C15 to C17 come from the runs of build trees-1, which took the three changes together. Each row gives the failing case, its severity, the fix now in
 the plan (for D1, in the RTL), and the test or run that covers it.
 
 ================  ========  ==========================================  ==========================================  ==========================================
@@ -94,10 +94,10 @@ C2                high      The branch pads leave the spread inside a   Judged o
                             lane, whose branches differ from the        if the routed skew misses 30 ps.
                             estimate by -7.5 to +0.7 ps. The lane
                             check takes early against late arrivals.
-C3                high      The pads raise the lane's mean sink by      The pads go into the flow only together     open: next build of both levels (flat
-                            about 16 ps, so the top's trees, aligned    with the top's changes of rows C9 and C11,  timing at SS and FF)
-                            to the lane view's mean, come out early     on a rebuild of both levels with new lane
-                            until the top is built again on the new     views, a new lane sign-off and release.
+C3                high      The pads raise the lane's mean sink by      The pads go into the flow only together     build trees-1: lane views from the padded
+                            about 16 ps, so the top's trees, aligned    with the top's changes of rows C9 and C11,  lane, top trees aligned to them (flat
+                            to the lane view's mean, come out early     on a rebuild of both levels with new lane   timing at SS and FF); lane sign-off
+                            until the top is built again on the new     views, a new lane sign-off and release.     signoff-lane-12; releases not run
                             views; with the top realigned, the pads
                             alone still leave 110 to 118 ps derated at
                             FF because clk_top stays 48 ps early
@@ -115,42 +115,59 @@ C6                medium    Each pad is created on its branch's own     Kept: le
                             site and timed there before legalization.   lanebr-2 by 0.41 um on average and 0.92 um  markers)
                                                                         at most from their branches; the routed
                                                                         clock report decides.
-C7                low       The pads move the lane's latest sink 4 to   Matching the gate pads' load (C1) keeps     flat timing at SS (insertion derated),
-                            6 ps later, so insertion through both       the latest branch; the insertion margin is  next build of both levels
-                            levels rises from 584 to about 590 ps       recorded in the plan's clock table at the
+C7                low       The pads move the lane's latest sink 4 to   Matching the gate pads' load (C1) keeps     build trees-1: insertion 597 ps derated on
+                            6 ps later, so insertion through both       the latest branch; the insertion margin is  the routed top (3 ps under 600); lane
+                            levels rises from 584 to about 590 ps       recorded in the plan's clock table at the   insertion 178 ps
                             derated against 600.                        next build.
 C8                low       Figures quoted for the pads disagreed with  Figures are taken from the stage's log;     run lanebr-2
                             the script's log (50 branches, not 34),     the lane's clock report reads every clock
                             and the write clock pins of the macros      pin of each macro.
                             were missing from the arrival dumps.
-C9                medium    The tree builder hung                       A register on a top tree's branch net       open: next build of the top
-                            u_regport/core_rdata[8] on a branch net of  moves to the nearest leaf net of its tree
-                            clk_top (clknet_4_0_0_clk_top, with 11      after the tree is built
+C9                medium    The tree builder hung                       A register on a top tree's branch net       build trees-1: the tree builder hung no
+                            u_regport/core_rdata[8] on a branch net of  moves to the nearest leaf net of its tree   register on a branch net (clock_leaves
+                            clk_top (clknet_4_0_0_clk_top, with 11      after the tree is built                     moved none); clock report on the final top
                             buffers), 9 ps before the next sink of the  (clock_leaves.tcl), with a check that
                             design at SS. Nothing stops a rebuild from  fails on any register beside a clock
                             doing so again.                             buffer on one net.
-C10               low       That register then arrives 15 to 38 ps      The move comes before the tree stage's      open: next build of the top (hold at FF)
-                            later and its paths from the register file  hold repair.
+C10               low       That register then arrives 15 to 38 ps      The move comes before the tree stage's      not exercised in build trees-1 (no
+                            later and its paths from the register file  hold repair.                                register moved)
                             lose that much hold.
-C11               high      clk_top hung from a trunk branch in place   The branch leaves the trunk in the spine,   open: next build of the top (global-route
-                            of its pad chain needs about 229 ps at SS   is sized from the placed tree's estimate,   overflow at the foot, flat timing
-                            after the foot of the spine (about 330 um   and keeps one or two pads as trim for the   alignment at SS and FF)
-                            of double-width M6 and M7 with four or      alignment.
-                            five BUFx16f), fixed before the tree under
-                            it exists, and a loop crosses the foot of
+C11               high      clk_top hung from a trunk branch in place   Built from the H-tree root instead: a tap   run p3-grt (no overflow); build trees-1:
+                            of its pad chain needs about 229 ps at SS   buffer beside the root and three BUFx16f    clk_top 4 ps after the lanes' mean sink on
+                            after the foot of the spine (about 330 um   stages down the spine to the top of the     the extracted routed top, no pad
+                            of double-width M6 and M7 with four or      south strip, which crosses neither the
+                            five BUFx16f), fixed before the tree under  foot nor the strip; the alignment may
+                            it exists, and a loop crosses the foot of   still pad it.
                             the spine, where about 1,000 signals share
                             770 tracks.
-C12               medium    clk_top's own tree is mostly cell delay     clk_top is aligned about 10 ps late at SS,  open: next build of the top (flat timing
-                            (FF/SS 0.61), so even from a trunk branch   so that both corners fall inside 15 ps.     at FF)
-                            it comes out about 18 ps early at FF
+C12               medium    clk_top's own tree is mostly cell delay     clk_top is aligned about 10 ps late at SS,  build trees-1: clk_top's mean 11 ps before
+                            (FF/SS 0.61), so even from a trunk branch   so that both corners fall inside 15 ps.     the lanes' mean sink at FF and 13 ps at
+                            it comes out about 18 ps early at FF                                                    SS, derated, on the routed top
                             against the plan's 15 ps.
-C13               medium    A trunk-fed clk_top moves about 30 ps       Hold is repaired in the ECO on the new      open: next build of the top (hold at FF,
-                            later at FF against the row trees and the   tree; the hold-buffer share and the         area report)
-                            lanes, so paths from the spine into the     integration notes' FF arrivals are
+C13               medium    A trunk-fed clk_top moves about 30 ps       Hold is repaired in the ECO on the new      build trees-1: hold +11 ps at FF flat on
+                            later at FF against the row trees and the   tree; the hold-buffer share and the         the routed top, +10.7 ps in the ECO; area
+                            lanes, so paths from the spine into the     integration notes' FF arrivals are          report on the final top
                             south strip lose about 30 ps of hold.       updated.
 C14               medium    Which changes are needed depends on the     The flat check prints the pair of sinks     flat timing on build pins-1, run pair-1
                             credit for the common path of the lanes'    that sets the skew and their common
                             own spread: by the flat check's rule the    driver.
                             spread reads about 87 ps derated, against
                             the 107 ps that the plan's text takes.
+C15               high      The plan's partition budgets from route-7   Budgets from the flat timing of the routed  run budget-1 (three stopped starts); build
+                            (inputs 700 ps and -45 ps) leave the        design (build clean-2) with margin: 600 ps  trees-1: lane ECO end +3.5 ps setup, +9.7
+                            lane's boundary flops a window too narrow   and -20 ps for the data inputs, 300 ps and  ps hold; flat timing's partition lines
+                            for both: the hold buffers for -45 ps at    -20 ps for outputs, 500 ps for scan_out;
+                            FF take the setup left at 700 ps at SS,     scan_en keeps 250 ps and 0 ps. Flat timing
+                            and scan_en, which fans out to 5,322 scan   measures every lane instance against them.
+                            flops, cannot meet either bound.
+C16               medium    The lane's IR drop sits at 0.498% of 0.5%   One more M5 strap pair at the east end of   signoff-lane-12: 0.369% (VDD) and 0.371%
+                            with the branch pads, set by one leaf       each gap between the bank macros.           (VSS)
+                            clock buffer at the east end of a 4 um row
+                            gap between two bank macros, whose rails
+                            have a strap pair at the west end only.
+C17               medium    In build trees-1 one broadcast net climbs   The residue stage gives a data pin still    signoff-top-12 (fail, 0.324 ns); the
+                            120 um up the spine to a buffer, and its    over its limit a BUFx4f repeater halfway    residue stage in build trees-1 (6 of 6
+                            slew (0.324 ns) stays over Liberty's 0.32   along its wire and routes only the two      pins mended, one repeater) and signoff-
+                            ns after the residue stage doubles its      nets again.                                 top-13
+                            driver, which fails the top's sign-off.
 ================  ========  ==========================================  ==========================================  ==========================================

@@ -190,44 +190,41 @@ estimated wires after the tree and again in the ECO stage on the extracted route
 their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (pins-1)
+budget at SS                                 nominal         with 5% derate  routed (trees-1)
 ===========================================  ==============  ==============  ==========================
-clock port to each lane pin                  280 ps or less  294 ps          375 to 383 ps
-spread between the eight lane pins           10 ps                           12 ps (9 ps at FF)
-lane pin to lane sinks                       220 ps or less  231 ps          173 ps (182 derated)
-skew inside a lane                           30 ps                           44 ps (34 ps at FF)
-top sinks against the mean lane sink         within 15 ps                    49 ps (72 ps at FF)
-insertion, port to any sink                  540 ps          570 ps (limit   556 ps (584 derated)
+clock port to each lane pin                  280 ps or less  294 ps          367 to 387 ps
+spread between the eight lane pins           10 ps                           25 ps (21 ps at FF)
+lane pin to lane sinks                       220 ps or less  231 ps          176 ps
+skew inside a lane                           30 ps                           32 ps (28 ps at FF)
+top sinks against the mean lane sink         within 15 ps                    47 ps (33 ps at FF)
+insertion, port to any sink                  540 ps          570 ps (limit   563 ps (592 derated)
                                                              600)
-skew across both levels                      55 ps           about 90 ps     72 ps (116 derated); at FF
-                                                             (limit 100)     93 ps (122 derated)
+skew across both levels                      55 ps           about 90 ps     58 ps (87 derated); at FF
+                                                             (limit 100)     49 ps (70 derated)
 ===========================================  ==============  ==============  ==========================
 
-The routed column is read by the own checks on the final databases of build pins-1 (the lane of clean-1 and
-the rebuilt top, beside signoff-top-10; build clean-2 gave the same databases): ``make clock-report-aesc_lane`` and ``make flat-timing``, flat across
-both levels with each lane's SPEF. Derated skew is taken between the latest late and the earliest early sink
-less the difference on their common path, which timing credits back. The trunk from the southwest corner to
-the H-tree root is about 560 um of wire with BUFx16f repeaters and takes 375 to 383 ps at SS against 280,
-and the lane's own tree takes 173 ps against 220, so insertion from the port, 556 ps, is 16 ps over 540 and
-inside the specification's 600 derated. The pin spread (12 ps) comes from the four row taps, whose branches
-are equal in length but not in load. The lane's skew (44 ps) lies between branches of equal depth: every
-lane flop hangs five buffers below the lane pin with no gate on its path, and the 50 loads two stages above
-the leaves (32 buffers and the register files' 18 gates) reach their sinks from 142 to 174 ps on average on
-the tree stage's estimate. The skew across both levels is set at SS and FF by one pair (run pair-1): the
-lanes' latest sink and ``u_regport/core_rdata[8]``, which the tree builder hung on a branch net of
-``clk_top`` beside 11 buffers, 9 ps before the next sink. Their paths part in the south strip, so only
-12 ps of the derate is taken back, and the pair reads 116 ps derated against 72 ps nominal. Behind that register, the pads of the top's trees are gates
-while the trunk is mostly wire, so the alignment made at SS does not hold at FF: the south strip's tree
-arrives 48 ps before the lanes' mean sink there.
+The routed column is read by the own checks on the final databases of build trees-1 (``make
+clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's SPEF). Derated
+skew is taken between the latest late and the earliest early sink less the difference on their common path,
+which timing credits back. The specification's targets are met at both corners: insertion 592 ps derated
+against 600, skew 87 ps derated at SS and 70 ps at FF against 100. The pair that sets the skew at SS
+is lane 0's latest sink (a register file's write clock pin) and a sink of lane 7, and the two paths part at
+the H-tree root, so 31 ps of the derate is taken back, against 12 ps in build clean-2 where the early
+end was one top register on a branch net in the south strip. The plan's own budgets still miss. The trunk to
+the lane pins takes 367 to 387 ps against 280. The pin spread grew from 12 to 25 ps, a cause we have not
+traced (the south strip's branch is a new load at the H-tree root). The insertion budget of 540 ps is missed
+by 23 ps, and the lane's padded tree adds about 14 ps to its mean sink. The lane's skew is 32 ps against 30, and the top's registers still
+spread 47 ps about the lanes' mean sink at SS. Each tree's mean lies 12 to 21 ps before that sink flat, where
+the ECO's alignment, which takes the lanes' mean from the lane's timing view, put them within 11 ps.
 
 Three changes answer these causes, each read against the requirements and this plan before a build (design
 review rows C1 to C14): a register on a branch net of a top tree moves to a leaf net of its tree; the lane's
 early branches take pads (run lanebr-2 took the lane's skew to 31 ps at SS and 27 ps at FF, with the mean
-sink 17 ps later); and the south strip's tree is fed from a branch of the trunk in the spine, sized to the
-lanes' arrival with one or two pads as trim, in place of its pad chain. Only the three together are
-estimated to meet 100 ps derated at both corners. The first two are in the flow behind settings that are
-off (``TOP_BRANCH_REGISTERS``, ``LANE_BRANCH_TOLERANCE``) until a build of both levels takes them; the
-trunk branch is not built yet.
+sink 17 ps later); and the south strip's tree is fed from the H-tree root down the spine, in place of its pad
+chain. Build trees-1 takes all three (``TOP_BRANCH_REGISTERS``, ``LANE_BRANCH_TOLERANCE``,
+``TOP_SOUTH_BRANCH``). It meets the specification's skew at both corners, 87 ps derated at SS and 70 ps at FF
+against 116 and 122 ps in clean-2, as the review estimated for the three together (78 to 88 ps and 66 to
+82 ps).
 
 The derate adds 5% to insertion. SRAM clock
 pins behind their gates are balanced with the flops, never on a separate macro tree.

@@ -29,6 +29,8 @@ PATTERNS = {
                        rf"count (\d+)$"),
     "all": re.compile(rf"arrival (\S+) (\S+) (\S+) all min {NUMBER} mean {NUMBER} max {NUMBER} skew {NUMBER} "
                       rf"count (\d+)$"),
+    "pair": re.compile(rf"arrival (\S+) (\S+) (\S+) all skew pair late (\S+) early (\S+) common (\S+) "
+                       rf"credit {NUMBER}$"),
 }
 HOLD = re.compile(rf"hold (\S+) (\S+) (in_top|top_to_lane|top_to_lane\[\d+\]) wns {NUMBER} tns {NUMBER} "
                   rf"paths (\d+)$")
@@ -92,6 +94,8 @@ def read_log(path, corner, mode):
                 entry["spread"] = float(values[0])
             elif kind == "top":
                 entry["top"] = tuple(float(value) for value in values[:3]) + (int(values[3]), float(values[4]))
+            elif kind == "pair":
+                entry["pair"] = (values[0], values[1], values[2], float(values[3]))
             elif kind == "tree":
                 entry["trees"][values[0]] = tuple(float(value) for value in values[1:4]) + (int(values[4]),)
             else:
