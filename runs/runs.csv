@@ -126,3 +126,8 @@ eco-26,aesc_top,top ECO pass 2 (trees-1),41.2,,10.7 (FF),,,,2d60c65,2 pads remov
 ci-22,both,.ci/run in a clean clone beside the top's build,,,,,,,2d60c65,rc 0; make test 15 minutes
 signoff-top-12,aesc_top,signoff run --record on build trees-1,,,,,,,e0a6139,SIGNOFF FAIL: electrical (slew place5989/A 0.324 ns at SS; 0.32); stopped
 mutants-1,aesc_lane,bench runs for the surviving lane mutants (scratch clone; 2 jobs),,,,,,,e0a6139,all #1 and #27 caught by stalls seed 2; #13 #22 #100 #107 cannot change an output
+residue-2,aesc_top,slew residue with the repeater step (trees-1),41.2,,10.7 (FF),,,,7fe87c9,6 of 6 pins mended with one repeater on lane_llr_data[109]; a first start at 800ebc3 stopped on STA-0116
+signoff-top-13,aesc_top,signoff run --record on build trees-1,41.5,0,10.6 (FF),0,0,3588,7fe87c9,SIGNOFF PASS: 29 passed (lock passed); record written; IR 1.06%/1.24%; 263.8 mW; mutants 28 of 30 and 20 of 20
+flat-trees-1,both,make flat-timing on the final databases of trees-1,4,,11 (FF),,,,7fe87c9,skew 87 ps SS and 70 ps FF derated (meets 100); insertion 592 ps derated; plan budgets miss; shift-mode scan port budgets fail
+area-trees-1,both,make area-report on the final databases of trees-1,,,,,,,7fe87c9,hold buffers lane 4.62% top 5.80% design 4.71%; SLVT design 20.87%; spine 10.80 um
+ci-23,both,.ci/run in a clean clone beside the top's residue stage,,,,,,,7fe87c9,rc 0; make test 12 minutes

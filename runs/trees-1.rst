@@ -70,6 +70,21 @@ against 540, skew 58 ps nominal at SS against 55) and, in shift mode, on the sca
 top's scan ports take 4.1 ns of the 10 ns shift period, while the lane's constraints keep the function
 mode's 600 ps and 500 ps. In function mode every lane lies inside its budgets at SS and FF; lane 7's input max
 is 600 ps, the budget itself. The area report passes: hold buffers 4.62% of the lane, 5.80% of the top and
-4.71% of the design, SLVT 20.87% of the design's cells. The own checks that ran after the session's last
-commit (the must-fail copies of flat timing, the area report and the floorplan check) are not recorded here.
+4.71% of the design, SLVT 20.87% of the design's cells. The other own checks on trees-1:
+
+=============================  ================================================================================
+check                          result
+=============================  ================================================================================
+four-state run                 XPROP PASS, 605 clk samples of every control output; the withheld reset refused
+scan shift                     SCAN PASS, 16 lane chains (340 to 345 bits) and 10 top chains (382 to 388); the
+                               cut chain refused. Run as ``make scan-check-aesc_lane scan-check-aesc_top
+                               scan-check-bad`` beside ``make top-signoff``, whose own-check target had not
+                               reached them
+clock reports                  lane: skew 33 ps at SS against the plan's 30 (fail), 28 ps at FF; top: lane pins
+                               372 ps against 280 and pin spread 30 ps against 10 (fail); both must-fail copies
+                               refused
+area report                    AREA PASS (run as ``make area-report`` into a folder of its own)
+flat timing must-fail copies   running when the session ended, not read
+floorplan check of the top     not run on trees-1
+=============================  ================================================================================
 
