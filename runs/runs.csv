@@ -131,3 +131,4 @@ signoff-top-13,aesc_top,signoff run --record on build trees-1,41.5,0,10.6 (FF),0
 flat-trees-1,both,make flat-timing on the final databases of trees-1,4,,11 (FF),,,,7fe87c9,skew 87 ps SS and 70 ps FF derated (meets 100); insertion 592 ps derated; plan budgets miss; shift-mode scan port budgets fail
 area-trees-1,both,make area-report on the final databases of trees-1,,,,,,,7fe87c9,hold buffers lane 4.62% top 5.80% design 4.71%; SLVT design 20.87%; spine 10.80 um
 ci-23,both,.ci/run in a clean clone beside the top's residue stage,,,,,,,7fe87c9,rc 0; make test 12 minutes
+ci-24,both,.ci/run in a clean clone beside the flat check's must-fail runs,,,,,,,2a1dbee,rc 0; make test 9 minutes

@@ -34,7 +34,7 @@ strip. More pictures are in doc/images.
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` in trees-1 | 7fe87c9 |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-12 / signoff-top-13 | e0a6139, 7fe87c9 |
 | power, whole design (typical, bench workload) | | 263.8 mW | signoff-top-13 | 7fe87c9 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 12 minutes of `make test` beside the top's build (ci-23); 15 minutes (ci-22) | ci-23, ci-22 | 7fe87c9, 2d60c65 |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 9 minutes of `make test` (ci-24); 12 minutes beside the top's build (ci-23) | ci-24, ci-23 | 2a1dbee, 7fe87c9 |
 | releases | SIGNOFF PASS with `--release` | not run on build trees-1; release 2 (release-2-lane, release-2-top) stands for build clean-2 at 9b12910 and ac37c99 | release-2 | ac37c99 |
 
 Rows come from build trees-1 and its sign-off runs (runs/trees-1.rst). The run records in runs/ give each
@@ -47,7 +47,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 7fe87c9 passed `.ci/run`, with 12 minutes of `make test`, beside the top's build (ci-23) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 2a1dbee passed `.ci/run`, with 9 minutes of `make test` (ci-24) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
 | `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of build clean-2 (signoff-top-10), not run on build trees-1 |
