@@ -28,7 +28,7 @@ lane sign-off, new bench   16:20-16:42  signoff-lane-12: SIGNOFF PASS, 28 passed
 top, slew residue again    18:00-18:27  6 of 6 pins mended, one repeater (two starts: the first failed)
 top, final                 18:27-18:32  final database, GDS and extraction
 top sign-off               18:32-18:53  signoff-top-13: SIGNOFF PASS, 29 passed, record written
-own checks                 18:32-       see below
+own checks                 18:32-19:14  fail only on the plan's budgets and the shift-mode scan budgets
 =========================  ===========  ============================================================
 
 Flat timing on the routed top (route-13 before its ECO, extracted in a scratch session, with the final lane),
@@ -77,14 +77,12 @@ check                          result
 =============================  ================================================================================
 four-state run                 XPROP PASS, 605 clk samples of every control output; the withheld reset refused
 scan shift                     SCAN PASS, 16 lane chains (340 to 345 bits) and 10 top chains (382 to 388); the
-                               cut chain refused. Run as ``make scan-check-aesc_lane scan-check-aesc_top
-                               scan-check-bad`` beside ``make top-signoff``, whose own-check target had not
-                               reached them
+                               cut chain refused
 clock reports                  lane: skew 33 ps at SS against the plan's 30 (fail), 28 ps at FF; top: lane pins
                                372 ps against 280 and pin spread 30 ps against 10 (fail); both must-fail copies
                                refused
-area report                    AREA PASS (run as ``make area-report`` into a folder of its own)
-flat timing must-fail copies   running when the session ended, not read
-floorplan check of the top     not run on trees-1
+area report                    AREA PASS; the must-fail copy refused
+flat timing must-fail copies   all three refused (lane 5 without parasitics, 1 ps slew limit, input max 0 ps)
+floorplan check of the top     FLOORPLAN CHECK PASS; the must-fail copy refused
 =============================  ================================================================================
 
