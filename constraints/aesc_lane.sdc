@@ -50,6 +50,14 @@ set_input_delay {*}$outside -min -20 $inputs
 set_output_delay {*}$outside -max 300 $outputs
 set_output_delay {*}$outside -min -20 $outputs
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+# In shift the top gives the tester 40% of the shift period at its own scan ports, and its wires between those
+# ports and the lane take up to 0.4 ns more at SS (flat timing, build trees-1). The scan ports therefore have
+# 45% of the period each way in shift; in function they keep the budgets above.
+if {[info exists scan_enable] && $scan_enable} {
+  set scan_share [expr {0.45 * $clock_period}]
+  set_input_delay {*}$outside -max $scan_share [get_ports scan_in*]
+  set_output_delay {*}$outside -max $scan_share [get_ports scan_out*]
+}
 # scan_en comes from the top's scan_en port through the spine's buffers, not from a top register, and changes
 # only with the shift clock, which the top's sign-off times it against. The lane keeps its earlier 0 and 250 ps
 # for it: the data inputs' 700 ps left its fanout to 5,322 scan flops 70 ps short in the flow, which times the

@@ -19,15 +19,32 @@ load_ff = 8.0
 
 # The inputs that top registers drive arrive from 20 ps before to 600 ps after the lane's mean arrival.
 [[timing.port]]
-name = ["rst_n", "llr_*", "sch_*", "cfg_*", "cand_read", "cand_addr*", "scan_in*"]
+name = ["rst_n", "llr_*", "sch_*", "cfg_*", "cand_read", "cand_addr*"]
 modes = ["func", "shift"]
 input_ns = [-0.02, 0.6]
 
-# The scan outputs run to the top's ports, which take up to 500 ps.
+# The scan ports run to and from the top's ports. In function they take up to 600 ps in and 500 ps out.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.02, 0.6]
+
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["func", "shift"]
+modes = ["func"]
 output_ns = [-0.02, 0.5]
+
+# In shift the tester has 40% of the 10 ns period at the top's scan ports and the top's wires add up to
+# 0.4 ns: the lane's scan ports take 45% of the period each way.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.02, 4.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.02, 4.5]
 
 [[mode]]
 name = "func"

@@ -833,7 +833,8 @@ proc measure {derate} {
 #   input max  D_late - M_late + u     (SS)      input min   D_early - M_early - u   (SS and FF)
 #   output max L_late + M_early - L_early + T - U_setup - R   (SS)
 #   output min L_early + M_late - L_late + U_hold - H          (SS and FF)
-# with T the clock's period and U the lane's uncertainties. The scan outputs have an output max of their own.
+# with T the clock's period and U the lane's uncertainties. The scan outputs have an output max of their own,
+# and in shift the scan inputs and outputs both take the lane's share of the shift period.
 # scan_en is left out: it comes from the top's port and keeps a budget of its own. BAD=partition_budget tightens the input max to 0 ps, which must fail.
 proc lane_budgets {} {
   set file [open constraints/aesc_lane.sdc]
@@ -855,6 +856,12 @@ proc lane_budgets {} {
     }
     # The lane's constraints are in ps.
     dict set found $key [expr {$value / 1000.0}]
+  }
+  # In shift the scan ports take a share of the period, set inside the lane's shift condition.
+  if {![regexp {\n\s*set scan_share \[expr \{([0-9.]+) \* \$clock_period\}\]} $text -> share]} {
+    fail "partition budgets: no scan_share in constraints/aesc_lane.sdc"
+  } else {
+    dict set found scan_share $share
   }
   if {[setting BAD ""] eq "partition_budget" && [dict exists $found input_max]} {
     puts "partition $::label fault: input max budget taken as 0 ps"
@@ -918,10 +925,17 @@ proc pin_time {pin property} {
 proc partition_budgets {} {
   global tree late early lanes corner label failures to_ns tree_parent lane_entry sinks
   set budgets [lane_budgets]
-  if {[dict size $budgets] != 7} {
+  if {[dict size $budgets] != 8} {
     return
   }
   set period [expr {[get_property [get_clocks clk] period] * $to_ns}]
+  global mode
+  if {$mode eq "shift"} {
+    dict set budgets scan_input_max [expr {[dict get $budgets scan_share] * $period}]
+    dict set budgets scan_output_max [expr {[dict get $budgets scan_share] * $period}]
+  } else {
+    dict set budgets scan_input_max [dict get $budgets input_max]
+  }
   # Parents in the tree, and the earliest first pin of each lane on the clock
   set tree_parent [dict create]
   dict for {driver children} $tree {
@@ -955,8 +969,8 @@ proc partition_budgets {} {
     set entry [dict get $lane_entry $k]
     set l_late [dict get $late $entry]
     set l_early [dict get $early $entry]
-    set figures [dict create input_max {-1e9 none} input_min {1e9 none} output_max {-1e9 none} scan_output_max {-1e9 none} \
-      output_min {1e9 none}]
+    set figures [dict create input_max {-1e9 none} scan_input_max {-1e9 none} input_min {1e9 none} output_max {-1e9 none} \
+      scan_output_max {-1e9 none} output_min {1e9 none}]
     set crossings 0
     set raw [dict create]
     foreach port [get_pins "g_lane\\\[$k\\\].u_lane/*"] {
@@ -976,6 +990,9 @@ proc partition_budgets {} {
           foreach {side figure} {max input_max min input_min} {
             if {$side eq "max" && $corner ne "ss"} {
               continue
+            }
+            if {$side eq "max" && [string match scan_in* $base]} {
+              set figure scan_input_max
             }
             set times [lsearch -all -inline -not [lmap edge {rise fall} {pin_time $leaf arrival_${side}_$edge}] ""]
             if {[llength $times]} {
@@ -1023,7 +1040,7 @@ proc partition_budgets {} {
     # u is at most the lane pin's own late-early spread, so only inputs within that of the worst need their
     # launching register's clock traced.
     set bound [expr {$l_late - $l_early}]
-    foreach {figure side sign} {input_max max 1 input_min min -1} {
+    foreach {figure side sign} {input_max max 1 scan_input_max max 1 input_min min -1} {
       if {![dict exists $raw $figure]} {
         continue
       }
@@ -1053,7 +1070,7 @@ proc partition_budgets {} {
     }
     puts [format "partition %s g_lane\[%s\] pin late %.3f early %.3f, mean sink late %.3f early %.3f, crossing pins %d" \
       $label $k $l_late $l_early $m_late $m_early $crossings]
-    foreach figure {input_max input_min output_max scan_output_max output_min} {
+    foreach figure {input_max scan_input_max input_min output_max scan_output_max output_min} {
       lassign [dict get $figures $figure] value pin
       if {$pin eq "none"} {
         if {[string match *_max $figure] && $corner ne "ss"} {
