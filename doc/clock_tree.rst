@@ -10,7 +10,9 @@ Structure
 
 - **Trunk.** From ``clk`` at the southwest corner east along the south strip to the foot of the spine, then
   north up the middle of the spine to the H-tree root, halfway between rows 1 and 2. It is about 560 um of
-  wire with SLVT BUFx16f repeaters at most 80 um apart, routed on M6 and M7 at double width and spacing.
+  wire with SLVT BUFx16f repeaters at most 80 um apart. The plan put it on M6 and M7 at double width and
+  spacing, but its nets carry no non-default rule, and the router takes mostly M5 with M4 jogs (build
+  trees-1), the layer on which the tree builder estimates them.
 - **H-tree.** From the root, branches of equal length (one and a half row pitches) reach the four row taps.
 - **Row taps.** Each tap drives the ``clk`` pins of its row's two lanes, 5.4 um to either side, over mirrored
   routes. Each lane has its pin at the middle of its spine-facing edge, so the two lanes of a pair take their
@@ -83,6 +85,12 @@ Known risks
 - **SRAM clock pins against flops.** In each lane the SRAM clock pins sit behind their gates, two stages
   above the leaves. The risks table gives the SRAM pins' mean arrival minus the flops' mean, and how far the
   SRAM pins' earliest and latest arrivals lie from the flops' in each lane.
+- **The H-tree's lower half.** Its stages stand symmetrically about the root, but in build trees-1 the lower
+  half's two nets climb to M6 and M7 beside the south strip's branch, with 2.5 and 3 times the vias and 30%
+  more capacitance than the upper half's straight M5 routes. Rows 0 and 1 take their clock about 15 ps after rows
+  2 and 3, which is most of the 25 ps pin spread. Nothing fixes the H-tree's layers yet.
+- **No non-default rule on the trunk.** The trunk and H-tree are routed at default width and spacing, so
+  their delay depends on their neighbours, and static timing does not see crosstalk onto them.
 - **Mirrored instances.** The left lanes are placed MY and the right lanes R0, and each tap reaches its two
   pins over mirrored routes of equal length. The risks table gives each row's MY pin minus its R0 partner.
 - **The broadcast's hold at FF.** The spine's row-tap registers stand within 30 um of the lane pins and hang

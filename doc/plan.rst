@@ -175,7 +175,10 @@ Clocking
 
 The clock enters at the southwest corner, runs east along the south strip to the spine and up to an H-tree
 root at mid-height. Branches of equal length reach the four row taps. Each tap drives the pins of its two
-lanes over mirrored routes. Trunk buffers are SLVT, routed on M6 and M7 at double width and spacing.
+lanes over mirrored routes. Trunk buffers are SLVT BUFx16f about 60 um apart. The plan routed the trunk on M6
+and M7 at double width and spacing, but the flow gives its nets no non-default rule, and the router takes
+M5 for most of it (the routed trunk, build trees-1): the stages from the spine's foot to the H-tree root run
+63 to 118 um of M5 with M4 jogs, which is the layer that the tree builder estimates them on.
 
 The top's own registers hang on five trees that the tree builder makes (flow/aesc_top/clock_trunk.tcl):
 clk_top for the south strip, and clk_top_r0 to clk_top_r3 for the spine and the channels, each from the
@@ -211,8 +214,15 @@ against 600, skew 87 ps derated at SS and 70 ps at FF against 100. The pair that
 is lane 0's latest sink (a register file's write clock pin) and a sink of lane 7, and the two paths part at
 the H-tree root, so 31 ps of the derate is taken back, against 12 ps in build clean-2 where the early
 end was one top register on a branch net in the south strip. The plan's own budgets still miss. The trunk to
-the lane pins takes 367 to 387 ps against 280. The pin spread grew from 12 to 25 ps, a cause we have not
-traced (the south strip's branch is a new load at the H-tree root). The insertion budget of 540 ps is missed
+the lane pins takes 367 to 387 ps against 280. The pin spread grew from 12 to 25 ps. Its cause is the
+routing of the H-tree's lower half: the four stages are placed symmetrically about the root (59 um apart
+each way), but the upper half routes straight on M5 while the lower half climbs to M6 and M7 and back
+(20 and 57 vias against 8 and 18, 82 and 184 um of wire against 60 and 128), next to the south strip's own
+branch, which runs down the spine 2 um east of it. Its nets carry 30% more capacitance (14.8 and 33.4 fF
+against 11.4 and 25.6 fF), and every lower stage is 1.5 to 4 ps slower, so rows 0 and 1 take their clock
+about 15 ps after rows 2 and 3 (``make trunk-report`` on build trees-1, run spread-1). A non-default rule with
+fixed layers on the H-tree's nets, or routing them ahead of the signal nets, is the fix for the next build.
+The insertion budget of 540 ps is missed
 by 23 ps, and the lane's padded tree adds about 14 ps to its mean sink. The lane's skew is 32 ps against 30, and the top's registers still
 spread 47 ps about the lanes' mean sink at SS. Each tree's mean lies 12 to 21 ps before that sink flat, where
 the ECO's alignment, which takes the lanes' mean from the lane's timing view, put them within 11 ps.
@@ -322,15 +332,16 @@ Budgets
 
 With the top as routed in route-7, a lane that passes alone passes in place with these budgets:
 
-=================  ===================  ========  ============================================
+=================  ===================  ========  ==================================================
 budget             until build clean-2  needed    in the lane's constraints now
-=================  ===================  ========  ============================================
+=================  ===================  ========  ==================================================
 input, max         250 ps               700 ps    600 ps
 input, min         0 ps                 -45 ps    -20 ps
 output, max        250 ps               300 ps    300 ps; 500 ps for ``scan_out``
 output, min        0 ps                 -20 ps    -20 ps
+scan ports, shift  250 ps               4.39 ns   45% of the period (4.5 ns), from build trees-1
 source latency     280 ps               375 ps    375 ps
-=================  ===================  ========  ============================================
+=================  ===================  ========  ==================================================
 
 The input max of 700 ps includes 100 ps for the slow transitions. The input min of -45 ps asks the lane for up
 to 27 ps more hold on its inputs.
@@ -347,6 +358,12 @@ buffers, not from a top register, and changes only with the shift clock, which t
 against; at 700 ps its fanout to 5,322 scan flops was 70 ps short in the flow, which times the shift paths
 without case analysis. The scan outputs run to the top's ports, which take up to 452 ps of the cycle on
 clean-2 in function mode, so they have 500 ps.
+
+In shift mode the scan ports run between the lane and the top's own scan ports, where the tester has 40% of
+the 10 ns shift period each way. The top's wires add up to 0.4 ns at SS (flat timing on build trees-1:
+``scan_in`` 4.11 to 4.39 ns, ``scan_out`` 4.06 to 4.32 ns), so the lane's scan ports take 45% of the period
+in shift, 4.5 ns each way, and keep the function budgets above in function mode. With the function budgets
+in both modes, flat timing failed every lane's scan ports in shift.
 
 Flat timing now measures every lane instance against these budgets, by the formulas above, with the spread
 u taken from the clock tree between the launching register's clock pin and the lane's pin (``make

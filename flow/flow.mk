@@ -383,6 +383,22 @@ clock-report-aesc_lane clock-report-aesc_top: clock-report-%:
 	  grep -q "^CLOCK PASS" $(CHECKS)/clock_$*_$$corner.log || status=1; \
 	done; exit $$status
 
+# The top's trunk and H-tree stage by stage at SS and FF, and each net's routed layers and vias. A report, with
+# no budget of its own: it fails only when a library, a lane pin or a routed trunk net is missing.
+.PHONY: trunk-report
+trunk-report:
+	mkdir -p $(CHECKS)
+	status=0; for corner in ss ff; do \
+	  CORNER=$$corner BUILD_ROOT=$(BUILD_ROOT) FLOW_HOME=$(FLOW_HOME) sta -no_splash -threads 4 -exit \
+	    flow/checks/trunk_report.tcl > $(CHECKS)/trunk_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(trunk|TRUNK)" $(CHECKS)/trunk_$$corner.log; \
+	  grep -q "^TRUNK DONE" $(CHECKS)/trunk_$$corner.log || status=1; \
+	done; \
+	BUILD_ROOT=$(BUILD_ROOT) $(openroad) -python flow/checks/trunk_layers.py > $(CHECKS)/trunk_layers.log 2>&1 || status=1; \
+	grep -E "^(layers|TRUNK)" $(CHECKS)/trunk_layers.log; \
+	grep -q "^TRUNK DONE" $(CHECKS)/trunk_layers.log || status=1; \
+	exit $$status
+
 # One leaf net of the lane's tree loaded with 100 fF must break the skew budget, and one register moved onto
 # the net above its leaf buffer the branch net check.
 clock-report-bad:

@@ -71,10 +71,17 @@ not committed.
   trees-1.rst). One `make signoff SIGNOFF_ARGS=--record` from an empty folder on this commit, and the release
   runs after it, are still to be made. Release 2 stands for build clean-2 only.
 - **The plan's clock budgets** still miss, though the specification's targets are met: lane pins 367 to 387 ps
-  (budget 280), pin spread 25 ps at SS and 21 ps at FF (10; 12 ps in clean-2, the cause of the
-  wider spread not traced), lane skew 32 ps at SS (30), top alignment 47 ps at SS and 33 ps at FF (15),
-  insertion 563 ps nominal (540) and 592 ps derated, 8 ps under the specification's 600.
-- **Partition budgets**: in shift mode the lane's constraints keep the function mode's 600 ps and 500 ps at the 10 ns shift period, while the top's scan ports take 4.1 ns (the tester's 40% and the wires), so flat timing fails the scan ports' budgets there. The paths close in place (setup +701 ps in shift mode), but the lane must take its scan ports at a share of the period at its next rebuild. In function mode lane 7's input max is 600 ps, the budget itself.
+  (budget 280), pin spread 25 ps at SS and 21 ps at FF (10; 12 ps in clean-2), lane skew 32 ps at SS (30),
+  top alignment 47 ps at SS and 33 ps at FF (15), insertion 563 ps nominal (540) and 592 ps derated, 8 ps
+  under the specification's 600. The pin spread comes from the H-tree's lower half, which the router takes
+  up to M6 and M7 beside the south strip's branch while the upper half runs straight on M5: rows 0 and 1 are
+  about 15 ps later (run spread-1, `make trunk-report`). No trunk net carries a non-default rule, though
+  the plan called for double width and spacing on M6 and M7. A rule with fixed layers on the H-tree's nets
+  needs a top rebuild and has not been built.
+- **Partition budgets**: the lane's scan ports now take 45% of the 10 ns shift period in shift mode (4.5 ns
+  each way), and flat timing on trees-1 passes every lane's partition lines in both modes at SS (run
+  flat-shift-1: `scan_in` up to 4.386 ns and `scan_out` up to 4.321 ns). In function mode lane 7's input
+  max is 600 ps, the budget itself.
 - Synthesis merged the spine's row-tap registers into one set under `u_spine/g_row[2]`, so the broadcast climbs
   the spine unregistered (run views-1), against the plan's one register stage at each row tap.
 - The ECO's extraction is written twice, in flow/common/eco.tcl and in flow/common/extract.tcl. They were left
