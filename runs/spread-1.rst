@@ -36,6 +36,23 @@ No trunk net carries a non-default rule, and the trunk from the spine's foot to 
 of M5 per stage with M4 jogs, not M6 and M7 at double width as the plan had it. The plan and the clock tree
 notes now say so.
 
-Not done: no build with the H-tree's nets on a rule with fixed layers. It would be the fix, and it needs a
-top rebuild. A report with no budget of its own, the target fails only on missing inputs; pointed at an
-empty build folder it stopped with rc 2 (no lane view, no final database).
+Global route shows the same. A scratch session read the top's tree-stage database of trees-1, set the flow's
+global-route layers and adjustments, and ran ``global_route`` twice, once as built and once with every trunk
+and H-tree net on a non-default rule of double width and spacing (``create_ndr``, ``assign_ndr``), then
+estimated parasitics from the guides (three threads each)::
+
+  as built   guides clk_h_lower_net M4 48 M5 19 M6 10 M7 3    guides clk_h_upper_net M4 11 M5 5
+  with rule  guides clk_h_lower_net M4 48 M5 19 M6 10 M7 3    guides clk_h_upper_net M4 11 M5 5
+  as built   lane pins 363 to 368 ps (rows 0 and 1), 352 to 353 ps (rows 2 and 3)
+  with rule  lane pins 365 to 370 ps (rows 0 and 1), 353 to 355 ps (rows 2 and 3)
+
+The lower branch net takes four times the horizontal M4 tiles of the upper one, so it jogs sideways. The rule
+takes the lower mid net off M6 and M7 but leaves the lower branch net as it was, and the rows stay about
+15 ps apart: the vertical tracks in the lower spine are taken by the trunk itself, the south strip's branch
+and the broadcast bundles that climb to rows 0 and 1, and the global router routes round them. The rule
+alone is no fix. Tracks reserved for the H-tree in the spine (a routing blockage for signals, or the H-tree
+routed by script ahead of the signal nets) would be, and both need a top rebuild.
+
+Not done: no build with the H-tree's tracks reserved. ``make trunk-report`` has no budget of its own and fails
+only on missing inputs: pointed at an empty build folder it stopped with rc 2 (no lane view, no final
+database).
