@@ -53,6 +53,13 @@ and the broadcast bundles that climb to rows 0 and 1, and the global router rout
 alone is no fix. Tracks reserved for the H-tree in the spine (a routing blockage for signals, or the H-tree
 routed by script ahead of the signal nets) would be, and both need a top rebuild.
 
-Not done: no build with the H-tree's tracks reserved. ``make trunk-report`` has no budget of its own and fails
+A third session kept only the 18 trunk and H-tree nets as clock nets (the other 422 clock nets set to signal,
+which the global router reads for its clock layer range), gave clock nets M6 and M7 (``set_routing_layers
+-clock M6-M7``) and the double-width rule. The trunk then takes mostly M6 and M7 tiles, and the lane pins come
+20 to 25 ps earlier at global route (326 to 351 ps), but the lower branch still takes 43 M4 and 20 M5 tiles
+beside 26 M6 and 9 M7, and rows 0 and 1 stay 20 to 25 ps behind rows 2 and 3. The leaf nets stay on M1 to
+M3 (``clknet_leaf_91_clk_top``). This would recover insertion margin, not the spread.
+
+Not done: no build with the H-tree's tracks reserved or the trunk on M6 and M7. ``make trunk-report`` has no budget of its own and fails
 only on missing inputs: pointed at an empty build folder it stopped with rc 2 (no lane view, no final
 database).
