@@ -75,7 +75,8 @@
       "+test=decstall",
       "+test=cfgread",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=crossbar +lane=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -134,3 +134,4 @@ ci-23,both,.ci/run in a clean clone beside the top's residue stage,,,,,,,7fe87c9
 ci-24,both,.ci/run in a clean clone beside the flat check's must-fail runs,,,,,,,2a1dbee,rc 0; make test 9 minutes
 flat-shift-1,both,flat timing at SS in both modes on trees-1 with the lane's shift-mode scan budgets,,,,,,,ff4be4c,every partition line passes in shift and function (scan_in 4.386 and scan_out 4.321 of 4.5 ns in shift); plan clock budgets still fail
 spread-1,aesc_top,make trunk-report on the final top of trees-1,,,,,,,ff4be4c,rows 0 and 1 about 15 ps after rows 2 and 3: the H-tree's lower half climbs to M6/M7 (20 and 57 vias against 8 and 18; 30% more capacitance); no non-default rule on any trunk net
+mutants-2,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the crossbar run (6 jobs)",,,,,,,8cf5610,all #29 caught by crossbar lane 1; #21 cannot change an output; mutants 29 of 30 and 20 of 20; coverage unchanged

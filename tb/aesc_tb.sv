@@ -1044,6 +1044,9 @@ module aesc_tb;
       winner = model_winner();
       attempts = attempts + 1;
     end while (!(winner == target && winner_alone(winner)) && attempts < 64);
+    if (winner != target || !winner_alone(winner)) begin
+      fail($sformatf("bench error: lane %0d does not win alone in %0d draws", target, attempts));
+    end
     if (own_count >= OWN_FRAMES) begin
       fail("bench error: too many own frames");
       return;
@@ -1136,6 +1139,28 @@ module aesc_tb;
       config_lane[lane][1] = 32'(first + lane) ^ OFFSET_BITS;
       config_lane[lane][2] = IDENTITY;
       config_lane[lane][3] = 32'(first + lane);
+    end
+    model_configuration();
+  endtask
+
+  // The swept lane starts on the identity map and the other lanes take random maps, which are kept while the
+  // swept lane's in-word offset changes.
+  task automatic sweep_configuration(input int swept);
+    for (int m = 0; m < 32; m++) begin
+      config_mask[m] = case_mask(m);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == swept) begin
+        config_lane[lane][0] = IDENTITY;
+        config_lane[lane][1] = '0;
+        config_lane[lane][2] = IDENTITY;
+        config_lane[lane][3] = '0;
+      end else begin
+        config_lane[lane][0] = random_matrix();
+        config_lane[lane][1] = random_word() & OFFSET_BITS;
+        config_lane[lane][2] = random_matrix();
+        config_lane[lane][3] = random_word() & OFFSET_BITS;
+      end
     end
     model_configuration();
   endtask
@@ -1686,6 +1711,30 @@ module aesc_tb;
     check_counters("random stalls");
   endtask
 
+  // RUN: CROSSBAR SWEEP
+  // The swept lane's in-word offset takes all 32 values on an identity matrix, so every source position of its
+  // own crossbar meets every target position. An in-word translation is an automorphism of the code, so the
+  // swept lane decodes each codeword frame and wins it alone against the random maps of the other lanes.
+  task automatic run_crossbar(input int swept);
+    if (swept < 0 || swept >= LANES) begin
+      fail($sformatf("no lane %0d to sweep", swept));
+      return;
+    end
+    check_model(2);
+    sweep_configuration(swept);
+    for (int offset = 0; offset < 32; offset++) begin
+      config_lane[swept][3] = 32'(offset);
+      model_configuration();
+      write_configuration();
+      set_enable();
+      send_own_frame(swept, CODEWORD);
+      wait_results(12000, $sformatf("lane %0d at in-word offset %0d", swept, offset));
+      clear_enable();
+      wait_idle("crossbar sweep");
+    end
+    check_counters("crossbar sweep");
+  endtask
+
   // WATCHDOG
   initial begin
     #(500_000.0);
@@ -1698,10 +1747,13 @@ module aesc_tb;
     string test;
     string name;
     int seed;
+    int lane;
     test = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    lane = 1;
+    void'($value$plusargs("lane=%d", lane));
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     name = (test == "justintime") ? "justintime" : (test == "krange") ? "k0012" : "k0500";
     void'($value$plusargs("case=%s", name));
@@ -1718,6 +1770,7 @@ module aesc_tb;
       "decstall": run_decstall();
       "cfgread": run_cfgread();
       "stalls": run_stalls(seed);
+      "crossbar": run_crossbar(lane);
       default: fail({"unknown test ", test});
     endcase
     if (result_q.size() != 0 || beat_q.size() != 0) begin

@@ -87,7 +87,9 @@ not committed.
 - The ECO's extraction is written twice, in flow/common/eco.tcl and in flow/common/extract.tcl. They were left
   apart so that the ECO stays as it was built, and merge when the ECO next changes.
 - Four lane mutants survive (run mutants-1): one clock gate enable, two resets that the reset sequence makes
-  redundant, and one read-issue condition; none can change an output. The top's two survivors in the all draw have no test yet: `crc_ok` of lane 2's result register stuck at 1
-  (`aesc_cand_result.sv:98`) and one bit of lane 1's permute OR stuck at 0 (`aesc_permute.sv:66`), which the
-  new offset runs did not reach at the top.
+  redundant, and one read-issue condition; none can change an output. The top keeps one survivor in the all draw (run mutants-2): the hold input of `crc_ok` in lane 2's result
+  register stuck at 1 (`aesc_cand_result.sv:98`). It cannot change an output, because the selector loads the
+  flag only in the cycle in which `done` rises, and no port shows a lane's own flag; the tool could not decide
+  it within its time limit. Lane 1's permute OR bit (`aesc_permute.sv:66`) is now caught by the bench's
+  `crossbar` run.
 - The test automorphisms give no SC ensemble gain.
