@@ -1106,6 +1106,13 @@ module aesc_tb;
     return matrix;
   endfunction
 
+  task automatic random_lane_map(input int lane);
+    config_lane[lane][0] = random_matrix();
+    config_lane[lane][1] = random_word() & OFFSET_BITS;
+    config_lane[lane][2] = random_matrix();
+    config_lane[lane][3] = random_word() & OFFSET_BITS;
+  endtask
+
   task automatic random_configuration(input int decoding_lane);
     int source;
     for (int m = 0; m < 32; m++) begin
@@ -1118,10 +1125,7 @@ module aesc_tb;
           config_lane[lane][r] = case_lane(source, r);
         end
       end else begin
-        config_lane[lane][0] = random_matrix();
-        config_lane[lane][1] = random_word() & OFFSET_BITS;
-        config_lane[lane][2] = random_matrix();
-        config_lane[lane][3] = random_word() & OFFSET_BITS;
+        random_lane_map(lane);
       end
     end
     model_configuration();
@@ -1156,10 +1160,7 @@ module aesc_tb;
         config_lane[lane][2] = IDENTITY;
         config_lane[lane][3] = '0;
       end else begin
-        config_lane[lane][0] = random_matrix();
-        config_lane[lane][1] = random_word() & OFFSET_BITS;
-        config_lane[lane][2] = random_matrix();
-        config_lane[lane][3] = random_word() & OFFSET_BITS;
+        random_lane_map(lane);
       end
     end
     model_configuration();
