@@ -135,3 +135,5 @@ ci-24,both,.ci/run in a clean clone beside the flat check's must-fail runs,,,,,,
 flat-shift-1,both,flat timing at SS in both modes on trees-1 with the lane's shift-mode scan budgets,,,,,,,ff4be4c,every partition line passes in shift and function (scan_in 4.386 and scan_out 4.321 of 4.5 ns in shift); plan clock budgets still fail
 spread-1,aesc_top,make trunk-report on the final top of trees-1,,,,,,,ff4be4c,rows 0 and 1 about 15 ps after rows 2 and 3: the H-tree's lower half climbs to M6/M7 (20 and 57 vias against 8 and 18; 30% more capacitance); no non-default rule on any trunk net
 mutants-2,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the crossbar run (6 jobs)",,,,,,,8cf5610,all #29 caught by crossbar lane 1; #21 cannot change an output; mutants 29 of 30 and 20 of 20; coverage unchanged
+ci-25,both,.ci/run in a clean clone beside the record build's top ECO,,,,,,,7d22cb5,rc 0; make test 10 minutes (616 s in all)
+release-3-lane,aesc_lane,signoff run --release on build clean-3,3.5,0,10.5 (FF),0,0,5908,9cdc33f,SIGNOFF PASS: 29 passed, record compared (15 of 15)
