@@ -136,4 +136,11 @@ flat-shift-1,both,flat timing at SS in both modes on trees-1 with the lane's shi
 spread-1,aesc_top,make trunk-report on the final top of trees-1,,,,,,,ff4be4c,rows 0 and 1 about 15 ps after rows 2 and 3: the H-tree's lower half climbs to M6/M7 (20 and 57 vias against 8 and 18; 30% more capacitance); no non-default rule on any trunk net
 mutants-2,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the crossbar run (6 jobs)",,,,,,,8cf5610,all #29 caught by crossbar lane 1; #21 cannot change an output; mutants 29 of 30 and 20 of 20; coverage unchanged
 ci-25,both,.ci/run in a clean clone beside the record build's top ECO,,,,,,,7d22cb5,rc 0; make test 10 minutes (616 s in all)
-release-3-lane,aesc_lane,signoff run --release on build clean-3,3.5,0,10.5 (FF),0,0,5908,9cdc33f,SIGNOFF PASS: 29 passed, record compared (15 of 15)
+release-3-lane,aesc_lane,signoff run --release on build clean-3,3.5,0,10.5 (FF),0,0,5908,42a8a9b,SIGNOFF PASS: 29 passed, record compared (15 of 15)
+clean-3-lane,aesc_lane,make signoff SIGNOFF_ARGS=--record from an empty build folder (lane to GDS and views),3.5,0,10.5 (FF),0,0,5908,ff4be4c,final database and netlist byte for byte those of trees-1; SPEF equal but for its date; GDS equal by strmcmp
+signoff-lane-13,aesc_lane,signoff run --record in record build clean-3,3.5,0,10.5 (FF),0,0,5908,ff4be4c,SIGNOFF PASS: 28 passed (lock passed); record written unchanged
+clean-3-top,aesc_top,make signoff SIGNOFF_ARGS=--record from an empty build folder (top to GDS),41.2,0,10.7 (FF),0,0,3588,ff4be4c,final netlist byte for byte and DEF equal to trees-1's; GDS equal by strmcmp; residue 6 of 6 pins in one start
+signoff-top-14,aesc_top,signoff run --record in record build clean-3,41.5,0,10.6 (FF),0,0,3588,ff4be4c,SIGNOFF PASS: 29 passed (lock passed); record written unchanged; IR 1.24%; 263.8 mW; mutants 28 of 30 (commit's bench) and 20 of 20
+flat-clean-3,both,make flat-timing in record build clean-3,4,,11 (FF),,,,ff4be4c,partition budgets met in both modes; skew 87 ps SS and 70 ps FF derated; insertion 592 ps derated; fails on the plan's clock budgets only (signoff/pending)
+own-clean-3,both,own checks of make signoff in record build clean-3,,,,,,,ff4be4c,scan xprop area floorplan pass and every must-fail copy refused; both clock reports and flat timing fail on the plan's budgets only; make signoff exits with an error
+mutants-2-check,aesc_top,function checks again after the bench's random lane map moved into one task (4 jobs),,,,,,,42a8a9b,bench 15 of 15; mutants 29 of 30 (#29 caught by crossbar lane 1) and 20 of 20
