@@ -97,7 +97,7 @@ C2                high      The branch pads leave the spread inside a   Judged o
 C3                high      The pads raise the lane's mean sink by      The pads go into the flow only together     build trees-1: lane views from the padded
                             about 16 ps, so the top's trees, aligned    with the top's changes of rows C9 and C11,  lane, top trees aligned to them (flat
                             to the lane view's mean, come out early     on a rebuild of both levels with new lane   timing at SS and FF); lane sign-off
-                            until the top is built again on the new     views, a new lane sign-off and release.     signoff-lane-12; releases not run
+                            until the top is built again on the new     views, a new lane sign-off and release.     signoff-lane-12; release-3-lane and -top
                             views; with the top realigned, the pads
                             alone still leave 110 to 118 ps derated at
                             FF because clk_top stays 48 ps early

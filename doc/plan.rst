@@ -193,7 +193,7 @@ estimated wires after the tree and again in the ECO stage on the extracted route
 their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (trees-1)
+budget at SS                                 nominal         with 5% derate  routed (clean-3)
 ===========================================  ==============  ==============  ==========================
 clock port to each lane pin                  280 ps or less  294 ps          367 to 387 ps
 spread between the eight lane pins           10 ps                           25 ps (21 ps at FF)
@@ -206,8 +206,9 @@ skew across both levels                      55 ps           about 90 ps     58 
                                                              (limit 100)     49 ps (70 derated)
 ===========================================  ==============  ==============  ==========================
 
-The routed column is read by the own checks on the final databases of build trees-1 (``make
-clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's SPEF). Derated
+The routed column is read by the own checks on the final databases of the record build clean-3, which equal
+those of build trees-1 (``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with
+each lane's SPEF). Derated
 skew is taken between the latest late and the earliest early sink less the difference on their common path,
 which timing credits back. The specification's targets are met at both corners: insertion 592 ps derated
 against 600, skew 87 ps derated at SS and 70 ps at FF against 100. The pair that sets the skew at SS

@@ -6,20 +6,20 @@ linked to an empty folder, on this machine's 15 cores (19:34 to 22:52). No stage
 hand, and no content stamp was written by hand. Commit ff4be4c is build trees-1's design with the lane's
 shift-mode scan budgets (run flat-shift-1), which change only the shift mode's constraints.
 
-=====================  ===========  =====================================================================
-step                   time         result
-=====================  ===========  =====================================================================
-lane, to GDS           19:34-20:01  final database and netlist byte for byte those of trees-1
-lane views             20:01-20:02  the three timing views and the abstract byte for byte trees-1's
-lane sign-off          20:02-20:22  signoff-lane-13: SIGNOFF PASS, 28 passed; record written, unchanged
-top, to detailed route 20:02-20:37  routed database byte for byte that of trees-1
-top, two ECO passes    20:37-21:43  the figures of eco-25 and eco-26 (setup +41.2 ps, hold +10.7 ps)
-top, threshold swaps   21:43-21:44  0 swaps kept
-top, slew residue      21:44-22:06  6 of 6 pins mended, one repeater, in one start
-top, final             22:06-22:10  final DEF and GDS equal to trees-1's (below)
-top sign-off           22:10-22:35  signoff-top-14: SIGNOFF PASS, 29 passed; record written, unchanged
-own checks             22:10-22:52  as in trees-1, with the partition budgets now met in shift (below)
-=====================  ===========  =====================================================================
+======================  ===========  =====================================================================
+step                    time         result
+======================  ===========  =====================================================================
+lane, to GDS            19:34-20:01  final database and netlist byte for byte those of trees-1
+lane views              20:01-20:02  the three timing views and the abstract byte for byte trees-1's
+lane sign-off           20:02-20:22  signoff-lane-13: SIGNOFF PASS, 28 passed; record written, unchanged
+top, to detailed route  20:02-20:37  routed database byte for byte that of trees-1
+top, two ECO passes     20:37-21:43  the figures of eco-25 and eco-26 (setup +41.2 ps, hold +10.7 ps)
+top, threshold swaps    21:43-21:44  0 swaps kept
+top, slew residue       21:44-22:06  6 of 6 pins mended, one repeater, in one start
+top, final              22:06-22:10  final DEF and GDS equal to trees-1's (below)
+top sign-off            22:10-22:35  signoff-top-14: SIGNOFF PASS, 29 passed; record written, unchanged
+own checks              22:10-22:52  as in trees-1, with the partition budgets now met in shift (below)
+======================  ===========  =====================================================================
 
 The lane's final SPEF differs from trees-1's only in its date line, and ``strmcmp`` finds its GDS equal. The
 top's final netlist is byte for byte that of trees-1; its database, written out as DEF, is byte for byte the
@@ -58,5 +58,13 @@ must-fail copies       each refused: the cut chain, the withheld reset, the load
                        0 ps input budget, the extra hold buffers and the misplaced scan pin
 =====================  ============================================================================
 
-These misses stand in signoff/pending under the checks' own names. Not run in this build: ``make handoff``
-and the release runs, which followed it (release-3-lane and release-3-top, runs/runs.csv).
+These misses stand in signoff/pending under the checks' own names. After the build, on its databases:
+
+=====================  ============================================================================
+run                    result
+=====================  ============================================================================
+release-3-lane         SIGNOFF PASS aesc_lane: 29 passed, record compared (at 42a8a9b)
+release-3-top          SIGNOFF PASS aesc_top: 30 passed, record compared (at 4117f89, with the
+                       ``crossbar`` run: mutants 29 of 30; signoff/pending's own rows present)
+handoff-3              ``make handoff``: HANDOFF PASS for both levels in both modes
+=====================  ============================================================================

@@ -144,3 +144,5 @@ signoff-top-14,aesc_top,signoff run --record in record build clean-3,41.5,0,10.6
 flat-clean-3,both,make flat-timing in record build clean-3,4,,11 (FF),,,,ff4be4c,partition budgets met in both modes; skew 87 ps SS and 70 ps FF derated; insertion 592 ps derated; fails on the plan's clock budgets only (signoff/pending)
 own-clean-3,both,own checks of make signoff in record build clean-3,,,,,,,ff4be4c,scan xprop area floorplan pass and every must-fail copy refused; both clock reports and flat timing fail on the plan's budgets only; make signoff exits with an error
 mutants-2-check,aesc_top,function checks again after the bench's random lane map moved into one task (4 jobs),,,,,,,42a8a9b,bench 15 of 15; mutants 29 of 30 (#29 caught by crossbar lane 1) and 20 of 20
+handoff-3,both,make handoff on the databases of record build clean-3,,,,,,,4117f89,HANDOFF PASS for both levels in both modes; 9 views and notes each; rc 0
+release-3-top,aesc_top,signoff run --release on build clean-3,41.5,0,10.6 (FF),0,0,3588,4117f89,SIGNOFF PASS: 30 passed, record compared; mutants 29 of 30 and 20 of 20; signoff/pending's own rows present

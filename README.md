@@ -5,11 +5,17 @@ eight lanes decode each 1,024-bit frame with CRC-11 in lockstep, each on its own
 and the top returns the CRC-passing candidate with the best correlation metric. It is built for ASAP7 at
 1.0 GHz as two levels: the lane partition `aesc_lane` (9 SRAM macros), placed eight times, under `aesc_top`.
 
-**Sign-off:** both levels of build trees-1 give **SIGNOFF PASS**: `aesc_lane` (signoff-lane-12, 28 checks) and `aesc_top` (signoff-top-13, 29 checks), both with the lock check passed and the record written. Build trees-1 (runs/trees-1.rst) takes the clock tree changes that meet the skew target across both levels (87 ps derated at SS, 70 ps at FF), the lane's partition budgets, the packed metric sums and more lane power straps. It started from an empty folder, but its lane was built in a scratch clone and copied in, so it is not yet the record build of one `make signoff`; that build and the release runs are open. Release 2 (build clean-2, commit 9b12910) stands as the last release.
+**Sign-off:** the record build clean-3 (runs/clean-3.rst), one `make signoff SIGNOFF_ARGS=--record` from an
+empty build folder at commit ff4be4c, gives **SIGNOFF PASS** on `aesc_lane` (signoff-lane-13, 28 checks) and
+`aesc_top` (signoff-top-14, 29 checks), with the lock check passed and both records written unchanged. Its
+databases are those of build trees-1, byte for byte or, for the top's database and both GDS files, equal when
+compared. The releases on it give **SIGNOFF PASS** with the record compared: release-3-lane (29 checks) and release-3-top (30 checks, mutants 29 of 30 with the `crossbar` run). The design as a whole is **not signed
+off**: the project's own clock checks (flat timing and both clock reports) still miss the plan's clock budgets,
+listed in signoff/pending, though the specification's insertion and skew targets are met through both levels.
 
 <img src="doc/images/aesc_top_routed.png" width="220" alt="routed top">
 
-The routed top of build trees-1, drawn by the flow's final stage: eight lanes in four mirrored pairs beside the
+The routed top of build trees-1 (equal to clean-3's), drawn by the flow's final stage: eight lanes in four mirrored pairs beside the
 spine, the top's M7 crossings over the 35 um M6 strips beside the spine, the rest of the top in the south
 strip. More pictures are in doc/images.
 
@@ -17,28 +23,30 @@ strip. More pictures are in doc/images.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff bench | bf18426 |
-| mutants caught, lane (all / control draw) | 85% / 70% | 28 of 30, 93% / 18 of 20, 90% (four survivors that cannot change an output, run mutants-1) | signoff-lane-12 | e0a6139 |
-| mutants caught, top (all / control draw) | 85% / 70% | 28 of 30, 93% / 20 of 20, 100% | signoff-top-13 | 7fe87c9 |
-| coverage, lines and branches | 90% | lane 99.5% and 98.5%; top 99.8% and 99.3% | signoff-lane-12, signoff-top-13 | e0a6139, 7fe87c9 |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (lock passed), record written; setup +3.5 ps SS, hold +10.5 ps FF, IR 0.369% VDD and 0.371% VSS, 31.54 mW | signoff-lane-12 (trees-1) | e0a6139 |
-| lane RTL against its netlist | every register proved | 5,534 of 5,534 registers proved, no `[[retimed]]` entry left | signoff-lane-12 | e0a6139 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (lock passed), record written; no slew over 0.32 ns after the residue stage's repeater | signoff-top-13 (trees-1) | 7fe87c9 |
-| setup / hold, top alone | 0 | +41.5 ps at SS / +10.6 ps at FF | signoff-top-13 | 7fe87c9 |
-| flat timing, both modes, SS and FF, 5% derate | 0 | setup +4 ps (SS, func), hold +11 ps (FF): closed; no transition over its limit, in both modes | `make flat-timing` in trees-1 | 7fe87c9 |
-| insertion, port to any sink | 600 ps derated | 563 ps, 592 ps derated (meets, 8 ps to spare) | `make flat-timing` in trees-1 | 7fe87c9 |
-| skew across both levels | 100 ps | **meets**: SS 58 ps, 87 derated; FF 49 ps, 70 derated (116 and 122 derated in clean-2) | `make flat-timing` in trees-1 | 7fe87c9 |
-| partition budgets, each lane in place | the lane's own constraints | function mode: every lane inside its budgets (input max up to 600 ps of 600, input min +40 ps, output max up to 288 ps of 300, output min -12 ps of -20); shift mode: the scan ports take 4.1 ns of the 10 ns shift period against the lane's 600 ps and 500 ps (open) | `make flat-timing` in trees-1 | 7fe87c9 |
-| hold buffers | under 10% of cell area | lane 4.62%, top 5.80%, whole design 4.71% | `make area-report` in trees-1 | 7fe87c9 |
-| SLVT cells | at most 32% | lane 21.42%, top 13.59%, whole design 20.87% | `make area-report` in trees-1 | 7fe87c9 |
-| spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | `make area-report` in trees-1 | 7fe87c9 |
-| static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-12 / signoff-top-13 | e0a6139, 7fe87c9 |
-| power, whole design (typical, bench workload) | | 263.8 mW | signoff-top-13 | 7fe87c9 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 9 minutes of `make test` (ci-24); 12 minutes beside the top's build (ci-23) | ci-24, ci-23 | 2a1dbee, 7fe87c9 |
-| releases | SIGNOFF PASS with `--release` | not run on build trees-1; release 2 (release-2-lane, release-2-top) stands for build clean-2 at 9b12910 and ac37c99 | release-2 | ac37c99 |
+| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff-top-14 | ff4be4c |
+| mutants caught, lane (all / control draw) | 85% / 70% | 28 of 30, 93% / 18 of 20, 90% (four survivors that cannot change an output, run mutants-1) | signoff-lane-13, release-3-lane | ff4be4c, 42a8a9b |
+| mutants caught, top (all / control draw) | 85% / 70% | 29 of 30, 97% / 20 of 20, 100% with the `crossbar` run (mutants-2); 28 of 30 in the record build's bench | mutants-2, signoff-top-14 | 42a8a9b, ff4be4c |
+| coverage, lines and branches | 90% | lane 99.5% and 98.5%; top 99.8% and 99.3% | signoff-lane-13, signoff-top-14 | ff4be4c |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (lock passed), record written unchanged; setup +3.5 ps SS, hold +10.5 ps FF, IR 0.369% VDD and 0.371% VSS, 31.54 mW | signoff-lane-13 (clean-3) | ff4be4c |
+| lane RTL against its netlist | every register proved | 5,534 of 5,534 registers proved, no `[[retimed]]` entry | signoff-lane-13 | ff4be4c |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (lock passed), record written unchanged | signoff-top-14 (clean-3) | ff4be4c |
+| setup / hold, top alone | 0 | +41.5 ps at SS / +10.6 ps at FF | signoff-top-14 | ff4be4c |
+| flat timing, both modes, SS and FF, 5% derate | 0 | setup +4 ps (SS, func), hold +11 ps (FF): closed; no transition over its limit, in both modes | `make flat-timing`, flat-clean-3 | ff4be4c |
+| insertion, port to any sink | 600 ps derated | 563 ps, 592 ps derated (meets, 8 ps to spare) | flat-clean-3 | ff4be4c |
+| skew across both levels | 100 ps | **meets**: SS 58 ps, 87 derated; FF 49 ps, 70 derated | flat-clean-3 | ff4be4c |
+| each lane's clock arrivals and ports in place | the lane's own budgets | every lane inside them at SS and FF in both modes: input max up to 600 ps of 600, output max up to 288 ps of 300, scan ports in shift up to 4.386 ns of 4.5 ns, input min +40 ps and output min -12 ps against -20 | flat-clean-3 | ff4be4c |
+| the plan's clock budgets | lane pins 280 ps, pin spread 10 ps, lane skew 30 ps, top alignment 15 ps, insertion 540 ps | **missed** (signoff/pending): 367 to 387 ps, 25 ps, 32 ps, 47 ps, 563 ps, at SS without derate | flat-clean-3, spread-1 | ff4be4c |
+| hold buffers | under 10% of cell area | lane 4.62%, top 5.80%, whole design 4.71% | own-clean-3 | ff4be4c |
+| SLVT cells | at most 32% | lane 21.42%, top 13.59%, whole design 20.87% | own-clean-3 | ff4be4c |
+| spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | own-clean-3 | ff4be4c |
+| static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-13 / signoff-top-14 | ff4be4c |
+| power, whole design (typical, bench workload) | | 263.8 mW | signoff-top-14 | ff4be4c |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 10 minutes of `make test` (ci-25) | ci-25 | 7d22cb5 |
+| releases | SIGNOFF PASS with `--release` | release-3-lane: **SIGNOFF PASS**, 29 checks, record compared; release-3-top: **SIGNOFF PASS**, 30 checks, record compared | release-3-lane, release-3-top | 42a8a9b, 4117f89 |
 
-Rows come from build trees-1 and its sign-off runs (runs/trees-1.rst). The run records in runs/ give each
-run's log lines, and runs/runs.csv lists every run, failed ones too.
+Rows come from the record build clean-3 and its runs (runs/clean-3.rst), whose databases equal those of
+build trees-1. The run records in runs/ give each run's log lines, and runs/runs.csv lists every run, failed
+ones too.
 
 ## Using it
 
@@ -47,11 +55,12 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 2a1dbee passed `.ci/run`, with 9 minutes of `make test` (ci-24) |
-| `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 7d22cb5 passed `.ci/run`, with 10 minutes of `make test` (ci-25) |
+| `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. It exits with an error while an own check fails (see signoff/pending) |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
-| `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of build clean-2 (signoff-top-10), not run on build trees-1 |
+| `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-3 (run handoff-3, four HANDOFF PASS lines) |
 | `make final-aesc_lane`, `make final-aesc_top` | one level to GDS; `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-` and `eco-` stop earlier |
+| `make trunk-report` | the top's trunk and H-tree stage by stage at SS and FF, and each trunk net's routed layers and vias (a report, no budget) |
 | `make model`, `make bench`, `make pictures` | the reference model and schedule count, the top-level bench, the pictures |
 
 A stage starts again only when the content of one of its inputs changes. `build/` holds every result and is
@@ -66,22 +75,18 @@ not committed.
 
 ## Open
 
-- **Record build.** Build trees-1 started from an empty folder, but its lane was built in a scratch clone and
-  copied in with its stamps, and the top's slew residue stage was mended and run again within it (runs/
-  trees-1.rst). One `make signoff SIGNOFF_ARGS=--record` from an empty folder on this commit, and the release
-  runs after it, are still to be made. Release 2 stands for build clean-2 only.
-- **The plan's clock budgets** still miss, though the specification's targets are met: lane pins 367 to 387 ps
+- **The plan's clock budgets** still miss, though the specification's targets are met, so the design is not
+  signed off as a whole (signoff/pending): lane pins 367 to 387 ps
   (budget 280), pin spread 25 ps at SS and 21 ps at FF (10; 12 ps in clean-2), lane skew 32 ps at SS (30),
   top alignment 47 ps at SS and 33 ps at FF (15), insertion 563 ps nominal (540) and 592 ps derated, 8 ps
   under the specification's 600. The pin spread comes from the H-tree's lower half, which the router takes
   up to M6 and M7 beside the south strip's branch while the upper half runs straight on M5: rows 0 and 1 are
   about 15 ps later (run spread-1, `make trunk-report`). No trunk net carries a non-default rule, though
-  the plan called for double width and spacing on M6 and M7. A rule with fixed layers on the H-tree's nets
-  needs a top rebuild and has not been built.
-- **Partition budgets**: the lane's scan ports now take 45% of the 10 ns shift period in shift mode (4.5 ns
-  each way), and flat timing on trees-1 passes every lane's partition lines in both modes at SS (run
-  flat-shift-1: `scan_in` up to 4.386 ns and `scan_out` up to 4.321 ns). In function mode lane 7's input
-  max is 600 ps, the budget itself.
+  the plan called for double width and spacing on M6 and M7. At global route a double-width rule moved
+  nothing, and the trunk held to M6 and M7 brought the lane pins 20 to 25 ps earlier without closing the
+  spread. Tracks reserved for the H-tree in the spine need a top rebuild and have not been built.
+- **Margins.** The lane's setup margin is +3.5 ps at SS (worst path inside `u_core/stage4_llr`), lane 7's
+  input max equals its 600 ps budget, and insertion is 8 ps under the specification's 600 ps derated.
 - Synthesis merged the spine's row-tap registers into one set under `u_spine/g_row[2]`, so the broadcast climbs
   the spine unregistered (run views-1), against the plan's one register stage at each row tap.
 - The ECO's extraction is written twice, in flow/common/eco.tcl and in flow/common/extract.tcl. They were left
