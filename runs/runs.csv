@@ -146,3 +146,4 @@ own-clean-3,both,own checks of make signoff in record build clean-3,,,,,,,ff4be4
 mutants-2-check,aesc_top,function checks again after the bench's random lane map moved into one task (4 jobs),,,,,,,42a8a9b,bench 15 of 15; mutants 29 of 30 (#29 caught by crossbar lane 1) and 20 of 20
 handoff-3,both,make handoff on the databases of record build clean-3,,,,,,,4117f89,HANDOFF PASS for both levels in both modes; 9 views and notes each; rc 0
 release-3-top,aesc_top,signoff run --release on build clean-3,41.5,0,10.6 (FF),0,0,3588,4117f89,SIGNOFF PASS: 30 passed, record compared; mutants 29 of 30 and 20 of 20; signoff/pending's own rows present
+ci-26,both,.ci/run in a clean clone after the record build and releases,,,,,,,96ff62b,rc 0; make test 10 minutes (608 s in all)

@@ -41,7 +41,7 @@ strip. More pictures are in doc/images.
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | own-clean-3 | ff4be4c |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-13 / signoff-top-14 | ff4be4c |
 | power, whole design (typical, bench workload) | | 263.8 mW | signoff-top-14 | ff4be4c |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 10 minutes of `make test` (ci-25) | ci-25 | 7d22cb5 |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 10 minutes of `make test` (ci-26; ci-25 the same) | ci-26, ci-25 | 96ff62b, 7d22cb5 |
 | releases | SIGNOFF PASS with `--release` | release-3-lane: **SIGNOFF PASS**, 29 checks, record compared; release-3-top: **SIGNOFF PASS**, 30 checks, record compared | release-3-lane, release-3-top | 42a8a9b, 4117f89 |
 
 Rows come from the record build clean-3 and its runs (runs/clean-3.rst), whose databases equal those of
@@ -55,7 +55,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 7d22cb5 passed `.ci/run`, with 10 minutes of `make test` (ci-25) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 96ff62b passed `.ci/run`, with 10 minutes of `make test` (ci-26) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. It exits with an error while an own check fails (see signoff/pending) |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
 | `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-3 (run handoff-3, four HANDOFF PASS lines) |
