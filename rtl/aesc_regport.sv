@@ -36,8 +36,8 @@ module aesc_regport (
   logic [15:2] reg_addr_q;
   logic [31:0] reg_wdata_q;
   logic        start;
-  logic        core_ok_q;
-  logic        core_lost;        // the core side left ready and this side has not yet seen it return
+  logic [1:0]  filled;           // u_sync_to_reg has sampled core_ready since this side's reset
+  logic        core_down;        // a core reset that this side has not seen end
   logic        held;             // the pending request was raised before this side saw the core reset end
   logic        discard;
 
@@ -58,19 +58,18 @@ module aesc_regport (
   // request made against the state before the reset cannot act on the state after it. A read still crosses.
   assign discard = start & held & reg_we;
 
+  // core_ok keeps its reset value until u_sync_to_reg has refilled, two reg_clk cycles after this side's reset.
+  // From then on a low core_ok is a core reset that this side has not seen end: one that it saw begin, and
+  // one that was already under way when this side left its own reset.
+  assign core_down = filled[1] & !core_ok;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      core_ok_q <= 1'b0;
-      core_lost <= 1'b0;
+      filled <= '0;
       held <= 1'b0;
     end else begin
-      core_ok_q <= core_ok;
-      if (core_ok_q && !core_ok) begin
-        core_lost <= 1'b1;
-      end else if (core_ok) begin
-        core_lost <= 1'b0;
-      end
-      held <= reg_req & !ack_q & (held | core_lost | (core_ok_q & !core_ok));
+      filled <= {filled[0], 1'b1};
+      held <= reg_req & !ack_q & (held | core_down);
     end
   end
 
