@@ -58,10 +58,13 @@ S2                high      A ``dec_`` stall longer than a decode let   The cand
 S3                medium    A lane register read during result          The spine arbitrates ``cand_`` reads: the   bench run ``cfgread``
                             readout met the selector on one address     selector has priority and a tag steers
                             path.                                       the returned data.
-S4                medium    A write replayed after a core reset could   A write raised before the register side     bench run ``regreset``
-                            set EN on a cleared mask.                   saw the core reset end is acknowledged
-                                                                        and discarded, on either side of the
-                                                                        crossing.
+S4                medium    A write replayed after a core reset could   A write raised before the register side     bench run ``regreset`` (a MASK and a CTRL
+                            set EN on a cleared mask.                   saw the core reset end is acknowledged      write pending at the ``rst_n`` release
+                                                                        and discarded, on either side of the        after ``reg_rst_n`` pulsed or released
+                                                                        crossing. A core reset already under way    inside ``rst_n``, or with ``rst_n``
+                                                                        when the register side leaves its own       asserted 0 to 20 ns after a ``reg_rst_n``
+                                                                        reset counts as one not seen to end.        release in 0.5 ns steps, and a write just
+                                                                                                                    after ``reg_rst_n`` alone)
 D1                low       The sequencer never starts the core         Path removed. A restart comes only from     run sched-waiting-2 (top bench with the
                             schedule while it runs, so the              an idle schedule or in a frame's last       assertion, coverage, mutants; core unit
                             ``waiting`` path of ``aesc_core_sched``     cycle, and a simulation assertion flags     bench)

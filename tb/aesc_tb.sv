@@ -699,7 +699,11 @@ module aesc_tb;
     reg_rst_n = 1'b1;
     #(3.3);
     rst_n = 1'b1;
-    repeat (5) @(posedge clk);
+
+    // The register side discards a write raised before it has seen the core reset end, which takes 26 clk
+    // cycles and two reg_clk cycles from the release, so the first access waits that long.
+    repeat (26) @(posedge clk);
+    repeat (2) @(posedge reg_clk);
   endtask
 
   // Asserted and released off the clk edges. With flush, the upstream source is reset too.
@@ -740,6 +744,53 @@ module aesc_tb;
         end
       end
     join
+  endtask
+
+  // A write raised while rst_n is low, after the register side has left its own reset inside the core reset or
+  // just before it. Order 0 pulses reg_rst_n inside rst_n, order 1 releases it there, and order 2 asserts rst_n
+  // after a reg_rst_n pulse. delay_ns moves the later assertion, and rst_n is released release_ns after the
+  // fourth reg_clk edge of the request.
+  task automatic write_across_resets(input int order, input real delay_ns, input real release_ns,
+                                     input logic [15:0] address, input logic [31:0] data, input string what);
+    case (order)
+      0: begin
+        rst_n = 1'b0;
+        clear_core_state();
+        repeat (5) @(posedge clk);
+        #(delay_ns);
+        pulse_reg_reset();
+      end
+      1: begin
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        repeat (2) @(posedge reg_clk);
+        #(delay_ns);
+        rst_n = 1'b0;
+        clear_core_state();
+        repeat (3) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+      default: begin
+        pulse_reg_reset();
+        #(delay_ns);
+        rst_n = 1'b0;
+        clear_core_state();
+      end
+    endcase
+
+    repeat (2) @(posedge reg_clk);
+    fork
+      reg_write(address, data);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (4) @(posedge reg_clk);
+        #(release_ns);
+        rst_n = 1'b1;
+      end
+    join
+    reg_expect(address, '0, ALL, what);
+    reg_expect(STATUS, '0, ALL, {what, ": STATUS"});
   endtask
 
   // REFERENCE MODEL
@@ -1476,6 +1527,32 @@ module aesc_tb;
     reg_expect(CTRL, '0, ALL, "write in the first cycle after rst_n");
     reg_expect(STATUS, '0, ALL, "write in the first cycle after rst_n");
     check_defaults("register after rst_n");
+
+    // writes pending at the rst_n release, reg_rst_n inside rst_n
+    for (int step = 0; step < 4; step++) begin
+      write_across_resets(0, 0.5 * step, 0.3 + step, MASK + 16'(4 * step + 20), 32'h1234_5678 ^ 32'(step),
+                          "reg_rst_n pulsed inside rst_n");
+      write_across_resets(0, 0.5 * step, 0.3 + step, CTRL, 32'h1, "reg_rst_n pulsed inside rst_n");
+      write_across_resets(1, 0.5 * step, 0.3 + step, MASK + 16'(4 * step + 20), 32'h1234_5678 ^ 32'(step),
+                          "reg_rst_n released inside rst_n");
+      write_across_resets(1, 0.5 * step, 0.3 + step, CTRL, 32'h1, "reg_rst_n released inside rst_n");
+    end
+
+    // rst_n 0 to 20 ns after a reg_rst_n release, in steps of an eighth of reg_clk
+    for (int step = 0; step <= 40; step++) begin
+      offset = 0.5 * step;
+      if (step % 4 == 0) begin
+        pattern = 32'h0f1e_2d3c ^ (32'(step) << 8);
+        pulse_reg_reset();
+        reg_write(MASK + 16'(4 * (step % 32)), pattern);
+        reg_expect(MASK + 16'(4 * (step % 32)), pattern, ALL, "write in the first cycle after reg_rst_n");
+      end
+      write_across_resets(2, offset, 0.3 + (step % 4), MASK + 16'(4 * (step % 32)), 32'h1234_5678 ^ 32'(step),
+                          $sformatf("rst_n %0.1f ns after reg_rst_n", offset));
+      write_across_resets(2, offset, 0.3 + (step % 4), CTRL, 32'h1,
+                          $sformatf("rst_n %0.1f ns after reg_rst_n", offset));
+    end
+    check_defaults("register after writes across both resets");
 
     // traffic after the resets
     configure();
