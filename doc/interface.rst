@@ -29,9 +29,9 @@ port                 dir    width  clock    description
 ``reg_clk``          in     1               register port clock, 250 MHz, asynchronous to ``clk``
 ``reg_rst_n``        in     1      async    register port reset, active low
 ``reg_req``          in     1      reg_clk  request, held until ``reg_ack`` rises
-``reg_we``           in     1      reg_clk  1 for a write, held with ``reg_req``
-``reg_addr``         in     16     reg_clk  byte address, bits 1:0 ignored, held with ``reg_req``
-``reg_wdata``        in     32     reg_clk  write data, held with ``reg_req``
+``reg_we``           in     1      reg_clk  1 for a write, held until ``reg_ack`` rises
+``reg_addr``         in     16     reg_clk  byte address, bits 1:0 ignored, held until ``reg_ack`` rises
+``reg_wdata``        in     32     reg_clk  write data, held until ``reg_ack`` rises
 ``reg_ack``          out    1      reg_clk  acknowledge
 ``reg_rdata``        out    32     reg_clk  read data, valid while ``reg_ack`` is high after a read
 ``scan_en``          in     1      clk      scan shift enable, 0 in functional mode
@@ -55,8 +55,9 @@ continues until ``llr_last`` arrives, so a missing ``llr_last`` drops the frame 
 up to the next ``llr_last``.
 
 ``llr_ready`` is high while CTRL.EN is 1 and a channel buffer can take the frame. The decoder holds two
-frames of LLRs, so a third frame is stalled until the oldest frame's buffer is released, about 1,300 cycles
-after that frame's decode ends.
+frames of LLRs, so a third frame is stalled until the oldest frame's buffer is released at the end of its
+candidate stage, about 1,100 cycles after that frame's decode ends. In a back-to-back stream with ``dec_``
+not stalled, the third frame's third beat is taken about 3,400 cycles after the first frame's last beat.
 
 Decoded output
 --------------
@@ -91,8 +92,16 @@ Register port
 
 The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` high until ``reg_ack`` rises,
 then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request can start once ``reg_ack`` is low.
-For a read, ``reg_rdata`` is valid from the rise of ``reg_ack`` until ``reg_req`` falls. An access takes
-about 12 reg_clk cycles from request to acknowledge.
+For a read, ``reg_rdata`` is valid from the rise of ``reg_ack`` until ``reg_req`` falls.
+
+An access takes 5 reg_clk cycles from request to acknowledge, counted from the edge that first samples
+``reg_req`` high to the edge that first samples ``reg_ack`` high. A lane register read takes 7 or 8, and up
+to 16 while a result is read out (see "Meeting requests"). Each takes one cycle more when ``reg_req`` rises
+in the reg_clk cycle in which ``reg_ack`` fell.
+
+The port is built for ``reg_clk`` at 250 MHz and ``clk`` at 1.0 GHz, in any phase and with any drift between
+them, and the figures in this note hold for these clocks. Other frequencies are not supported, because the
+core's ready signal must stay low long enough for ``reg_clk`` to see a core reset.
 
 The register file sits in the core clock domain. Every access is performed once, in the order of the
 requests. No register has a read side effect, and sticky bits are cleared by writing one, so an access can
@@ -119,14 +128,19 @@ address                    name                  access  reset     content
 0x020C + 16l               LANE[l].BP            rw      0         bits 4:0, in-word offset
 =========================  ====================  ======  ========  ==========================================
 
-Unmapped addresses read 0 and ignore writes. Counters are 32 bits and wrap. Unused bits read 0.
+Unmapped addresses read 0 and ignore writes. Counters are 32 bits and wrap. Unused bits read 0. FRAMES_IN
+counts a frame two ``clk`` cycles after its 32nd beat, the one with ``llr_last``, is accepted on ``llr_``.
+FRAMES_OUT counts a result one cycle after its last beat is accepted on ``dec_``.
 
 - CTRL.EN = 1 starts accepting frames. It is refused when K is below 12: EN stays 0 and K_ERR is set. K is
   taken for decoding when EN is set.
 - Clearing EN takes effect at a frame boundary. A partly received frame is completed, ``llr_ready`` then
-  falls, and frames already accepted are decoded and returned.
+  falls, and frames already accepted are decoded and returned. STATUS.EN as applied follows CTRL.EN one
+  ``clk`` cycle after the write, or, while a frame is partly received, at the edge that accepts its last beat.
 - STATUS.BUSY is high while any frame is partly received, in a channel buffer, being decoded, in the
-  candidate stage, or waiting on ``dec_``.
+  candidate stage, or waiting on ``dec_``. It rises one ``clk`` cycle after the first beat of a frame is
+  accepted. It falls two cycles after the last beat of the last result is accepted on ``dec_``, or after the
+  beat with ``llr_last`` of a dropped frame if nothing else is in flight.
 - The mask and the lane registers are configuration. They can be written only while EN and BUSY are both 0.
   Any other write to them is dropped and sets CFG_ERR.
 
@@ -162,13 +176,22 @@ transfer in flight.
 
 An access caught by a reset has one of these outcomes:
 
-- Caught by ``reg_rst_n``: it is performed once with its own data, or not at all. ``reg_ack`` is low after the
-  reset, and the host repeats the access.
-- Caught by ``rst_n`` before the core performed it: it is not performed.
-- Caught by ``rst_n`` after the core performed it: its effect is cleared with the rest of the register file.
-- A write request still pending when the core leaves reset is acknowledged but discarded. Only requests that
-  start after the register side has seen the core reset end are performed, so a replayed write can never set
-  EN on a cleared mask.
+- Caught by ``reg_rst_n``: the core performs it once with its own data, or not at all, and ``reg_ack`` is low
+  after the reset. The host may lower ``reg_req`` and repeat the access. It may also keep ``reg_req`` high
+  through the reset, and the request then starts again at the release as a new access.
+- A write caught by ``rst_n`` is not performed if the core had not performed it yet. Otherwise its effect is
+  cleared with the rest of the register file.
+- A read that ``rst_n`` catches, or that is still pending when the core leaves reset, is answered, with the
+  value from before the reset if the core had performed it and with the value after the reset otherwise. A
+  read that the core performed less than one reg_clk cycle before ``rst_n`` asserts can also return the value
+  after the reset, because its acknowledge may be lost with the reset and the read is then performed again.
+- A write still pending when the register side sees the core reset end is acknowledged but discarded, so a
+  replayed write can never set EN on a cleared mask. Only a write that starts after that is performed. The
+  core's ready signal rises 26 ``clk`` cycles after the ``rst_n`` release (two in the synchronizer and 24
+  more) and reaches the register side through two reg_clk flops. A write whose ``reg_req`` rises up to 25
+  ``clk`` cycles plus one reg_clk cycle after the release (29 ns at the rated clocks) is therefore discarded,
+  and one whose ``reg_req`` rises 26 ``clk`` cycles plus two reg_clk cycles or more after it (34 ns) is
+  performed. In between, the outcome depends on the phase of the clocks. This holds at power-on too.
 
 Meeting requests
 ----------------
@@ -180,8 +203,11 @@ register write and frame traffic on one register        configuration writes dur
                                                         CTRL and STATUS writes act in the cycle they are performed
 EN cleared while a frame arrives                        the frame is completed and decoded, then ``llr_ready`` falls
 EN set with K below 12                                  refused, K_ERR set
-lane register read while results leave on ``dec_``      the result readout has priority; the register read waits
-                                                        and returns the register, ``dec_`` is never disturbed
+lane register read while results leave on ``dec_``      the result readout has priority. The register read waits
+                                                        only while the selector reads the result's words from
+                                                        the lane (at most one cycle a word), never for a stall
+                                                        on ``dec_``, and returns the register. ``dec_`` is never
+                                                        disturbed
 STATUS read while a sticky bit is set by the decoder    the read returns the value before or after the event;
 and cleared by a write in the same cycle               setting wins over clearing
 counters read while they count                          the read returns the value before or after the event
@@ -191,7 +217,9 @@ Modes
 -----
 
 In shift mode ``scan_en`` is 1 and ``clk`` runs at 100 MHz. ``reg_clk`` still runs with its functional
-budgets. The register-port flops and every synchronizer stage are not on a chain. Each of the 138 chains
+budgets. The reg_clk flops and every synchronizer stage are on no chain, but the register port's ``clk``
+flops are scanned, as is the register file. A register access during shift therefore has no defined
+outcome, and ``rst_n`` must be applied after shift before the decoder is used. Each of the 138 chains
 runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 127 lie in the lanes (16 a lane, lane l holding
 chains 16l to 16l+15) and chains 128 to 137 in the top. The tester drives ``scan_en`` and ``scan_in``
 and samples ``scan_out`` with 40% of the shift period each way, counted from the mean clock arrival at the
