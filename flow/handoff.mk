@@ -128,3 +128,30 @@ clock-table-bad:
 	  if [ $$status -eq 0 ] || ! grep -q "^clock_table: FAIL unparsed arrival line [0-9]* of .*flat_ss_func.log: arrival ss func nominal g_lane\[3\]" \
 	    $(CLOCK_TABLE_BAD)/clock_table.log; then \
 	    echo "clock table did not refuse the broken arrival line"; exit 1; fi
+
+# HAND-OFF FIGURES
+# The integration notes' figures of the handed-over build, from both levels' NOTES and sign-off reports, the flat
+# timing logs and the top's scan trace. HANDOFF_RUN names the build for the text, such as "the record build clean-4
+# (hand-off handoff-4)".
+.PHONY: handoff-figures handoff-figures-bad
+HANDOFF_RUN ?=
+handoff-figures:
+	python3 flow/handoff/figures.py --run "$(HANDOFF_RUN)" --handoff $(HANDOFF) --signoff $(BUILD_ROOT)/signoff \
+	  --checks $(CHECKS) --output doc/handoff_figures.rst
+
+# A copy of the top's NOTES with the SS slew at clk cut short must be refused, for that line.
+HANDOFF_FIGURES_BAD = $(HANDOFF)/figures_bad
+handoff-figures-bad:
+	rm -rf $(HANDOFF_FIGURES_BAD)
+	for level in aesc_top aesc_lane; do \
+	  mkdir -p $(HANDOFF_FIGURES_BAD)/$$level && \
+	  ln -s $(abspath $(HANDOFF))/$$level/$$level.gds $(HANDOFF_FIGURES_BAD)/$$level/$$level.gds || exit 1; \
+	done
+	cp $(HANDOFF)/aesc_lane/NOTES $(HANDOFF_FIGURES_BAD)/aesc_lane/
+	sed 's/^\(- ss: slew at the clk port [0-9.]*\) ps rising.*/\1/' $(HANDOFF)/aesc_top/NOTES > $(HANDOFF_FIGURES_BAD)/aesc_top/NOTES
+	python3 flow/handoff/figures.py --run "a broken NOTES" --handoff $(HANDOFF_FIGURES_BAD) --signoff $(BUILD_ROOT)/signoff \
+	  --checks $(CHECKS) --output $(HANDOFF_FIGURES_BAD)/handoff_figures.rst > $(HANDOFF_FIGURES_BAD)/figures.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_FIGURES_BAD)/figures.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^handoff figures: FAIL unparsed figure at line [0-9]* of .*NOTES: ss: slew at the clk port" \
+	    $(HANDOFF_FIGURES_BAD)/figures.log; then \
+	    echo "hand-off figures did not refuse the broken slew line"; exit 1; fi
