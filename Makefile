@@ -63,13 +63,21 @@ bench:
 # by side with the top's build, and the top's sign-off side by side with the project's own checks. Every step
 # runs; the target fails at the end if any did. SIGNOFF_ARGS=--record writes the runs' figures to the record, which a
 # release run, one level at a time after it, is compared with.
+# The top's sign-off reads the lane's finished run (levels, and each lane's power), so it starts only after it,
+# also where the top's database is already built.
 SIGNOFF_JOBS_aesc_lane = 4
 SIGNOFF_JOBS_aesc_top = 10
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) -j1 final-aesc_lane
 	$(MAKE) -j1 LANE_VIEWS_STAGE=final views-aesc_lane
-	$(MAKE) -j2 -k LANE_VIEWS_STAGE=final signoff-aesc_lane top-signoff
+	status=0; \
+	$(MAKE) -j2 -k LANE_VIEWS_STAGE=final signoff-aesc_lane top-build || status=1; \
+	$(MAKE) -j2 -k signoff-aesc_top own-checks || status=1; \
+	exit $$status
+
+top-build:
+	$(MAKE) -j1 final-aesc_top
 
 top-signoff:
 	$(MAKE) -j1 final-aesc_top
@@ -85,7 +93,7 @@ release-aesc_lane release-aesc_top: release-%:
 	signoff run signoff/$*.toml --release --out build/signoff/$*.release -j $(SIGNOFF_JOBS_$*) > build/release_$*.log 2>&1; \
 	  status=$$?; tail -1 build/release_$*.log; exit $$status
 
-.PHONY: signoff-aesc_lane signoff-aesc_top top-signoff
+.PHONY: signoff-aesc_lane signoff-aesc_top top-build top-signoff
 signoff-aesc_lane signoff-aesc_top: signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_ARGS) > build/signoff_$*.log 2>&1; \

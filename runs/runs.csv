@@ -147,3 +147,15 @@ mutants-2-check,aesc_top,function checks again after the bench's random lane map
 handoff-3,both,make handoff on the databases of record build clean-3,,,,,,,4117f89,HANDOFF PASS for both levels in both modes; 9 views and notes each; rc 0
 release-3-top,aesc_top,signoff run --release on build clean-3,41.5,0,10.6 (FF),0,0,3588,4117f89,SIGNOFF PASS: 30 passed, record compared; mutants 29 of 30 and 20 of 20; signoff/pending's own rows present
 ci-26,both,.ci/run in a clean clone after the record build and releases,,,,,,,96ff62b,rc 0; make test 10 minutes (608 s in all)
+regport-unit-1,aesc_top,register port alone in Icarus: writes pending at the rst_n release after reg_rst_n inside or just before rst_n,,,,,,,d02f92c,25 wrong writes on the port before the repair and none after (rst_n 0 to 20 ns after the reg_rst_n release in 0.5 ns steps); a scratch run; not committed
+regreset-1,aesc_top,bench run regreset with the new cases on the register port before the repair,,,,,,,3c6266d,BENCH FAIL: reg_rst_n pulsed inside rst_n: register 0114 reads 12345678 (first of 25; 54 of 98 pending writes performed with the error limit raised)
+regreset-2,aesc_top,whole bench on the repaired register port (Verilator),,,,,,,3c6266d,11 of 11 runs pass; regreset 6.3 s; power_on now waits 26 clk and 2 reg_clk cycles
+function-regreset-1,aesc_top,signoff run --only lock design bench coverage mutants (3 jobs),,,,,,,3c6266d,5 passed; bench 15 of 15; coverage 99.797% lines 99.27% branches; mutants 29 of 30 and 20 of 20; three hand-made mutants of the new logic caught by regreset
+clean-4-lane,aesc_lane,lane to GDS and views from an empty build folder (make final-aesc_lane and views-aesc_lane),3.5,0,10.5 (FF),0,0,5908,d02f92c,sign-off figures equal to clean-3's
+clean-4-top,aesc_top,top to GDS (make final-aesc_top),12.6,0,11.5 (FF),0,0,3576,d02f92c,two ECO passes to setup +12.9 hold +6.2 with 5 slew violators; residue 8 of 8 pins with one repeater
+signoff-lane-14,aesc_lane,signoff run --record in record build clean-4 (make signoff),3.5,0,10.5 (FF),0,0,5908,7bee606,SIGNOFF PASS: 28 passed (lock passed); record written; 31.54 mW
+signoff-top-15,aesc_top,signoff run --record in record build clean-4 (make signoff beside the lane's run),12.6,0,10.8 (FF),0,0,3576,7bee606,SIGNOFF FAIL: 28 passed; levels failed (the lane's run had not finished); power 11.4 mW without the lanes
+signoff-top-16,aesc_top,make signoff-aesc_top SIGNOFF_ARGS=--record after the lane's run,12.6,0,10.8 (FF),0,0,3576,7bee606,SIGNOFF PASS: 29 passed (lock passed); record written; IR 1.24%; 263.7 mW; mutants 29 of 30 and 20 of 20
+own-clean-4,both,own checks of make signoff in record build clean-4,4,,11 (FF),,,,7bee606,scan xprop area floorplan pass and every must-fail copy refused; flat timing fails on lanes 6 and 7 cand_valid output max (314 and 313 ps of 300) and the plan's clock budgets; both clock reports fail on the plan's budgets
+trunk-clean-4,aesc_top,make trunk-report on record build clean-4,,,,,,,7bee606,H-tree lower half mostly on M5 and M7; lane pins 373 to 383 ps at SS in the top's own analysis
+handoff-4,both,make handoff on the databases of record build clean-4,,,,,,,7bee606,HANDOFF PASS for both levels in both modes; run with the record and pictures uncommitted
