@@ -7,11 +7,13 @@ the south edge. Every signal pin is on the south edge on M5, and the supply come
 from the bumps above. The baseband carries two decoders, so these notes cover one placement and what changes
 for the second.
 
-The top is signed off: its sign-off run (signoff-top-10, build pins-1) gives SIGNOFF PASS with 29 checks
-(setup +25.3 ps at SS, hold +11.3 ps at FF). The lane is signed off and released (signoff-lane-9,
-release-1.0-lane). The clock skew across both levels still misses the specification's 100 ps (116 ps derated
-at SS), as the clock tree note describes. The views described here come from ``make handoff`` on the
-databases of signoff-top-10.
+Each level has its own sign-off run, and the project's own checks, flat timing across both levels among
+them, cover the rest. The views described here come from ``make handoff``. The results and figures of the
+build that is handed over are below. ``make handoff-figures`` writes them from that build's hand-off NOTES,
+sign-off reports, flat timing logs and scan trace (``flow/handoff/figures.py``), and the notes give no other
+figure of a run.
+
+.. include:: handoff_figures.rst
 
 Hand-off views
 --------------
@@ -80,19 +82,10 @@ block's southwest corner (``flow/bumps.py``, which writes the sources of ``signo
 A mirrored or shifted decoder sees the bump grid at another offset. Every 16 um pad still covers at least one
 strap of its net, as each VSS pad does in the analysis, but that placement has not been analysed.
 
-=====================================  ====================  ==========================================
-figure                                 value                 run
-=====================================  ====================  ==========================================
-power, typical corner, bench workload  260.6 mW (estimate)   signoff-top-10
-current in each rail at 0.7 V          about 372 mA          signoff-top-10
-current per bump, mean (estimate)      4.3 mA VDD, 4.4 VSS   signoff-top-10
-static drop inside the lane            0.491%                signoff-lane-9
-static drop at the top, VDD and VSS    1.05% and 1.22%       signoff-top-10
-=====================================  ====================  ==========================================
-
-The power is an estimate, because the activity comes from a run without cell delays, each lane counts with
-its own run's 31.16 mW, and the register files' power comes from their typical-only views. The currents and
-drops rest on it and are estimates too.
+The power, the current in each rail and at each bump, and the static drops are among the figures at the head
+of these notes. The power is an estimate, because the activity comes from a run without cell delays, each
+lane counts with the power of its own sign-off run, and the register files' power comes from their
+typical-only views. The currents and drops rest on it and are estimates too.
 
 The specification allows 3% of static drop per rail for the decoder. The plan gives 0.5% of it to the lane,
 fed at its M6 pins, and 2.5% to the top, fed at the bumps. Nothing is left for the chip. The analysis holds
@@ -111,18 +104,10 @@ chip's registers that drive and sample the decoder's ports must be clocked at th
 clock tree must reach them that much later than the decoder's clock pin. Each hand-off SDC names the
 register that stands for the mean in its header and gives the mean at SS and FF.
 
-===========  ======  ========  ========  ========  ============================
-clock        period  mean, SS  mean, TT  mean, FF  transition at the pin, SS
-===========  ======  ========  ========  ========  ============================
-``clk``      1.0 ns  512.5 ps  402.0 ps  343.8 ps  19.8 ps rising, 19.6 falling
-``reg_clk``  4.0 ns  55.0 ps   41.4 ps   34.4 ps   27.3 ps rising, 25.7 falling
-===========  ======  ========  ========  ========  ============================
-
-The mean arrivals are those of run signoff-top-10, and the transitions those of ``make handoff`` on the same
-databases (build pins-1: route-11, eco-20, eco-21, the threshold swaps and the slew residue, with the lane of
-build clean-1). Both rest on the top's
-extraction, which sees the lanes as abstracts, and are estimates to that extent. The trunk, the lane pins and
-the tree inside are described in the note "Clock tree of aesc_top".
+The mean arrivals and the transitions at the pins are among the figures at the head of these notes. The
+``clk`` means come from flat timing across both levels. The ``reg_clk`` means and the transitions rest on the
+top's extraction, which sees the lanes as abstracts, and are estimates to that extent. The trunk, the lane
+pins and the tree inside are described in the note "Clock tree of aesc_top".
 
 Port budgets
 ------------
@@ -184,18 +169,19 @@ Scan
 Shift runs through ``clk`` at 100 MHz with ``scan_en`` high. There are 138 chains, each from
 ``scan_in[c]`` to ``scan_out[c]``, and no chain crosses a partition boundary.
 
-=================  ==============================  ======================  ===========================
-chains             where                           flops a chain           run
-=================  ==============================  ======================  ===========================
-0 to 127           lane l holds chains 16l to      340 to 345              ``make scan-check-aesc_top``
-                   16l + 15                                                on the placed levels, 609edeb
-128 to 137         the top                         384 to 388              the same
-=================  ==============================  ======================  ===========================
+==========  ========================================
+chains      where
+==========  ========================================
+0 to 127    lane l holds chains 16l to 16l + 15
+128 to 137  the top
+==========  ========================================
 
-The scan flops have only an inverting output, so a chain's polarity follows from its length and the
-buffers in it. The netlist gives both. The register port's flops and every synchronizer stage are on no
-chain. The clock gates of the register files take ``scan_en`` on their test input, so their clocks run
-during shift.
+The chain lengths are among the figures at the head of these notes. The scan flops have only an inverting
+output, so a chain's polarity follows from its length and the buffers in it. The netlist gives both. The
+reg_clk flops and every synchronizer stage are on no chain, but the register port's ``clk`` flops and the
+register file are scanned, so ``rst_n`` must be applied after shift before the decoder is used (interface
+note "Interface of aesc_top", section "Modes"). The clock gates of the register files take ``scan_en`` on
+their test input, so their clocks run during shift.
 
 Routing over the block
 ----------------------

@@ -36,7 +36,7 @@ TOP_MEAN = re.compile(rf"arrival (ss|ff) func nominal top flops min {NUMBER} mea
                       rf"mean lane sink {NUMBER}$")
 TARGET = re.compile(rf"(PASS|FAIL) (ss|ff) func (skew|insertion) derated all {NUMBER} limit {NUMBER} "
                     r"\(the specification's \w+ target\)$")
-BUDGET_FAIL = re.compile(r"FAIL (ss|ff) (func|shift) \S+ \S+ \S+ -?[\d.]+ budget -?[\d.]+ \((.+)\)$")
+BUDGET_FAIL = re.compile(r"FAIL (ss|ff) (func|shift) (\S+) (\S+) (\S+) -?[\d.]+ budget -?[\d.]+ \((.+)\)$")
 VERDICT = re.compile(r"FLAT (PASS|FAIL) (ss|ff) (func|shift)(?: failures (\d+))?$")
 CHAIN = re.compile(r"chain (\d+) length (\d+) inversions (\d+) .*status (\S+)$")
 DROP = re.compile(rf"{NUMBER} % \(at most {NUMBER}\)")
@@ -174,7 +174,7 @@ def read_flat(path, corner, mode, stamp):
             if not match:
                 raise Refused(f"unparsed arrival line {number} of {path}: {line}")
             found["top_mean"] = (float(match.group(3)), int(match.group(5)))
-        elif re.match(rf"(PASS|FAIL) {corner} func (skew|insertion) derated all ", line):
+        elif re.match(rf"(PASS|FAIL) {corner} func (skew|insertion) derated all -?[\d.]+ limit ", line):
             match = TARGET.match(line)
             if not match:
                 raise Refused(f"unparsed target line {number} of {path}: {line}")
@@ -184,8 +184,11 @@ def read_flat(path, corner, mode, stamp):
             if not match:
                 raise Refused(f"unparsed budget line {number} of {path}: {line}")
             found["budget_failures"] += 1
-            if match.group(3) not in found["missed"]:
-                found["missed"].append(match.group(3))
+            missed = match.group(6)
+            if match.group(3) == "partition":
+                missed = f"{match.group(5).replace('_', ' ')} of {match.group(4)} at {match.group(6)}"
+            if missed not in found["missed"]:
+                found["missed"].append(missed)
     if found["verdict"] is None:
         raise Refused(f"{path} has no FLAT PASS or FLAT FAIL line: the run did not finish")
     if mode == "func":
@@ -269,7 +272,7 @@ def main():
             result = f"FLAT {verdict}"
             if failures:
                 share = "all" if found["budget_failures"] == failures else f"{found['budget_failures']}"
-                result += (f", {failures} failures, {share} on the plan's budgets"
+                result += (f", {failures} failures, {share} on budgets of the plan"
                            + (f" ({', '.join(found['missed'])})" if found["missed"] else ""))
             rows.append([f"flat timing, {corner.upper()} {mode}", result])
     for name, label in (("skew", "skew across both levels"), ("insertion", "insertion, port to any sink")):
