@@ -85,10 +85,12 @@ Known risks
 - **SRAM clock pins against flops.** In each lane the SRAM clock pins sit behind their gates, two stages
   above the leaves. The risks table gives the SRAM pins' mean arrival minus the flops' mean, and how far the
   SRAM pins' earliest and latest arrivals lie from the flops' in each lane.
-- **The H-tree's lower half.** Its stages stand symmetrically about the root, but in build trees-1 the lower
-  half's two nets climb to M6 and M7 beside the south strip's branch, with 2.5 and 3 times the vias and 30%
-  more capacitance than the upper half's straight M5 routes. Rows 0 and 1 take their clock about 15 ps after rows
-  2 and 3, which is most of the 25 ps pin spread. Nothing fixes the H-tree's layers yet.
+- **The H-tree's layers.** Its stages stand symmetrically about the root, but its nets take whatever layers
+  the router gives them. In build trees-1 the lower half's two nets climbed to M6 and M7 beside the south
+  strip's branch, with 2.5 and 3 times the vias and 30% more capacitance than the upper half's straight M5
+  routes, and rows 0 and 1 took their clock about 15 ps after rows 2 and 3 (25 ps of spread). In the record
+  build clean-4 the lower half runs on M5 and M7, and the spread is 14 ps. Nothing fixes the H-tree's layers
+  yet.
 - **No non-default rule on the trunk.** The trunk and H-tree are routed at default width and spacing, so
   their delay depends on their neighbours, and static timing does not see crosstalk onto them.
 - **Mirrored instances.** The left lanes are placed MY and the right lanes R0, and each tap reaches its two

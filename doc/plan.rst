@@ -193,40 +193,35 @@ estimated wires after the tree and again in the ECO stage on the extracted route
 their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (clean-3)
+budget at SS                                 nominal         with 5% derate  routed (clean-4)
 ===========================================  ==============  ==============  ==========================
-clock port to each lane pin                  280 ps or less  294 ps          367 to 387 ps
-spread between the eight lane pins           10 ps                           25 ps (21 ps at FF)
+clock port to each lane pin                  280 ps or less  294 ps          378 to 388 ps
+spread between the eight lane pins           10 ps                           14 ps (13 ps at FF)
 lane pin to lane sinks                       220 ps or less  231 ps          176 ps
 skew inside a lane                           30 ps                           32 ps (28 ps at FF)
-top sinks against the mean lane sink         within 15 ps                    47 ps (33 ps at FF)
-insertion, port to any sink                  540 ps          570 ps (limit   563 ps (592 derated)
+top sinks against the mean lane sink         within 15 ps                    46 ps (34 ps at FF)
+insertion, port to any sink                  540 ps          570 ps (limit   564 ps (592 derated)
                                                              600)
-skew across both levels                      55 ps           about 90 ps     58 ps (87 derated); at FF
-                                                             (limit 100)     49 ps (70 derated)
+skew across both levels                      55 ps           about 90 ps     53 ps (80 derated); at FF
+                                                             (limit 100)     46 ps (67 derated)
 ===========================================  ==============  ==============  ==========================
 
-The routed column is read by the own checks on the final databases of the record build clean-3, which equal
-those of build trees-1 (``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with
-each lane's SPEF). Derated
-skew is taken between the latest late and the earliest early sink less the difference on their common path,
-which timing credits back. The specification's targets are met at both corners: insertion 592 ps derated
-against 600, skew 87 ps derated at SS and 70 ps at FF against 100. The pair that sets the skew at SS
-is lane 0's latest sink (a register file's write clock pin) and a sink of lane 7, and the two paths part at
-the H-tree root, so 31 ps of the derate is taken back, against 12 ps in build clean-2 where the early
-end was one top register on a branch net in the south strip. The plan's own budgets still miss. The trunk to
-the lane pins takes 367 to 387 ps against 280. The pin spread grew from 12 to 25 ps. Its cause is the
-routing of the H-tree's lower half: the four stages are placed symmetrically about the root (59 um apart
-each way), but the upper half routes straight on M5 while the lower half climbs to M6 and M7 and back
-(20 and 57 vias against 8 and 18, 82 and 184 um of wire against 60 and 128), next to the south strip's own
-branch, which runs down the spine 2 um east of it. Its nets carry 30% more capacitance (14.8 and 33.4 fF
-against 11.4 and 25.6 fF), and every lower stage is 1.5 to 4 ps slower, so rows 0 and 1 take their clock
-about 15 ps after rows 2 and 3 (``make trunk-report`` on build trees-1, run spread-1). A non-default rule with
-fixed layers on the H-tree's nets, or routing them ahead of the signal nets, is the fix for the next build.
-The insertion budget of 540 ps is missed
-by 23 ps, and the lane's padded tree adds about 14 ps to its mean sink. The lane's skew is 32 ps against 30, and the top's registers still
-spread 47 ps about the lanes' mean sink at SS. Each tree's mean lies 12 to 21 ps before that sink flat, where
-the ECO's alignment, which takes the lanes' mean from the lane's timing view, put them within 11 ps.
+The routed column is read by the own checks on the final databases of the record build clean-4
+(``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's SPEF).
+Derated skew is taken between the latest late and the earliest early sink less the difference on their common
+path, which timing credits back. The specification's targets are met at both corners: insertion 592 ps
+derated against 600, skew 80 ps derated at SS and 67 ps at FF against 100. The plan's own budgets still miss.
+The trunk to the lane pins takes 378 to 388 ps against 280. The trunk and H-tree carry no rule and no fixed
+layers, so the pin spread follows the router. In build trees-1 (and clean-3) the H-tree's lower half climbed
+to M6 and M7 and back beside the south strip's branch (20 and 57 vias against 8 and 18), and rows 0 and 1
+took their clock about 15 ps after rows 2 and 3, a spread of 25 ps (run spread-1). In clean-4 the lower half
+routes on M5 and M7 (``make trunk-report``), the halves arrive together and row 1 sets the 14 ps spread,
+about 8 ps after the other rows. A non-default rule with fixed layers on the H-tree's nets, or routing them
+ahead of the signal nets, is the fix for the next build. The insertion budget of 540 ps is missed by 24 ps,
+and the lane's padded tree adds about 14 ps to its mean sink. The lane's skew is 32 ps against 30, and the
+top's registers still spread 46 ps about the lanes' mean sink at SS. Each row's tree has its mean 15 to
+20 ps before that sink flat, where the ECO's alignment, which takes the lanes' mean from the lane's timing
+view, put them within 11 ps.
 
 Three changes answer these causes, each read against the requirements and this plan before a build (design
 review rows C1 to C14): a register on a branch net of a top tree moves to a leaf net of its tree; the lane's

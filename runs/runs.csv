@@ -159,3 +159,4 @@ signoff-top-16,aesc_top,make signoff-aesc_top SIGNOFF_ARGS=--record after the la
 own-clean-4,both,own checks of make signoff in record build clean-4,4,,11 (FF),,,,7bee606,scan xprop area floorplan pass and every must-fail copy refused; flat timing fails on lanes 6 and 7 cand_valid output max (314 and 313 ps of 300) and the plan's clock budgets; both clock reports fail on the plan's budgets
 trunk-clean-4,aesc_top,make trunk-report on record build clean-4,,,,,,,7bee606,H-tree lower half mostly on M5 and M7; lane pins 373 to 383 ps at SS in the top's own analysis
 handoff-4,both,make handoff on the databases of record build clean-4,,,,,,,7bee606,HANDOFF PASS for both levels in both modes; run with the record and pictures uncommitted
+ci-27,both,.ci/run in a clean clone after the register port repair,,,,,,,7bee606,rc 0; make test 13 minutes (beside the top's sign-off and the hand-off)

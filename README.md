@@ -5,17 +5,19 @@ eight lanes decode each 1,024-bit frame with CRC-11 in lockstep, each on its own
 and the top returns the CRC-passing candidate with the best correlation metric. It is built for ASAP7 at
 1.0 GHz as two levels: the lane partition `aesc_lane` (9 SRAM macros), placed eight times, under `aesc_top`.
 
-**Sign-off:** the record build clean-3 (runs/clean-3.rst), one `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder at commit ff4be4c, gives **SIGNOFF PASS** on `aesc_lane` (signoff-lane-13, 28 checks) and
-`aesc_top` (signoff-top-14, 29 checks), with the lock check passed and both records written unchanged. Its
-databases are those of build trees-1, byte for byte or, for the top's database and both GDS files, equal when
-compared. The releases on it give **SIGNOFF PASS** with the record compared: release-3-lane (29 checks) and release-3-top (30 checks, mutants 29 of 30 with the `crossbar` run). The design as a whole is **not signed
-off**: the project's own clock checks (flat timing and both clock reports) still miss the plan's clock budgets,
-listed in signoff/pending, though the specification's insertion and skew targets are met through both levels.
+**Sign-off:** the record build clean-4 (runs/clean-4.rst) was made at commit 7bee606 from a build folder that
+started empty: the lane and the top to GDS and the lane's views by make's own stage targets, then one
+`make signoff SIGNOFF_ARGS=--record`, which found every stage built and ran the sign-off and the own checks.
+It gives **SIGNOFF PASS** on `aesc_lane` (signoff-lane-14, 28 checks, equal to clean-3's) and, once run after
+the lane's, on `aesc_top` (signoff-top-16, 29 checks); the top's run inside `make signoff` (signoff-top-15)
+started beside the lane's on the already built top and failed `levels`, which the Makefile now orders. The
+design as a whole is **not signed off**: flat timing meets setup and hold across both levels and the
+specification's insertion and skew targets, but lanes 6 and 7 miss their `cand_valid` output budget by 14 ps
+and the plan's clock budgets still miss (signoff/pending). No release has been run on clean-4.
 
 <img src="doc/images/aesc_top_routed.png" width="220" alt="routed top">
 
-The routed top of build trees-1 (equal to clean-3's), drawn by the flow's final stage: eight lanes in four mirrored pairs beside the
+The routed top of the record build clean-4, drawn by the flow's final stage: eight lanes in four mirrored pairs beside the
 spine, the top's M7 crossings over the 35 um M6 strips beside the spine, the rest of the top in the south
 strip. More pictures are in doc/images.
 
@@ -23,30 +25,36 @@ strip. More pictures are in doc/images.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff-top-14 | ff4be4c |
-| mutants caught, lane (all / control draw) | 85% / 70% | 28 of 30, 93% / 18 of 20, 90% (four survivors that cannot change an output, run mutants-1) | signoff-lane-13, release-3-lane | ff4be4c, 42a8a9b |
-| mutants caught, top (all / control draw) | 85% / 70% | 29 of 30, 97% / 20 of 20, 100% with the `crossbar` run (mutants-2); 28 of 30 in the record build's bench | mutants-2, signoff-top-14 | 42a8a9b, ff4be4c |
-| coverage, lines and branches | 90% | lane 99.5% and 98.5%; top 99.8% and 99.3% | signoff-lane-13, signoff-top-14 | ff4be4c |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (lock passed), record written unchanged; setup +3.5 ps SS, hold +10.5 ps FF, IR 0.369% VDD and 0.371% VSS, 31.54 mW | signoff-lane-13 (clean-3) | ff4be4c |
-| lane RTL against its netlist | every register proved | 5,534 of 5,534 registers proved, no `[[retimed]]` entry | signoff-lane-13 | ff4be4c |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (lock passed), record written unchanged | signoff-top-14 (clean-3) | ff4be4c |
-| setup / hold, top alone | 0 | +41.5 ps at SS / +10.6 ps at FF | signoff-top-14 | ff4be4c |
-| flat timing, both modes, SS and FF, 5% derate | 0 | setup +4 ps (SS, func), hold +11 ps (FF): closed; no transition over its limit, in both modes | `make flat-timing`, flat-clean-3 | ff4be4c |
-| insertion, port to any sink | 600 ps derated | 563 ps, 592 ps derated (meets, 8 ps to spare) | flat-clean-3 | ff4be4c |
-| skew across both levels | 100 ps | **meets**: SS 58 ps, 87 derated; FF 49 ps, 70 derated | flat-clean-3 | ff4be4c |
-| each lane's clock arrivals and ports in place | the lane's own budgets | every lane inside them at SS and FF in both modes: input max up to 600 ps of 600, output max up to 288 ps of 300, scan ports in shift up to 4.386 ns of 4.5 ns, input min +40 ps and output min -12 ps against -20 | flat-clean-3 | ff4be4c |
-| the plan's clock budgets | lane pins 280 ps, pin spread 10 ps, lane skew 30 ps, top alignment 15 ps, insertion 540 ps | **missed** (signoff/pending): 367 to 387 ps, 25 ps, 32 ps, 47 ps, 563 ps, at SS without derate | flat-clean-3, spread-1 | ff4be4c |
-| hold buffers | under 10% of cell area | lane 4.62%, top 5.80%, whole design 4.71% | own-clean-3 | ff4be4c |
-| SLVT cells | at most 32% | lane 21.42%, top 13.59%, whole design 20.87% | own-clean-3 | ff4be4c |
-| spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | own-clean-3 | ff4be4c |
-| static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-13 / signoff-top-14 | ff4be4c |
-| power, whole design (typical, bench workload) | | 263.8 mW | signoff-top-14 | ff4be4c |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 10 minutes of `make test` (ci-26; ci-25 the same) | ci-26, ci-25 | 96ff62b, 7d22cb5 |
-| releases | SIGNOFF PASS with `--release` | release-3-lane: **SIGNOFF PASS**, 29 checks, record compared; release-3-top: **SIGNOFF PASS**, 30 checks, record compared | release-3-lane, release-3-top | 42a8a9b, 4117f89 |
+| cells, lane (routed database, no fill, decap, tap or macro) | about 26,000 | **missed**: 45,460 (42,237 at synthesis) | own-clean-4 (area report), signoff-lane-14 | 7bee606 |
+| cells, top's own logic | about 14,000 | **missed**: 27,014 (24,546 at synthesis) | own-clean-4, signoff-top-16 | 7bee606 |
+| cells, whole design (eight lanes and the top) | about 222,000 | **missed**: 390,694 | own-clean-4 | 7bee606 |
+| SRAM macros | 72 | 72: 9 a lane (3 `fakeregfile_64x64`, 6 `fakeregfile_32x46`, 1,315.10 um2), eight lanes | own-clean-4 | 7bee606 |
+| partition utilization (lane outline) | 54% | outline fixed at 54%; 58.30% of the core in the routed lane (cells, taps and macros) | own-clean-4 | 7bee606 |
+| sustained frame period (bench `frame_cycles`) | 2,400 cycles | 2,305 | signoff-top-16 | 7bee606 |
+| mutants caught, lane (all / control draw) | 85% / 70% | 28 of 30, 93% / 18 of 20, 90% (four survivors that cannot change an output, run mutants-1) | signoff-lane-14 | 7bee606 |
+| mutants caught, top (all / control draw) | 85% / 70% | 29 of 30, 97% / 20 of 20, 100% (survivor #21, argued under Open) | signoff-top-16 | 7bee606 |
+| coverage, lines and branches | 90% | lane 99.5% and 98.5%; top 99.8% and 99.3% | signoff-lane-14, signoff-top-16 | 7bee606 |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (lock passed), record written; setup +3.5 ps SS, hold +10.5 ps FF, IR 0.369% VDD and 0.371% VSS, 31.54 mW | signoff-lane-14 (clean-4) | 7bee606 |
+| lane RTL against its netlist | every register proved | 5,533 of 5,533 registers' next states proved, no `[[retimed]]` entry | signoff-lane-14 | 7bee606 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (lock passed), record written | signoff-top-16 (clean-4) | 7bee606 |
+| setup / hold, top alone | 0 | +12.6 ps at SS / +10.8 ps at FF | signoff-top-16 | 7bee606 |
+| flat timing, both modes, SS and FF, 5% derate | 0 | setup +4 ps (SS, func), hold +11 ps (FF): closed; no transition over its limit, in both modes | `make flat-timing`, own-clean-4 | 7bee606 |
+| insertion, port to any sink | 600 ps derated | 564 ps, 592 ps derated (meets, 8 ps to spare) | own-clean-4 | 7bee606 |
+| skew across both levels | 100 ps | **meets**: SS 53 ps, 80 derated; FF 46 ps, 67 derated | own-clean-4 | 7bee606 |
+| each lane's clock arrivals and ports in place | the lane's own budgets | **missed** by lanes 6 and 7: `cand_valid` output max 314 and 313 ps of 300 at SS, in both modes. Every other line passes: input max up to 534 ps of 600, other outputs and scan ports inside their budgets (scan ports in shift up to 4.386 ns of 4.5), input min +14 ps and output min -3 ps against -20 | own-clean-4 | 7bee606 |
+| the plan's clock budgets | lane pins 280 ps, pin spread 10 ps, lane skew 30 ps, top alignment 15 ps, insertion 540 ps | **missed** (signoff/pending): 378 to 388 ps, 14 ps, 32 ps, 46 ps, 564 ps, at SS without derate | own-clean-4 | 7bee606 |
+| hold buffers | under 10% of cell area | lane 4.62%, top 5.49%, whole design 4.68% | own-clean-4 | 7bee606 |
+| SLVT cells | at most 32% | lane 21.42%, top 17.55%, whole design 21.15% | own-clean-4 | 7bee606 |
+| spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | own-clean-4 | 7bee606 |
+| static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-14 / signoff-top-16 | 7bee606 |
+| power, whole design (typical, bench workload) | | 263.7 mW | signoff-top-16 | 7bee606 |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 13 minutes of `make test` (ci-27) | ci-27 | 7bee606 |
+| releases | SIGNOFF PASS with `--release` | not run on clean-4; release-3-lane and release-3-top gave SIGNOFF PASS on the record build before the register port's reset repair (clean-3) | release-3-lane, release-3-top | 42a8a9b, 4117f89 |
 
-Rows come from the record build clean-3 and its runs (runs/clean-3.rst), whose databases equal those of
-build trees-1. The run records in runs/ give each run's log lines, and runs/runs.csv lists every run, failed
-ones too.
+The cell counts stand over the first plan because the partial sums, the result buffer and the frozen mask are
+held in flops, as the plan's "Sizes" section derives; the design is neither padded nor cut to meet them. Rows
+come from the record build clean-4 and its runs (runs/clean-4.rst). The run records in runs/ give each run's
+log lines, and runs/runs.csv lists every run, failed ones too.
 
 ## Using it
 
@@ -55,10 +63,10 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 96ff62b passed `.ci/run`, with 10 minutes of `make test` (ci-26) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 7bee606 passed `.ci/run`, with 13 minutes of `make test` (ci-27) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. It exits with an error while an own check fails (see signoff/pending) |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
-| `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-3 (run handoff-3, four HANDOFF PASS lines) |
+| `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-4 (run handoff-4, four HANDOFF PASS lines). `make handoff-figures` and `make clock-table` then write the integration notes' figures and the clock arrival tables from it |
 | `make final-aesc_lane`, `make final-aesc_top` | one level to GDS; `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-` and `eco-` stop earlier |
 | `make trunk-report` | the top's trunk and H-tree stage by stage at SS and FF, and each trunk net's routed layers and vias (a report, no budget) |
 | `make model`, `make bench`, `make pictures` | the reference model and schedule count, the top-level bench, the pictures |
@@ -70,31 +78,43 @@ not committed.
 
 - `doc/plan.rst`: the plan of record (specification, floorplan, clocking, partition budgets, power, sizes).
 - `doc/interface.rst`: everything seen at the top's ports and registers.
-- `doc/integration.rst`: how to place the decoder; `doc/clock_tree.rst`: the clock tree and its arrivals.
+- `doc/integration.rst`: how to place the decoder, with the handed-over build's figures in `doc/handoff_figures.rst`
+  (generated); `doc/clock_tree.rst`: the clock tree, with its arrivals in `doc/clock_arrivals.rst` (generated).
 - `doc/design_review.rst`: the review table. `runs/`: the run table and records.
 
 ## Open
 
-- **The plan's clock budgets** still miss, though the specification's targets are met, so the design is not
-  signed off as a whole (signoff/pending): lane pins 367 to 387 ps
-  (budget 280), pin spread 25 ps at SS and 21 ps at FF (10; 12 ps in clean-2), lane skew 32 ps at SS (30),
-  top alignment 47 ps at SS and 33 ps at FF (15), insertion 563 ps nominal (540) and 592 ps derated, 8 ps
-  under the specification's 600. The pin spread comes from the H-tree's lower half, which the router takes
-  up to M6 and M7 beside the south strip's branch while the upper half runs straight on M5: rows 0 and 1 are
-  about 15 ps later (run spread-1, `make trunk-report`). No trunk net carries a non-default rule, though
-  the plan called for double width and spacing on M6 and M7. At global route a double-width rule moved
-  nothing, and the trunk held to M6 and M7 brought the lane pins 20 to 25 ps earlier without closing the
-  spread. Tracks reserved for the H-tree in the spine need a top rebuild and have not been built.
-- **Margins.** The lane's setup margin is +3.5 ps at SS (worst path inside `u_core/stage4_llr`), lane 7's
-  input max equals its 600 ps budget, and insertion is 8 ps under the specification's 600 ps derated.
+- **Cell count.** The lane has 45,460 cells and the top 27,014 in the routed databases, 390,694 in all,
+  against the first plan's 26,000, 14,000 and 222,000. The partial sums, the result buffer and the frozen
+  mask are held in flops (plan, "Sizes"), and the design is neither padded nor cut to meet the count.
+- **Partition budget.** Lanes 6 and 7 take 314 and 313 ps of their 300 ps `cand_valid` output budget at SS in
+  flat timing (both modes), where clean-3 took at most 288 ps. `cand_valid` gates each lane's 32 data bits into
+  its row's return register, and the residue stage moved four of row 3's return registers to mend their clock
+  slew; that is the likely cause but the path has not been traced further. Setup across both levels is met
+  (+4 ps), and neither sign-off reads the budget.
+- **The plan's clock budgets** still miss, though the specification's targets are met (signoff/pending): lane
+  pins 378 to 388 ps (budget 280), pin spread 14 ps at SS and 13 ps at FF (10), lane skew 32 ps at SS (30), top
+  alignment 46 ps at SS and 34 ps at FF (15), insertion 564 ps nominal (540) and 592 ps derated, 8 ps under
+  the specification's 600. The trunk and H-tree carry no non-default rule and no fixed layers, so their
+  layers follow the router. In clean-3 the H-tree's lower half climbed to M6 and M7 round the lower spine's
+  taken tracks and rows 0 and 1 came 15 ps late (run spread-1). In clean-4 it routes on M5 and M7 and the
+  spread is set by row 1, about 8 ps after the others (`make trunk-report`). At global route a double-width
+  rule moved nothing, and the trunk held to M6 and M7 brought the lane pins 20 to 25 ps earlier without
+  closing the spread. Tracks reserved for the H-tree in the spine need a top rebuild and have not been built.
+- **Margins.** The lane's setup margin is +3.5 ps at SS (worst path inside `u_core/stage4_llr`), the top's
+  +12.6 ps (the register port's access address into the register file's read data), and insertion is 8 ps
+  under the specification's 600 ps derated.
+- **Releases** have not been run on clean-4.
 - Synthesis merged the spine's row-tap registers into one set under `u_spine/g_row[2]`, so the broadcast climbs
   the spine unregistered (run views-1), against the plan's one register stage at each row tap.
 - The ECO's extraction is written twice, in flow/common/eco.tcl and in flow/common/extract.tcl. They were left
   apart so that the ECO stays as it was built, and merge when the ECO next changes.
 - Four lane mutants survive (run mutants-1): one clock gate enable, two resets that the reset sequence makes
-  redundant, and one read-issue condition; none can change an output. The top keeps one survivor in the all draw (run mutants-2): the hold input of `crc_ok` in lane 2's result
-  register stuck at 1 (`aesc_cand_result.sv:98`). It cannot change an output, because the selector loads the
-  flag only in the cycle in which `done` rises, and no port shows a lane's own flag; the tool could not decide
-  it within its time limit. Lane 1's permute OR bit (`aesc_permute.sv:66`) is now caught by the bench's
-  `crossbar` run.
+  redundant, and one read-issue condition; none can change an output. The top keeps one survivor in the all
+  draw: the hold input of `crc_ok` in lane 2's result register stuck at 1 (`aesc_cand_result.sv:98`). It cannot
+  change an output, because the selector loads the flag only in the cycle in which `done` rises, and no port
+  shows a lane's own flag; the tool could not decide it within its time limit.
+- The register port's clock crossing is built for `reg_clk` at 250 MHz with `clk` at 1.0 GHz only, and a write
+  raised within about 29 to 34 ns of the `rst_n` release is acknowledged and discarded (interface note,
+  "Resets"). The bench's new reset cases sweep eight `reg_clk` phases but only two phases against `clk`.
 - The test automorphisms give no SC ensemble gain.
