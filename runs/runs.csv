@@ -160,3 +160,4 @@ own-clean-4,both,own checks of make signoff in record build clean-4,4,,11 (FF),,
 trunk-clean-4,aesc_top,make trunk-report on record build clean-4,,,,,,,7bee606,H-tree lower half mostly on M5 and M7; lane pins 373 to 383 ps at SS in the top's own analysis
 handoff-4,both,make handoff on the databases of record build clean-4,,,,,,,7bee606,HANDOFF PASS for both levels in both modes; run with the record and pictures uncommitted
 ci-27,both,.ci/run in a clean clone after the register port repair,,,,,,,7bee606,rc 0; make test 13 minutes (beside the top's sign-off and the hand-off)
+ci-28,both,.ci/run in a clean clone of the README commit of record build clean-4,,,,,,,c9b97ee,rc 0; make test 11 minutes
