@@ -76,15 +76,18 @@ ECO_KEEP_BETTER_aesc_lane ?= 0
 ECO_KEEP_BETTER_aesc_top ?= 1
 # Database that the final stage starts from. The top's ECO ends on a full route, which moved its setup by 15
 # to 21 ps against the ECO's own repair (clean-1), so threshold swaps alone take what is left, timed as
-# sign-off times it (flow/common/vt_eco.tcl).
+# sign-off times it (flow/common/vt_eco.tcl), then the slew residue (flow/common/residue_eco.tcl) and the
+# partition budgets (flow/common/budget_eco.tcl), each routing only the nets that it changed.
 FINAL_INPUT_aesc_lane ?= eco
-FINAL_INPUT_aesc_top ?= residue
+FINAL_INPUT_aesc_top ?= budget
 VT_SETUP_MARGIN_aesc_top ?= 10
 VT_HOLD_MARGIN_aesc_top ?= 5
 # The slew residue's stage (flow/common/residue_eco.tcl) reads clock pins at the typical corner, where sign-off
 # holds them to 60 ps.
 RESIDUE_CLOCK_MARGIN_aesc_top ?= 3
 RESIDUE_HOLD_MARGIN_aesc_top ?= 5
+# Settings of the partition budget stage, a file of their own so that the stage starts again when they change.
+include flow/aesc_top/budget.mk
 TYPICAL_LIBS_aesc_top = $(sort $(filter-out %_FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_*.lib*))) \
   $(abspath $(BUILD_ROOT))/aesc_lane/views/aesc_lane_tt.lib \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x64.lib fakeregfile_32x46.lib)
@@ -229,6 +232,21 @@ $(BUILD_ROOT)/$(1)/residue.odb: $(BUILD_ROOT)/$(1)/vt.odb $(call stamp,flow/comm
 	grep "^residue" $(call logs,$(1))/5_6_residue.log
 	cp $(BUILD_ROOT)/$(1)/vt.sdc $(BUILD_ROOT)/$(1)/residue.sdc
 	cp $(call results,$(1))/5_route_residue.odb $$@
+
+# Partition budgets on the slew residue's result (flow/common/budget_eco.tcl), for a level whose FINAL_INPUT is
+# budget: the wires from the lanes into registers whose share of a crossing is over the lane's budget are
+# rebuffered, the clock cells in BUDGET_CLOCK_SWAPS take their new cells, and only the changed nets are routed.
+$(BUILD_ROOT)/$(1)/budget.odb: $(BUILD_ROOT)/$(1)/residue.odb $(call stamp,flow/common/budget_eco.tcl flow/common/extract.tcl \
+  constraints/aesc_lane.sdc $(wildcard flow/$(1)/budget.mk))
+	cp $(BUILD_ROOT)/$(1)/residue.odb $(call results,$(1))/5_route.odb
+	cp $(BUILD_ROOT)/$(1)/residue.sdc $(call results,$(1))/5_route.sdc
+	$(call orfs,$(1)) run RUN_SCRIPT=$(AESC_ROOT)/flow/common/budget_eco.tcl RUN_LOG_NAME_STEM=5_7_budget \
+	  BUDGET_MARGIN=$(BUDGET_MARGIN_$(1)) BUDGET_LANE_INSERTION=$(BUDGET_LANE_INSERTION_$(1)) \
+	  BUFFER_STEP=$(BUDGET_BUFFER_STEP_$(1)) BUDGET_HOLD_MARGIN=$(BUDGET_HOLD_MARGIN_$(1)) \
+	  BUDGET_CLOCK_SWAPS='$(BUDGET_CLOCK_SWAPS_$(1))'
+	grep "^budget" $(call logs,$(1))/5_7_budget.log
+	cp $(BUILD_ROOT)/$(1)/residue.sdc $(BUILD_ROOT)/$(1)/budget.sdc
+	cp $(call results,$(1))/5_route_budget.odb $$@
 
 $(BUILD_ROOT)/$(1)/final.odb: $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).odb
 	cp $(BUILD_ROOT)/$(1)/$(FINAL_INPUT_$(1)).odb $(call results,$(1))/5_route.odb
