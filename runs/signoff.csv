@@ -13,16 +13,16 @@ aesc_lane,synth_cells,42237
 aesc_lane,timed_endpoints,23354
 aesc_lane,wire_length_um,314874
 aesc_top,bench_frame_cycles,2305
-aesc_top,cell_area_um2,3575.89
+aesc_top,cell_area_um2,3576.53
 aesc_top,core_area_um2,118426
 aesc_top,die_area_um2,120017
 aesc_top,excepted_endpoints,348
 aesc_top,exceptions,8
-aesc_top,hold_slack_ns,0.010835
+aesc_top,hold_slack_ns,0.011131
 aesc_top,max_delays_ns,4
 aesc_top,period_ns,1
-aesc_top,power_mw,263.688
-aesc_top,setup_slack_ns,0.012561
+aesc_top,power_mw,263.675
+aesc_top,setup_slack_ns,0.012402
 aesc_top,synth_cells,24546
 aesc_top,timed_endpoints,24582
-aesc_top,wire_length_um,371205
+aesc_top,wire_length_um,371170
