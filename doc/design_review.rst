@@ -7,7 +7,7 @@ RTL of the core schedule. Rows F1 to F3 come from a reading of the top's floorpl
 scan ports, with the requirements and the plan, and rows C1 to C14 from a reading of three clock tree changes
 proposed for the skew across both levels (pads on the lane's early branches, top registers off branch nets,
 and the south strip's tree fed from a trunk branch), with the requirements, the plan and the arrivals of
-build pins-1. Rows C15 to C17 come from the runs of build trees-1, which took the three changes together. Each row gives the failing case, its severity, the fix now in
+build pins-1. Rows C15 to C17 come from the runs of build trees-1, which took the three changes together, and row C18 from the flat timing of record build clean-4. Each row gives the failing case, its severity, the fix now in
 the plan (for D1, in the RTL), and the test or run that covers it.
 
 ================  ========  ==========================================  ==========================================  ==========================================
@@ -173,4 +173,11 @@ C17               medium    In build trees-1 one broadcast net climbs   The resi
                             slew (0.324 ns) stays over Liberty's 0.32   along its wire and routes only the two      pins mended, one repeater) and signoff-
                             ns after the residue stage doubles its      nets again.                                 top-13
                             driver, which fails the top's sign-off.
+C18               high      The top's flow times each lane output       A stage after the slew residue reads each   run budget-2 (trace and the stage's two
+                            through the lane's view against the whole   lane output's top share at SS as flat       runs); record build clean-5: every
+                            period, so nothing holds the top's share    timing counts it and rebuffers the wire     partition line passes in both modes,
+                            to the lane's 300 ps output budget: in      into each register within 30 ps of the      lanes 6 and 7 at 250 and 247 ps, the
+                            build clean-4 row 3's valid register lay    budget (flow/common/budget_eco.tcl).        worst lane output 264 ps
+                            248 um from its row, and lanes 6 and 7
+                            took 314 and 313 ps.
 ================  ========  ==========================================  ==========================================  ==========================================

@@ -161,3 +161,8 @@ trunk-clean-4,aesc_top,make trunk-report on record build clean-4,,,,,,,7bee606,H
 handoff-4,both,make handoff on the databases of record build clean-4,,,,,,,7bee606,HANDOFF PASS for both levels in both modes; run with the record and pictures uncommitted
 ci-27,both,.ci/run in a clean clone after the register port repair,,,,,,,7bee606,rc 0; make test 13 minutes (beside the top's sign-off and the hand-off)
 ci-28,both,.ci/run in a clean clone of the README commit of record build clean-4,,,,,,,c9b97ee,rc 0; make test 11 minutes
+release-4-lane,aesc_lane,signoff run --release on the lane of record builds clean-4 and clean-5,3.5,0,10.5 (FF),0,0,5908,7f550de,SIGNOFF PASS: 29 passed; record compared (15 of 15)
+budget-2,aesc_top,trace of lanes 6 and 7's cand_valid paths on clean-4; clock tries on the lower H-tree branch; the partition budget stage,,,,,,,8f8cc59,row 3's valid register 248 um from its row (slack 80 ps under any other endpoint); branch rerouted on M6 and M7 came out the same; stage run twice (r0 and r1 roots; r1's root alone kept): worst share 309 to 257 ps in the stage's own timing
+signoff-top-17,aesc_top,make top-signoff SIGNOFF_ARGS=--record on the final top of record build clean-5,12.4,0,11.1 (FF),0,0,3577,8f8cc59,SIGNOFF PASS: 29 passed (lock passed); record written; IR 1.24%; 263.7 mW; mutants 29 of 30 and 20 of 20
+own-clean-5,both,own checks of make top-signoff in record build clean-5,4,,11 (FF),,,,8f8cc59,scan xprop area floorplan pass and every must-fail copy refused; flat timing passes every partition line (worst output max 264 ps of 300) and fails only on the plan's clock budgets; both clock reports fail on the plan's budgets
+handoff-5,both,make handoff on the databases of record build clean-5,,,,,,,75abfe3,HANDOFF PASS for both levels in both modes; run while signoff/pending and the docs were being edited
