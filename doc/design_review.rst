@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working
-concrete cases through it. A second reading of the plan added rows S1 to S4, and row D1 is a finding on the
+The plan was reviewed before design work in readings that had only the requirements and the plan, each
+working concrete cases through it. A second reading of the plan added rows S1 to S4, and row D1 is a finding on the
 RTL of the core schedule. Rows F1 to F3 come from a reading of the top's floorplan change that moved the
 scan ports, with the requirements and the plan, and rows C1 to C14 from a reading of three clock tree changes
 proposed for the skew across both levels (pads on the lane's early branches, top registers off branch nets,

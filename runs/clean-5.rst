@@ -80,8 +80,10 @@ The three failing own checks are those of clean-4 less the partition lines: flat
 reports fail on the plan's clock budgets alone, each figure at or under clean-4's, so ``make top-signoff``
 ends with an error as ``make signoff`` did on clean-4.
 
-After the build, on its databases: ``make handoff`` gave HANDOFF PASS for both levels in both modes (handoff-5,
-at 75abfe3 while the docs were being edited; the views depend on none of them), and ``make handoff-figures``
-and ``make clock-table`` wrote the integration notes' figures and the clock arrival tables from it and from
-the flat timing logs. The lane's release (release-4-lane, at 7f550de) gave SIGNOFF PASS with 29 checks and its
+After the build, on its databases: ``make handoff`` gave HANDOFF PASS for both levels in both modes, first
+at 75abfe3 while the docs were being edited (handoff-5) and again at 45fdee8 on a clean tree (handoff-6), and
+``make handoff-figures`` and ``make clock-table`` wrote the integration notes' figures and the clock arrival
+tables from handoff-6 and the flat timing logs. The lane's release (release-4-lane, at 7f550de) gave SIGNOFF PASS with 29 checks and its
 record compared (15 of 15).
+The top's release (release-4-top, at 45fdee8) gave SIGNOFF PASS on both: lane 29 checks, top 30 checks, records compared (15 of 15, 16 of 16). CI (ci-29) passed on a clean clone of 45fdee8,
+with 17 minutes of ``make test`` beside that release run.

@@ -166,3 +166,6 @@ budget-2,aesc_top,trace of lanes 6 and 7's cand_valid paths on clean-4; clock tr
 signoff-top-17,aesc_top,make top-signoff SIGNOFF_ARGS=--record on the final top of record build clean-5,12.4,0,11.1 (FF),0,0,3577,8f8cc59,SIGNOFF PASS: 29 passed (lock passed); record written; IR 1.24%; 263.7 mW; mutants 29 of 30 and 20 of 20
 own-clean-5,both,own checks of make top-signoff in record build clean-5,4,,11 (FF),,,,8f8cc59,scan xprop area floorplan pass and every must-fail copy refused; flat timing passes every partition line (worst output max 264 ps of 300) and fails only on the plan's clock budgets; both clock reports fail on the plan's budgets
 handoff-5,both,make handoff on the databases of record build clean-5,,,,,,,75abfe3,HANDOFF PASS for both levels in both modes; run while signoff/pending and the docs were being edited
+handoff-6,both,make handoff on the databases of record build clean-5 at a clean commit,,,,,,,45fdee8,HANDOFF PASS for both levels in both modes; the hand-off figures come from it
+release-4-top,aesc_top,signoff run --release on record build clean-5,12.4,0,11.1 (FF),0,0,3577,45fdee8,SIGNOFF PASS: 30 passed; record compared (16 of 16); mutants 29 of 30 and 20 of 20
+ci-29,both,.ci/run in a clean clone of the record commit of record build clean-5,,,,,,,45fdee8,rc 0; make test 17 minutes beside the top's release run
