@@ -1,5 +1,5 @@
 budget-2: the cand_valid budget of lanes 6 and 7 traced and mended on the routed top
-===================================================================================
+====================================================================================
 
 Record build clean-4's flat timing put lanes 6 and 7 at 314 and 313 ps of their 300 ps ``cand_valid`` output
 budget at SS, in both modes (``make flat-timing``, own-clean-4). This run traces the paths on clean-4's final

@@ -24,28 +24,28 @@ own checks              14:12-15:12  below
 
   SIGNOFF PASS aesc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-==================================  ===================  ===================
-figure                              clean-4              clean-5
-==================================  ===================  ===================
-top setup at SS / hold at FF        +12.6 / +10.8 ps     +12.4 / +11.1 ps
-top cell area                       3,575.9 um2          3,576.5 um2
-top cells (routed, area report)     27,014               27,019
-power, whole design                 263.7 mW             263.7 mW
-top IR drop, VDD / VSS              1.06% / 1.24%        1.06% / 1.24%
-flat setup at SS / hold at FF       +4 / +11 ps          +4 / +11 ps
-lane output max, worst              314 ps of 300        264 ps of 300 (lane 4)
-lanes 6 and 7 cand_valid            314 and 313 ps       250 and 247 ps
-lane input max, worst               534 ps of 600        536 ps of 600
-lane pins at SS                     378 to 388 ps        378 to 386 ps
-pin spread at SS / FF               14 / 13 ps           12 / 11 ps
-lane skew at SS                     32 ps                32 ps
-top alignment at SS / FF            46 / 34 ps           46 / 34 ps
-insertion, nominal / derated        564 / 592 ps         562 / 590 ps
-skew at SS, nominal / derated       53 / 80 ps           52 / 78 ps
-skew at FF, nominal / derated       46 / 67 ps           44 / 64 ps
-top's clock report: lane pins       373 ps (391 derated) 371 ps (389 derated)
-top's clock report: pin spread      19 / 18 ps           17 / 15 ps
-==================================  ===================  ===================
+==================================  =====================  =====================
+figure                              clean-4                clean-5
+==================================  =====================  =====================
+top setup at SS / hold at FF        +12.6 / +10.8 ps       +12.4 / +11.1 ps
+top cell area                       3,575.9 um2            3,576.5 um2
+top cells (routed, area report)     27,014                 27,019
+power, whole design                 263.7 mW               263.7 mW
+top IR drop, VDD / VSS              1.06% / 1.24%          1.06% / 1.24%
+flat setup at SS / hold at FF       +4 / +11 ps            +4 / +11 ps
+lane output max, worst              314 ps of 300          264 ps of 300 (lane 4)
+lanes 6 and 7 cand_valid            314 and 313 ps         250 and 247 ps
+lane input max, worst               534 ps of 600          536 ps of 600
+lane pins at SS                     378 to 388 ps          378 to 386 ps
+pin spread at SS / FF               14 / 13 ps             12 / 11 ps
+lane skew at SS                     32 ps                  32 ps
+top alignment at SS / FF            46 / 34 ps             46 / 34 ps
+insertion, nominal / derated        564 / 592 ps           562 / 590 ps
+skew at SS, nominal / derated       53 / 80 ps             52 / 78 ps
+skew at FF, nominal / derated       46 / 67 ps             44 / 64 ps
+top's clock report: lane pins       373 ps (391 derated)   371 ps (389 derated)
+top's clock report: pin spread      19 / 18 ps             17 / 15 ps
+==================================  =====================  =====================
 
 Flat timing now passes every partition line in both modes at SS and FF: output max 123 to 264 ps of 300
 (lanes 6 and 7 at 250 and 247, lane 4's ``cand_valid`` the worst), input max up to 536 ps of 600, input min
