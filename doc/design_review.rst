@@ -63,8 +63,9 @@ S4                medium    A write replayed after a core reset could   A write 
                                                                         and discarded, on either side of the        after ``reg_rst_n`` pulsed or released
                                                                         crossing. A core reset already under way    inside ``rst_n``, or with ``rst_n``
                                                                         when the register side leaves its own       asserted 0 to 20 ns after a ``reg_rst_n``
-                                                                        reset counts as one not seen to end.        release in 0.5 ns steps, and a write just
-                                                                                                                    after ``reg_rst_n`` alone)
+                                                                        reset counts as one not seen to end, if     release in 0.5 ns steps, and a write just
+                                                                        the core's ready signal is still low when   after ``reg_rst_n`` alone)
+                                                                        that side's synchronizers have refilled.
 D1                low       The sequencer never starts the core         Path removed. A restart comes only from     run sched-waiting-2 (top bench with the
                             schedule while it runs, so the              an idle schedule or in a frame's last       assertion, coverage, mutants; core unit
                             ``waiting`` path of ``aesc_core_sched``     cycle, and a simulation assertion flags     bench)

@@ -96,8 +96,7 @@ For a read, ``reg_rdata`` is valid from the rise of ``reg_ack`` until ``reg_req`
 
 An access takes 5 reg_clk cycles from request to acknowledge, counted from the edge that first samples
 ``reg_req`` high to the edge that first samples ``reg_ack`` high. A lane register read takes 7 or 8, and up
-to 16 while a result is read out (see "Meeting requests"). Each takes one cycle more when ``reg_req`` rises
-in the reg_clk cycle in which ``reg_ack`` fell.
+to 16 while a result is read out (see "Meeting requests").
 
 The port is built for ``reg_clk`` at 250 MHz and ``clk`` at 1.0 GHz, in any phase and with any drift between
 them, and the figures in this note hold for these clocks. Other frequencies are not supported, because the
@@ -191,7 +190,10 @@ An access caught by a reset has one of these outcomes:
   more) and reaches the register side through two reg_clk flops. A write whose ``reg_req`` rises up to 25
   ``clk`` cycles plus one reg_clk cycle after the release (29 ns at the rated clocks) is therefore discarded,
   and one whose ``reg_req`` rises 26 ``clk`` cycles plus two reg_clk cycles or more after it (34 ns) is
-  performed. In between, the outcome depends on the phase of the clocks. This holds at power-on too.
+  performed. In between, the outcome depends on the phase of the clocks. The discard needs ``reg_rst_n``
+  released at least four reg_clk cycles before the ready signal rises, at power-on too. After a later
+  ``reg_rst_n`` release, a write raised in the window can also be performed; it acts on the state after both
+  resets.
 
 Meeting requests
 ----------------

@@ -117,6 +117,5 @@ not committed.
   change an output, because the selector loads the flag only in the cycle in which `done` rises, and no port
   shows a lane's own flag; the tool could not decide it within its time limit.
 - The register port's clock crossing is built for `reg_clk` at 250 MHz with `clk` at 1.0 GHz only, and a write
-  raised within about 29 to 34 ns of the `rst_n` release is acknowledged and discarded (interface note,
-  "Resets"). The bench's new reset cases sweep eight `reg_clk` phases but only two phases against `clk`.
+  raised shortly after the `rst_n` release can be acknowledged and discarded (interface note, "Resets"). The bench's new reset cases sweep eight `reg_clk` phases but only two phases against `clk`.
 - The test automorphisms give no SC ensemble gain.
