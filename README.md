@@ -83,7 +83,7 @@ not committed.
 
 ## Open
 
-- **Cell count.** The lane has 45,460 cells and the top 27,014 in the routed databases, 390,694 in all,
+- **Cell count.** The lane has 45,460 cells and the top 27,019 in the routed databases, 390,699 in all,
   against the first plan's 26,000, 14,000 and 222,000. The partial sums, the result buffer and the frozen
   mask are held in flops (plan, "Sizes"), and the design is neither padded nor cut to meet the count.
 - **The plan's clock budgets** still miss, though the specification's targets are met (signoff/pending): lane
@@ -104,6 +104,9 @@ not committed.
   mean insertion that the stage adds to the view's times (148 ps) is a setting read off flat timing. The
   stage's legalize-and-route block repeats the slew residue stage's, and merges with it when that stage next
   changes.
+- **Record build.** clean-5 was made in clean-4's build folder: the lane and the top's stages up to the slew
+  residue kept clean-4's databases by their content stamps, and only the budget stage, the final stage and
+  the runs after them ran anew. It was not rebuilt from an empty folder.
 - **Margins.** The lane's setup margin is +3.5 ps at SS (worst path inside `u_core/stage4_llr`), the top's
   +12.4 ps (the register port's access address into the register file's read data), and insertion is 10 ps
   under the specification's 600 ps derated.
