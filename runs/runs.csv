@@ -169,3 +169,4 @@ handoff-5,both,make handoff on the databases of record build clean-5,,,,,,,75abf
 handoff-6,both,make handoff on the databases of record build clean-5 at a clean commit,,,,,,,45fdee8,HANDOFF PASS for both levels in both modes; the hand-off figures come from it
 release-4-top,aesc_top,signoff run --release on record build clean-5,12.4,0,11.1 (FF),0,0,3577,45fdee8,SIGNOFF PASS: 30 passed; record compared (16 of 16); mutants 29 of 30 and 20 of 20
 ci-29,both,.ci/run in a clean clone of the record commit of record build clean-5,,,,,,,45fdee8,rc 0; make test 17 minutes beside the top's release run
+ci-30,both,.ci/run in a clean clone after the interface note's register port corrections,,,,,,,6c02716,rc 0; make test 13 minutes
