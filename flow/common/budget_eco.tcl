@@ -16,7 +16,8 @@
 # BUDGET_CLOCK_SWAPS gives instances of the top's clock distribution and the cells they take, in pairs. The
 # lower H-tree branch drives lanes 0 to 3 and the roots of the top's trees r0 and r1, BUFx16f cells for a load
 # of 1 fF; a smaller root takes the lanes' clock earlier, and threshold swaps of its tree's delay pads put the
-# tree back where it was. Resized cells are legalized and their nets routed again; a threshold swap keeps
+# tree back where it was. Threshold swaps of pads and roots also take a top tree later whose sinks lie too far
+# before the lanes' mean sink. Resized cells are legalized and their nets routed again; a threshold swap keeps
 # every wire.
 #
 # The stage keeps its result only if every crossing meets its budget, no pin is left over its slew or
