@@ -18,10 +18,10 @@ aesc_top,core_area_um2,118426
 aesc_top,die_area_um2,120017
 aesc_top,excepted_endpoints,348
 aesc_top,exceptions,8
-aesc_top,hold_slack_ns,0.011131
+aesc_top,hold_slack_ns,0.010415
 aesc_top,max_delays_ns,4
 aesc_top,period_ns,1
-aesc_top,power_mw,263.675
+aesc_top,power_mw,263.668
 aesc_top,setup_slack_ns,0.012402
 aesc_top,synth_cells,24546
 aesc_top,timed_endpoints,24582

@@ -8,11 +8,11 @@
 # 1 fF each. A BUFx4f root of r1, beside lanes 2 and 3's tap, takes their pins 2.4 ps earlier at SS, and two
 # of r1's delay pads in LVT keep its tree within 0.5 ps at SS. A smaller root of r0 as well took lanes 0 and 1
 # 2 ps earlier but r0's sinks 4 ps earlier at FF, and the top's hold from 12.4 to 9.0 ps (run budget-2).
-# The tree alignment centres each top tree's mean on the lane view's mean sink, which lies 15 to 20 ps before
-# the flat mean, so the earliest top sinks (r0's, then leaf 62 of clk_top in the south strip) sat 34 ps
+# The tree alignment brings each top tree's mean arrival to the lane view's mean sink, which lies 15 to 20 ps
+# before the flat mean, so the earliest top sinks (r0's, then leaf 62 of clk_top in the south strip) sat 34 ps
 # before the lanes' mean sink at FF and 46 ps at SS. r0's four delay pads in LVT and an LVT root of clk_top
-# take them 3 ps later at FF and 5 ps at SS; the top's setup rises from 12.4 to 19.7 ps and its FF hold from
-# 12.4 to 13.8 ps, where RVT pads took the hold to 9.0 ps (timed on clean-5's final database, run align-1).
+# take them 3 ps later at FF and 5 ps at SS. RVT pads would take the top's latest sink at SS 23 ps later, to
+# 20 ps past the lanes' mean sink (run align-1).
 BUDGET_MARGIN_aesc_top ?= 30
 BUDGET_LANE_INSERTION_aesc_top ?= 148
 BUDGET_BUFFER_STEP_aesc_top ?= 100
