@@ -35,7 +35,8 @@ Structure
   Pads go in and come out between the root and the first pad, so that the tree net keeps its driver and its
   extracted wire (run eco-14). The partition budget stage on the routed top gives ``clk_top_r1`` a BUFx4f
   root and two LVT pads (``flow/aesc_top/budget.mk``), which unloads the lower H-tree branch and keeps the
-  tree within 1 ps of its place at SS.
+  tree within 1 ps of its place at SS. The same stage puts ``clk_top_r0``'s four pads and ``clk_top``'s root
+  in LVT, which takes the top's earliest sinks 3 ps later at FF and 5 ps at SS (run align-1).
 
 The lane is built with 375 ps of source latency at its ``clk`` pin (its constraints; 280 ps until build
 clean-2), and the top's tree is
@@ -91,8 +92,8 @@ Known risks
   the router gives them. In build trees-1 the lower half's two nets climbed to M6 and M7 beside the south
   strip's branch, with 2.5 and 3 times the vias and 30% more capacitance than the upper half's straight M5
   routes, and rows 0 and 1 took their clock about 15 ps after rows 2 and 3 (25 ps of spread). In the record
-  builds clean-4 and clean-5 the lower branch leaves its straight track for M4 jogs over lanes 0 and 2 and
-  runs on M6 and M7 (182 um for a span of 118). In clean-5 the top's tree r1, which hangs on that branch
+  builds clean-4 to clean-6 the lower branch leaves its straight track for M4 jogs over lanes 0 and 2 and
+  runs on M6 and M7 (182 um for a span of 118). Since clean-5 the top's tree r1, which hangs on that branch
   beside row 1's tap, has a BUFx4f root for its 1 fF load, which takes row 1 1.9 ps earlier, and the spread
   is 12 ps at SS (run budget-2). Nothing fixes the H-tree's layers yet.
 - **No non-default rule on the trunk.** The trunk and H-tree are routed at default width and spacing, so

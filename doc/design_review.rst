@@ -175,7 +175,7 @@ C17               medium    In build trees-1 one broadcast net climbs   The resi
                             ns after the residue stage doubles its      nets again.                                 top-13
                             driver, which fails the top's sign-off.
 C18               high      The top's flow times each lane output       A stage after the slew residue reads each   run budget-2 (trace and the stage's two
-                            through the lane's view against the whole   lane output's top share at SS as flat       runs); record build clean-5: every
+                            through the lane's view against the whole   lane output's top share at SS as flat       runs); record build clean-6: every
                             period, so nothing holds the top's share    timing counts it and rebuffers the wire     partition line passes in both modes,
                             to the lane's 300 ps output budget: in      into each register within 30 ps of the      lanes 6 and 7 at 250 and 247 ps, the
                             build clean-4 row 3's valid register lay    budget (flow/common/budget_eco.tcl).        worst lane output 264 ps

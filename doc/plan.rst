@@ -193,38 +193,40 @@ estimated wires after the tree and again in the ECO stage on the extracted route
 their centroid halfway up the spine and spread them over 136 ps routed (runs cts-6 and route-5).
 
 ===========================================  ==============  ==============  ==========================
-budget at SS                                 nominal         with 5% derate  routed (clean-5)
+budget at SS                                 nominal         with 5% derate  routed (clean-6)
 ===========================================  ==============  ==============  ==========================
 clock port to each lane pin                  280 ps or less  294 ps          378 to 386 ps
 spread between the eight lane pins           10 ps                           12 ps (11 ps at FF)
 lane pin to lane sinks                       220 ps or less  231 ps          176 ps
 skew inside a lane                           30 ps                           32 ps (28 ps at FF)
-top sinks against the mean lane sink         within 15 ps                    46 ps (34 ps at FF)
+top sinks against the mean lane sink         within 15 ps                    41 ps (31 ps at FF)
 insertion, port to any sink                  540 ps          570 ps (limit   562 ps (590 derated)
                                                              600)
-skew across both levels                      55 ps           about 90 ps     52 ps (78 derated); at FF
-                                                             (limit 100)     44 ps (64 derated)
+skew across both levels                      55 ps           about 90 ps     49 ps (78 derated); at FF
+                                                             (limit 100)     42 ps (62 derated)
 ===========================================  ==============  ==============  ==========================
 
-The routed column is read by the own checks on the final databases of the record build clean-5
+The routed column is read by the own checks on the final databases of the record build clean-6
 (``make clock-report-aesc_lane`` and ``make flat-timing``, flat across both levels with each lane's SPEF).
 Derated skew is taken between the latest late and the earliest early sink less the difference on their common
 path, which timing credits back. The specification's targets are met at both corners: insertion 590 ps
-derated against 600, skew 78 ps derated at SS and 64 ps at FF against 100. The plan's own budgets still miss.
+derated against 600, skew 78 ps derated at SS and 62 ps at FF against 100. The plan's own budgets still miss.
 The trunk to the lane pins takes 378 to 386 ps against 280. The trunk and H-tree carry no rule and no fixed
 layers, so the pin spread follows the router. In build trees-1 (and clean-3) the H-tree's lower half climbed
 to M6 and M7 and back beside the south strip's branch (20 and 57 vias against 8 and 18), and rows 0 and 1
 took their clock about 15 ps after rows 2 and 3, a spread of 25 ps (run spread-1). Since clean-4 the lower
 half leaves its straight track for M4 jogs over lanes 0 and 2 and routes on M6 and M7 (182 um for a span of
-118), and row 1 sets the spread. In clean-5 the partition budget stage gives the top's tree r1, which hangs on
+118), and row 1 sets the spread. Since clean-5 the partition budget stage gives the top's tree r1, which hangs on
 that branch beside row 1's tap, a BUFx4f root in place of a BUFx16f for its 1 fF load, and two LVT pads to keep
 the tree where it was: row 1 comes 1.9 ps earlier and the spread is 12 ps (run budget-2). A non-default rule
 with fixed layers on the H-tree's nets, or routing them ahead of the signal nets, is the fix for the next
 build. The insertion budget of 540 ps is missed by 22 ps,
 and the lane's padded tree adds about 14 ps to its mean sink. The lane's skew is 32 ps against 30, and the
-top's registers still spread 46 ps about the lanes' mean sink at SS. Each row's tree has its mean 15 to
-20 ps before that sink flat, where the ECO's alignment, which takes the lanes' mean from the lane's timing
-view, put them within 11 ps.
+top's registers still spread 41 ps about the lanes' mean sink at SS and 31 ps at FF. Each row's tree has its
+mean 15 to 20 ps before that sink flat, where the ECO's alignment, which takes the lanes' mean from the lane's
+timing view, put them within 11 ps, and each tree's earliest sinks lie 15 to 22 ps before its mean at FF. The
+partition budget stage takes the earliest trees later by threshold swaps: r0's four delay pads and
+``clk_top``'s root in LVT, 3 ps at FF and 5 ps at SS (run align-1).
 
 Three changes answer these causes, each read against the requirements and this plan before a build (design
 review rows C1 to C14): a register on a branch net of a top tree moves to a leaf net of its tree; the lane's
@@ -374,7 +376,7 @@ beside the AND gate of all rows' valid flags, 248 um down the spine from its row
 and 313 ps of their 300 ps output max (run budget-2). A stage on the routed top after the slew residue
 (flow/common/budget_eco.tcl) reads each lane output's share by the output max formula above, with the lane's
 mean early insertion (148 ps at SS, from flat timing) in place of the sinks that the view lacks, and
-rebuffers the wire into each register that comes within 30 ps of the budget. In clean-5 it rebuffered row 3's
+rebuffers the wire into each register that comes within 30 ps of the budget. In clean-6 it rebuffered row 3's
 valid register and two of row 2's return registers, and flat timing reads 123 to 264 ps of 300 (lane 4's
 ``cand_valid`` the worst).
 

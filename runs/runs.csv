@@ -136,7 +136,7 @@ flat-shift-1,both,flat timing at SS in both modes on trees-1 with the lane's shi
 spread-1,aesc_top,make trunk-report on the final top of trees-1,,,,,,,ff4be4c,rows 0 and 1 about 15 ps after rows 2 and 3: the H-tree's lower half climbs to M6/M7 (20 and 57 vias against 8 and 18; 30% more capacitance); no non-default rule on any trunk net
 mutants-2,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the crossbar run (6 jobs)",,,,,,,8cf5610,all #29 caught by crossbar lane 1; #21 cannot change an output; mutants 29 of 30 and 20 of 20; coverage unchanged
 ci-25,both,.ci/run in a clean clone beside the record build's top ECO,,,,,,,7d22cb5,rc 0; make test 10 minutes (616 s in all)
-release-3-lane,aesc_lane,signoff run --release on build clean-3,3.5,0,10.5 (FF),0,0,5908,42a8a9b,SIGNOFF PASS: 29 passed, record compared (15 of 15)
+release-3-lane,aesc_lane,signoff run --release on build clean-3,3.5,0,10.5 (FF),0,0,5908,42a8a9b,SIGNOFF PASS: 29 passed; record compared (15 of 15)
 clean-3-lane,aesc_lane,make signoff SIGNOFF_ARGS=--record from an empty build folder (lane to GDS and views),3.5,0,10.5 (FF),0,0,5908,ff4be4c,final database and netlist byte for byte those of trees-1; SPEF equal but for its date; GDS equal by strmcmp
 signoff-lane-13,aesc_lane,signoff run --record in record build clean-3,3.5,0,10.5 (FF),0,0,5908,ff4be4c,SIGNOFF PASS: 28 passed (lock passed); record written unchanged
 clean-3-top,aesc_top,make signoff SIGNOFF_ARGS=--record from an empty build folder (top to GDS),41.2,0,10.7 (FF),0,0,3588,ff4be4c,final netlist byte for byte and DEF equal to trees-1's; GDS equal by strmcmp; residue 6 of 6 pins in one start
@@ -145,7 +145,7 @@ flat-clean-3,both,make flat-timing in record build clean-3,4,,11 (FF),,,,ff4be4c
 own-clean-3,both,own checks of make signoff in record build clean-3,,,,,,,ff4be4c,scan xprop area floorplan pass and every must-fail copy refused; both clock reports and flat timing fail on the plan's budgets only; make signoff exits with an error
 mutants-2-check,aesc_top,function checks again after the bench's random lane map moved into one task (4 jobs),,,,,,,42a8a9b,bench 15 of 15; mutants 29 of 30 (#29 caught by crossbar lane 1) and 20 of 20
 handoff-3,both,make handoff on the databases of record build clean-3,,,,,,,4117f89,HANDOFF PASS for both levels in both modes; 9 views and notes each; rc 0
-release-3-top,aesc_top,signoff run --release on build clean-3,41.5,0,10.6 (FF),0,0,3588,4117f89,SIGNOFF PASS: 30 passed, record compared; mutants 29 of 30 and 20 of 20; signoff/pending's own rows present
+release-3-top,aesc_top,signoff run --release on build clean-3,41.5,0,10.6 (FF),0,0,3588,4117f89,SIGNOFF PASS: 30 passed; record compared; mutants 29 of 30 and 20 of 20; signoff/pending's own rows present
 ci-26,both,.ci/run in a clean clone after the record build and releases,,,,,,,96ff62b,rc 0; make test 10 minutes (608 s in all)
 regport-unit-1,aesc_top,register port alone in Icarus: writes pending at the rst_n release after reg_rst_n inside or just before rst_n,,,,,,,d02f92c,25 wrong writes on the port before the repair and none after (rst_n 0 to 20 ns after the reg_rst_n release in 0.5 ns steps); a scratch run; not committed
 regreset-1,aesc_top,bench run regreset with the new cases on the register port before the repair,,,,,,,3c6266d,BENCH FAIL: reg_rst_n pulsed inside rst_n: register 0114 reads 12345678 (first of 25; 54 of 98 pending writes performed with the error limit raised)
@@ -170,3 +170,8 @@ handoff-6,both,make handoff on the databases of record build clean-5 at a clean 
 release-4-top,aesc_top,signoff run --release on record build clean-5,12.4,0,11.1 (FF),0,0,3577,45fdee8,SIGNOFF PASS: 30 passed; record compared (16 of 16); mutants 29 of 30 and 20 of 20
 ci-29,both,.ci/run in a clean clone of the record commit of record build clean-5,,,,,,,45fdee8,rc 0; make test 17 minutes beside the top's release run
 ci-30,both,.ci/run in a clean clone after the interface note's register port corrections,,,,,,,6c02716,rc 0; make test 13 minutes
+align-1,aesc_top,scratch sessions on the final top of record build clean-5: the top's earliest sinks by leaf and threshold swaps of r0's pads and clk_top's root,,,,,,,a9da923,top alignment 33.85 to 31.04 ps at FF and 46.00 to 40.61 ps at SS with r0's pads and clk_top's root in LVT; lane pins unchanged
+signoff-top-18,aesc_top,make top-signoff SIGNOFF_ARGS=--record after the budget stage's new swaps (first run),12.4,0,10.4 (FF),0,0,3577,5f8c88f,SIGNOFF PASS: 29 passed; record written; superseded by signoff-top-19 after a comment fix in the stage's settings
+own-align-1,both,own checks of the same make top-signoff,3.5,,10.5 (FF),,,,5f8c88f,flat timing top alignment 41 ps at SS and 31 ps at FF; every partition line passes; fails only on the plan's clock budgets; other checks pass and every must-fail copy refused
+signoff-top-19,aesc_top,make top-signoff SIGNOFF_ARGS=--record on the final top of record build clean-6,12.4,0,10.4 (FF),0,0,3577,af56267,SIGNOFF PASS: 29 passed (lock passed); record written; IR 1.24%; 263.7 mW; mutants 29 of 30 and 20 of 20; figures the same as signoff-top-18
+own-clean-6,both,own checks of make top-signoff in record build clean-6,3.5,,10.5 (FF),,,,af56267,scan xprop area floorplan pass and every must-fail copy refused; flat timing passes every partition line and fails only on the plan's clock budgets (top alignment 41 ps at SS and 31 ps at FF); both clock reports fail on the plan's budgets only
