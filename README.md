@@ -65,7 +65,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 | `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 45fdee8 passed `.ci/run`, with 17 minutes of `make test` beside the top's release run (ci-29) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's after the lane's and beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. It exits with an error while an own check fails (see signoff/pending) |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
-| `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-5 (run handoff-6 at 45fdee8, four HANDOFF PASS lines). `make handoff-figures` and `make clock-table` then write the integration notes' figures and the clock arrival tables from it |
+| `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-6 (run handoff-7 at 39161d9, four HANDOFF PASS lines). `make handoff-figures` and `make clock-table` then write the integration notes' figures and the clock arrival tables from it |
 | `make final-aesc_lane`, `make final-aesc_top` | one level to GDS; `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-` and `eco-` stop earlier |
 | `make trunk-report` | the top's trunk and H-tree stage by stage at SS and FF, and each trunk net's routed layers and vias (a report, no budget) |
 | `make model`, `make bench`, `make pictures` | the reference model and schedule count, the top-level bench, the pictures |
