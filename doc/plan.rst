@@ -224,7 +224,7 @@ build. The insertion budget of 540 ps is missed by 22 ps,
 and the lane's padded tree adds about 14 ps to its mean sink. The lane's skew is 32 ps against 30, and the
 top's registers still spread 41 ps about the lanes' mean sink at SS and 31 ps at FF. Each row's tree has its
 mean 15 to 20 ps before that sink flat, where the ECO's alignment, which takes the lanes' mean from the lane's
-timing view, put them within 11 ps, and each tree's earliest sinks lie 15 to 22 ps before its mean at FF. The
+timing view, put them within 11 ps, and each tree's earliest sinks lie 14 to 22 ps before its mean at FF. The
 partition budget stage takes the earliest trees later by threshold swaps: r0's four delay pads and
 ``clk_top``'s root in LVT, 3 ps at FF and 5 ps at SS (run align-1).
 

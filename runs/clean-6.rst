@@ -97,3 +97,10 @@ Flat timing, clean-6, FF, func::
 
 The failing own checks are those of clean-5: flat timing and both clock reports fail on the plan's clock
 budgets alone, each figure at or under clean-5's, so ``make top-signoff`` ends with an error as before.
+
+After the build, on its databases: ``make handoff`` gave HANDOFF PASS for both levels in both modes at
+39161d9 on a clean tree (handoff-7), and ``make handoff-figures`` and ``make clock-table`` wrote the
+integration notes' figures and the clock arrival tables from it and the flat timing logs. The top's release
+(release-5-top, at 4c3117d) gave SIGNOFF PASS with 30 checks and its record compared (16 of 16); the lane's
+release stays release-4-lane. CI (ci-31) passed on a clean clone of 4c3117d, with 15 minutes of ``make
+test`` beside that release run.

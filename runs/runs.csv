@@ -176,3 +176,5 @@ own-align-1,both,own checks of the same make top-signoff,3.5,,10.5 (FF),,,,5f8c8
 signoff-top-19,aesc_top,make top-signoff SIGNOFF_ARGS=--record on the final top of record build clean-6,12.4,0,10.4 (FF),0,0,3577,af56267,SIGNOFF PASS: 29 passed (lock passed); record written; IR 1.24%; 263.7 mW; mutants 29 of 30 and 20 of 20; figures the same as signoff-top-18
 own-clean-6,both,own checks of make top-signoff in record build clean-6,3.5,,10.5 (FF),,,,af56267,scan xprop area floorplan pass and every must-fail copy refused; flat timing passes every partition line and fails only on the plan's clock budgets (top alignment 41 ps at SS and 31 ps at FF); both clock reports fail on the plan's budgets only
 handoff-7,both,make handoff on the databases of record build clean-6 at a clean commit,,,,,,,39161d9,HANDOFF PASS for both levels in both modes; the hand-off figures and the clock arrival tables come from it and from clean-6's flat timing
+release-5-top,aesc_top,signoff run --release on record build clean-6,12.4,0,10.4 (FF),0,0,3577,4c3117d,SIGNOFF PASS: 30 passed; record compared (16 of 16); mutants 29 of 30 and 20 of 20
+ci-31,both,.ci/run in a clean clone after record build clean-6 and its hand-off,,,,,,,4c3117d,rc 0; make test 15 minutes beside the top's release run
