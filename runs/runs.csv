@@ -178,3 +178,4 @@ own-clean-6,both,own checks of make top-signoff in record build clean-6,3.5,,10.
 handoff-7,both,make handoff on the databases of record build clean-6 at a clean commit,,,,,,,39161d9,HANDOFF PASS for both levels in both modes; the hand-off figures and the clock arrival tables come from it and from clean-6's flat timing
 release-5-top,aesc_top,signoff run --release on record build clean-6,12.4,0,10.4 (FF),0,0,3577,4c3117d,SIGNOFF PASS: 30 passed; record compared (16 of 16); mutants 29 of 30 and 20 of 20
 ci-31,both,.ci/run in a clean clone after record build clean-6 and its hand-off,,,,,,,4c3117d,rc 0; make test 15 minutes beside the top's release run
+ci-32,both,.ci/run in a clean clone of the release commit's documentation follow-up,,,,,,,6de0247,rc 0; make test 14 minutes
