@@ -94,6 +94,12 @@ The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` high 
 then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request can start once ``reg_ack`` is low.
 For a read, ``reg_rdata`` is valid from the rise of ``reg_ack`` until ``reg_req`` falls.
 
+``reg_rdata`` loads only as ``reg_ack`` rises, with the data that the core sent with its last acknowledge of
+an access it performed: for a read, the read's data; for a write, the data of the last read that the core
+performed. A write that the core acknowledges without performing it (one caught by ``rst_n``, see "Resets")
+brings no new data, so the data of a read that ``reg_rst_n`` caught before the core acknowledged it does not
+appear with it, even where the core performed that read.
+
 An access takes 5 reg_clk cycles from request to acknowledge, counted from the edge that first samples
 ``reg_req`` high to the edge that first samples ``reg_ack`` high. A lane register read takes 7 or 8, and up
 to 16 while a result is read out (see "Meeting requests").

@@ -1520,6 +1520,46 @@ module aesc_tb;
       end
     end
 
+    // A lane read that reg_rst_n catches before the core can have acknowledged it: 15 phases 1 ns apart, from
+    // before the request reaches the core to 10.3 ns after the reg_clk edge that samples it. The host samples
+    // a lane read's reg_ack no earlier than 7 reg_clk cycles after that edge; four of them are the two
+    // synchronizer flops, the acknowledge register and the host's edge, so the core acknowledges more than
+    // 12 ns after it, and reg_rst_n resets the handshake at the next clk edge. The core may still perform the
+    // read, but its data must reach reg_rdata with no later acknowledge: the next one, of a write that rst_n
+    // catches before the core performs it, carries the data of the read before.
+    for (int step = 0; step <= 14; step++) begin
+      offset = 0.3 + step;
+      pattern = 32'h3c5a_0f96 ^ (32'(step) << 12);
+      old = (32'h0155_aa33 ^ 32'(step)) & MATRIX_BITS;
+      reg_write(LANE + 16'd48, old);
+      shadow_lane[3][0] = old;
+      reg_write(MASK + 16'd8, pattern);
+      shadow_mask[2] = pattern;
+      reg_expect(MASK + 16'd8, pattern, ALL, "MASK[2] before a lane read caught by reg_rst_n");
+      caught_access(1'b0, offset, 1'b0, LANE + 16'd48, '0, data, done);
+      if (done && data != old) begin
+        fail($sformatf("lane read caught by reg_rst_n returned %h, expected %h", data, old));
+      end
+      repeat (4) @(posedge reg_clk);
+      fork
+        reg_access(1'b1, CTRL, 32'h1, data, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(0.43);
+          pulse_core_reset(1'b1);
+        end
+      join
+      if (!done) begin
+        fail("write caught by rst_n after a lane read caught by reg_rst_n not acknowledged");
+      end else if (data != pattern) begin
+        fail($sformatf("lane read caught by reg_rst_n %0.1f ns after reg_req: reg_rdata %h at the next acknowledge, expected %h from the read before",
+                       offset, data, pattern));
+      end
+      repeat (30) @(posedge reg_clk);
+      reg_expect(CTRL, '0, ALL, "write caught by rst_n after a caught lane read");
+    end
+    check_defaults("register after lane reads caught by reg_rst_n");
+
     // a write in the first reg_clk cycle after rst_n ends is acknowledged and discarded
     pulse_core_reset(1'b1);
     reg_write(CTRL, 32'h1);

@@ -23,16 +23,29 @@ if [ $# -gt 0 ]; then
 fi
 
 # BUILD
-# A full build takes about 15 minutes, so it is skipped while the binary is newer than every source.
+# The build is skipped while the binary is newer than every source. The model is compiled at -O1, except for
+# its largest file, which holds the bench's main process as one 20 MB coroutine: that file is compiled without
+# optimization or the precompiled header, since at the default -Os it had not finished after 37 minutes.
 stale=1
 if [ -x "$build/sim" ] && [ -z "$(find "${files[@]}" tb/aesc_tb.sv designs/aesc_top.json -newer "$build/sim")" ]; then
   stale=0
 fi
-if [ $stale = 1 ] && ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY --timescale 1ns/1ps \
-    --top-module aesc_tb -Mdir "$build" -o sim -j ${BENCH_JOBS:-8} "${files[@]}" tb/aesc_tb.sv > "$build/build.log" 2>&1; then
-  grep -m 20 '%Error' "$build/build.log"
-  echo "build failed, see $build/build.log"
-  exit 1
+if [ $stale = 1 ]; then
+  rm -f "$build/sim"
+  if verilator --cc --main --exe --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+      --timescale 1ns/1ps --output-split-cfuncs 1000 --top-module aesc_tb -Mdir "$build" -o sim \
+      "${files[@]}" tb/aesc_tb.sv > "$build/build.log" 2>&1; then
+    largest=$(basename "$(ls -S "$build"/Vaesc_tb*.cpp | head -n 1)" .cpp)
+    printf '%s\n' 'include Vaesc_tb.mk' 'OPT_FAST = -O1' 'OPT_GLOBAL = -O1' \
+      "$largest.o: private OPT_FAST = -O0" "$largest.o: private VK_PCH_I_FAST =" > "$build/bench.mk"
+    rm -f "$build"/*.gch
+    make -C "$build" -f bench.mk -j ${BENCH_JOBS:-8} >> "$build/build.log" 2>&1
+  fi
+  if [ ! -x "$build/sim" ]; then
+    grep -m 20 '%Error\|error:' "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 1
+  fi
 fi
 
 # RUNS

@@ -69,6 +69,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 | `make final-aesc_lane`, `make final-aesc_top` | one level to GDS; `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-` and `eco-` stop earlier |
 | `make trunk-report` | the top's trunk and H-tree stage by stage at SS and FF, and each trunk net's routed layers and vias (a report, no budget) |
 | `make model`, `make bench`, `make pictures` | the reference model and schedule count, the top-level bench, the pictures |
+| `bash tests/bench/mutant.sh FILE LINE OLD NEW [RUN ...]` | builds the top-level bench with one line of the RTL changed and passes only when a bench run fails (run regport-1) |
 
 A stage starts again only when the content of one of its inputs changes. `build/` holds every result and is
 not committed.
@@ -124,4 +125,8 @@ not committed.
   shows a lane's own flag; the tool could not decide it within its time limit.
 - The register port's clock crossing is built for `reg_clk` at 250 MHz with `clk` at 1.0 GHz only, and a write
   raised shortly after the `rst_n` release can be acknowledged and discarded (interface note, "Resets"). The bench's new reset cases sweep eight `reg_clk` phases but only two phases against `clk`.
+- The bench's case for the read data of a lane read that `reg_rst_n` catches (run `regreset`, run regport-1)
+  runs at one phase of `reg_clk` against `clk`, and its phases hold only while a lane read takes at least 7
+  `reg_clk` cycles, as it does in idle. Sign-off's gate-level runs of the record build (signoff-top-19) and
+  the releases ran the bench before this case, so it has run on the RTL only.
 - The test automorphisms give no SC ensemble gain.
