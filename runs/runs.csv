@@ -179,3 +179,6 @@ handoff-7,both,make handoff on the databases of record build clean-6 at a clean 
 release-5-top,aesc_top,signoff run --release on record build clean-6,12.4,0,10.4 (FF),0,0,3577,4c3117d,SIGNOFF PASS: 30 passed; record compared (16 of 16); mutants 29 of 30 and 20 of 20
 ci-31,both,.ci/run in a clean clone after record build clean-6 and its hand-off,,,,,,,4c3117d,rc 0; make test 15 minutes beside the top's release run
 ci-32,both,.ci/run in a clean clone of the release commit's documentation follow-up,,,,,,,6de0247,rc 0; make test 14 minutes
+regport-1,aesc_top,bench runs with the register port's read-data enable inverted (aesc_regport.sv line 186),,,,,,,1a49f22,caught by regreset at 8 of 15 phases of the new case; survives the bench of 2496591; tests/bench/mutant.sh gives MUTANT CAUGHT on the new bench and MUTANT SURVIVES (exit 1) on the old
+function-regport-1,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the read-data case (6 jobs)",,,,,,,1a49f22,5 passed; bench 15 of 15 (23.1 s of simulation); coverage 99.80% lines 99.27% branches; mutants 29 of 30 and 20 of 20 (survivor all #21)
+ci-33,both,.ci/run in a clean clone with the bench's read-data case,,,,,,,1a49f22,rc 0; make test 15 minutes with nothing else running; top function checks: bench 15 of 15; mutants 29 of 30 and 20 of 20
