@@ -22,8 +22,10 @@ and the only difference left is in a read that the register file performs withou
 
 That happens when ``reg_rst_n`` resets the handshake after the core has issued a read and before it has
 acknowledged it: the register file still performs the read, since it is not reset, and ``access_rdata``
-takes the new data. The intended design keeps ``core_rdata`` at the data of its last acknowledge; the
-changed one takes the orphaned read's data. ``reg_rdata`` shows ``core_rdata`` at every acknowledge, and at
+takes the new data. (A read that ``rst_n`` catches in the cycle of its issue is orphaned the same way, but
+the register side still holds its request, so the core performs it again and acknowledges it.) The
+intended design keeps ``core_rdata`` at the data of its last acknowledge; the changed one takes the
+orphaned read's data. ``reg_rdata`` shows ``core_rdata`` at every acknowledge, and at
 the acknowledge of a performed write it is the last read's data in both designs, because a performed write
 also loads ``core_rdata``. The one acknowledge that loads nothing into ``core_rdata`` is that of a write that
 the core discards after a core reset. There the intended design returns the data of the read before the

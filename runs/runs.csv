@@ -182,3 +182,4 @@ ci-32,both,.ci/run in a clean clone of the release commit's documentation follow
 regport-1,aesc_top,bench runs with the register port's read-data enable inverted (aesc_regport.sv line 186),,,,,,,1a49f22,caught by regreset at 8 of 15 phases of the new case; survives the bench of 2496591; tests/bench/mutant.sh gives MUTANT CAUGHT on the new bench and MUTANT SURVIVES (exit 1) on the old
 function-regport-1,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the read-data case (6 jobs)",,,,,,,1a49f22,5 passed; bench 15 of 15 (23.1 s of simulation); coverage 99.80% lines 99.27% branches; mutants 29 of 30 and 20 of 20 (survivor all #21)
 ci-33,both,.ci/run in a clean clone with the bench's read-data case,,,,,,,1a49f22,rc 0; make test 15 minutes with nothing else running; top function checks: bench 15 of 15; mutants 29 of 30 and 20 of 20
+ci-34,both,.ci/run in a clean clone of the README and run-table follow-up,,,,,,,e1657d0,rc 0; make test 15 minutes
