@@ -94,11 +94,16 @@ The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` high 
 then lowers ``reg_req``, and ``reg_ack`` falls after that. A new request can start once ``reg_ack`` is low.
 For a read, ``reg_rdata`` is valid from the rise of ``reg_ack`` until ``reg_req`` falls.
 
-``reg_rdata`` loads only as ``reg_ack`` rises, with the data that the core sent with its last acknowledge of
-an access it performed: for a read, the read's data; for a write, the data of the last read that the core
-performed. A write that the core acknowledges without performing it (one caught by ``rst_n``, see "Resets")
-brings no new data, so the data of a read that ``reg_rst_n`` caught before the core acknowledged it does not
-appear with it, even where the core performed that read.
+``reg_rdata`` has no reset. It changes only at a ``reg_clk`` edge at which ``reg_ack`` rises, or at the first
+``reg_clk`` edge of a ``reg_rst_n`` assertion if ``reg_ack`` would have risen at that edge, and it then takes
+the data that the core sent with its acknowledge of the access. A write that the register side discards (see
+"Resets") loads nothing. ``reg_ack`` rises at the third ``reg_clk`` edge after the core's acknowledge, or at
+the fourth if the acknowledge comes too close before the first of them to be sampled there.
+
+The core sends with a read's acknowledge the read's data, and with a write's the data of the last read that it
+performed. A write that it acknowledges without performing it (one caught by ``rst_n``, see "Resets") carries
+the data of its acknowledge before. The two differ only where a reset caught a read that the core had
+performed but not yet acknowledged.
 
 An access takes 5 reg_clk cycles from request to acknowledge, counted from the edge that first samples
 ``reg_req`` high to the edge that first samples ``reg_ack`` high. A lane register read takes 7 or 8, and up
@@ -175,9 +180,8 @@ reset                     effect
 third ``clk`` edge after its release. No port accepts a transfer while the logic behind it is in reset. A
 request is accepted only while neither side of the register port is in reset.
 
-Only the handshake state is reset. The captured ``reg_we``, ``reg_addr`` and ``reg_wdata`` and the read data
-have no reset and load only when a transfer starts, so a reset on either side never changes the data of a
-transfer in flight.
+Only the handshake state is reset. The captured ``reg_we``, ``reg_addr`` and ``reg_wdata`` have no reset and
+load only when a transfer starts, so a reset on either side never changes the data of a transfer in flight.
 
 An access caught by a reset has one of these outcomes:
 

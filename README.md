@@ -129,4 +129,7 @@ not committed.
   runs at one phase of `reg_clk` against `clk`, and its phases hold only while a lane read takes at least 7
   `reg_clk` cycles, as it does in idle. Sign-off's gate-level runs of the record build (signoff-top-19) and
   the releases ran the bench before this case, so it has run on the RTL only.
+- The interface note ("Register port") says that `reg_rdata` can load at the first `reg_clk` edge of a
+  `reg_rst_n` assertion and that a write the register side discards loads nothing. The bench checks neither
+  case; both are read from the register port's RTL.
 - The test automorphisms give no SC ensemble gain.
