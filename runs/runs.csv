@@ -183,3 +183,4 @@ regport-1,aesc_top,bench runs with the register port's read-data enable inverted
 function-regport-1,aesc_top,"signoff run --only lock,design,bench,coverage,mutants with the read-data case (6 jobs)",,,,,,,1a49f22,5 passed; bench 15 of 15 (23.1 s of simulation); coverage 99.80% lines 99.27% branches; mutants 29 of 30 and 20 of 20 (survivor all #21)
 ci-33,both,.ci/run in a clean clone with the bench's read-data case,,,,,,,1a49f22,rc 0; make test 15 minutes with nothing else running; top function checks: bench 15 of 15; mutants 29 of 30 and 20 of 20
 ci-34,both,.ci/run in a clean clone of the README and run-table follow-up,,,,,,,e1657d0,rc 0; make test 15 minutes
+ci-35,both,.ci/run in a clean clone of the interface-note change to reg_rdata,,,,,,,04fb1db,rc 0; make test 14 minutes

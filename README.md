@@ -46,7 +46,7 @@ strip. More pictures are in doc/images.
 | spine / channels | at most 12 um | 10.80 um / 4.28 to 4.33 um | own-clean-6 | af56267 |
 | static IR drop, lane / top | 0.5% / 2.5% per rail at the top | 0.369% VDD, 0.371% VSS / 1.06% VDD, 1.24% VSS | signoff-lane-14 / signoff-top-19 | 7bee606, af56267 |
 | power, whole design (typical, bench workload) | | 263.7 mW | signoff-top-19 | af56267 |
-| CI time (`.ci/run`, clean clone) | about 20 minutes | 15 minutes of `make test`, with nothing else running (ci-33; ci-31 took 15 beside the top's release run, ci-28 alone 11) | ci-33, ci-31, ci-28 | 1a49f22, 4c3117d, c9b97ee |
+| CI time (`.ci/run`, clean clone) | about 20 minutes | 14 minutes of `make test`, with nothing else running (ci-35; ci-31 took 15 beside the top's release run, ci-28 alone 11) | ci-35, ci-31, ci-28 | 04fb1db, 4c3117d, c9b97ee |
 | releases | SIGNOFF PASS with `--release` | SIGNOFF PASS on both: lane 29 checks, top 30 checks, records compared (15 of 15, 16 of 16) | release-4-lane, release-5-top | 7f550de, 4c3117d |
 
 The cell counts stand over the first plan because the partial sums, the result buffer and the frozen mask are
@@ -62,7 +62,7 @@ Verilator, Icarus Verilog and KLayout, with the ASAP7 platform. Python 3 with Nu
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 1a49f22 passed `.ci/run`, with 15 minutes of `make test` (ci-33) |
+| `make test` | the CI test: the model, `signoff run --only lock,design,bench,coverage,mutants` on both levels side by side, a four-state Icarus run, the lane through placement with its floorplan, constraint and scan checks, and `signoff run --early` on both levels; every own check also runs once on a bad input and must refuse it. A clean clone of commit 04fb1db passed `.ci/run`, with 14 minutes of `make test` (ci-35) |
 | `make signoff` | both levels from the sources to GDS, the lane's views from the routed lane, `signoff run` on each level (the lane's beside the top's build, the top's after the lane's and beside the own checks), and the own checks (scan, four-state run, clock insertion and skew, flat timing and transitions across both levels, hold-buffer area, SLVT share, utilization, spine and channels, and the floorplan check of the placed top); `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv. It exits with an error while an own check fails (see signoff/pending) |
 | `make release` | `signoff run --release` on each level, after a recorded `make signoff` |
 | `make handoff` | every hand-off view of both levels (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC by mode) into build/handoff, each read back; passed on the databases of the record build clean-6 (run handoff-7 at 39161d9, four HANDOFF PASS lines). `make handoff-figures` and `make clock-table` then write the integration notes' figures and the clock arrival tables from it |
